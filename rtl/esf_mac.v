@@ -1,0 +1,357 @@
+// GHASH MAC engine
+
+module esf_mac #(
+    parameter DIGIT_W = 128
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    input  wire         sp_valid,
+    output wire         sp_ready,
+    input  wire [127:0] sp_data,
+    input  wire [1:0]   sp_ctx,
+    input  wire [7:0]   sp_pow,
+    input  wire         sp_first,
+    input  wire         sp_last,
+
+    input  wire         rf_valid,
+    output wire         rf_ready,
+    input  wire [127:0] rf_data,
+    input  wire [1:0]   rf_ctx,
+    input  wire [7:0]   rf_pow,
+    input  wire         rf_first,
+    input  wire         rf_last,
+
+    output wire         res_valid,
+    output wire [1:0]   res_ctx,
+    output wire [127:0] res_s,
+
+    input  wire         key_start,
+    input  wire [127:0] key_h,
+    output wire         key_busy,
+    output wire         key_done
+);
+
+    localparam integer PASSES = 128 / DIGIT_W;
+    localparam [7:0] ACCEPT_GAP = PASSES[7:0] - 8'd1;
+
+    // Bus bit 8k+7-j holds coefficient 8k+j, so the same wiring converts in both directions
+    function [127:0] swap_bit_order;
+        input [127:0] value;
+        integer p;
+        begin
+            for (p = 0; p < 128; p = p + 1)
+                swap_bit_order[p] = value[8 * (p / 8) + 7 - (p % 8)];
+        end
+    endfunction
+
+    reg         refill_turn_q;
+
+    reg         block_valid_q;
+    reg [127:0] block_data_q;
+    reg [1:0]   block_ctx_q;
+    reg         block_first_q;
+    reg         block_last_q;
+    reg         block_from_memory_q;
+    reg         block_square_q;
+
+    reg [127:0] operand_q;
+    reg [127:0] power_q;
+    reg         operand_valid_q;
+    reg         operand_key_q;
+    reg [1:0]   operand_ctx_q;
+    reg         operand_first_q;
+    reg         operand_last_q;
+
+    reg         partial_key_q;
+    reg [1:0]   partial_ctx_q;
+    reg         partial_first_q;
+    reg         partial_last_q;
+
+    reg         product_key_q;
+    reg [1:0]   product_ctx_q;
+    reg         product_first_q;
+    reg         product_last_q;
+
+    reg [127:0] accumulator0_q;
+    reg [127:0] accumulator1_q;
+    reg [127:0] accumulator2_q;
+    reg [127:0] accumulator3_q;
+    reg [127:0] result_q;
+    reg         result_valid_q;
+    reg [1:0]   result_ctx_q;
+
+    reg [127:0] hash_key_q;
+    reg [127:0] hash_square_q;
+    reg         key_busy_q;
+    reg         key_first_q;
+    reg [7:0]   key_power_q;
+    reg         key_done_q;
+
+    wire [127:0] product;
+    wire         product_valid;
+    wire         multiplier_busy;
+    wire         multiplier_clock;
+
+    wire [63:0]  power_low_rdata;
+    wire [63:0]  power_high_rdata;
+
+    // Arbitrate the ports, round robin per block
+    wire accept_open;
+    wire sp_accept;
+    wire rf_accept;
+    wire accept;
+    wire slot_open;
+
+    assign accept_open = ~rst & ~key_busy_q & slot_open;
+    assign sp_ready = accept_open & (~rf_valid | ~refill_turn_q);
+    assign rf_ready = accept_open & (~sp_valid | refill_turn_q);
+    assign sp_accept = sp_valid & sp_ready;
+    assign rf_accept = rf_valid & rf_ready;
+    assign accept = sp_accept | rf_accept;
+
+    always @(posedge clk) begin
+        if (rst)
+            refill_turn_q <= 1'b0;
+        else if (sp_accept)
+            refill_turn_q <= 1'b1;
+        else if (rf_accept)
+            refill_turn_q <= 1'b0;
+    end
+
+    // Space the blocks by the passes of one product
+    generate
+        if (PASSES == 1) begin : every_cycle
+            assign slot_open = 1'b1;
+        end else begin : every_pass
+            reg [7:0] accept_wait_q;
+
+            always @(posedge clk) begin
+                if (rst)
+                    accept_wait_q <= 8'd0;
+                else if (accept)
+                    accept_wait_q <= ACCEPT_GAP;
+                else if (accept_wait_q != 8'd0)
+                    accept_wait_q <= accept_wait_q - 8'd1;
+            end
+
+            assign slot_open = accept_wait_q == 8'd0;
+        end
+    endgenerate
+
+    // Select the accepted block
+    wire [127:0] accept_data;
+    wire [1:0]   accept_ctx;
+    wire [7:0]   accept_pow;
+    wire         accept_first;
+    wire         accept_last;
+    wire         accept_from_memory;
+
+    assign accept_data = rf_accept ? rf_data : sp_data;
+    assign accept_ctx = rf_accept ? rf_ctx : sp_ctx;
+    assign accept_pow = rf_accept ? rf_pow : sp_pow;
+    assign accept_first = rf_accept ? rf_first : sp_first;
+    assign accept_last = rf_accept ? rf_last : sp_last;
+    assign accept_from_memory = accept_pow > 8'd2;
+
+    // Register the block in GHASH bit order
+    always @(posedge clk) begin
+        if (accept) begin
+            block_data_q <= swap_bit_order(accept_data);
+            block_ctx_q <= accept_ctx;
+            block_first_q <= accept_first;
+            block_last_q <= accept_last;
+            block_from_memory_q <= accept_from_memory;
+            block_square_q <= accept_pow == 8'd2;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            block_valid_q <= 1'b0;
+        else
+            block_valid_q <= accept;
+    end
+
+    // Read H^pow at address pow-3 with the acceptance, write H^k during key load
+    wire       key_product;
+    wire       key_write;
+    wire       power_enable;
+    wire [6:0] power_address;
+
+    assign key_product = product_valid & product_key_q & key_busy_q & ~key_first_q;
+    assign key_write = key_product & (key_power_q != 8'd2);
+    assign power_enable = (accept & accept_from_memory) | key_write;
+    assign power_address = key_write ? key_power_q[6:0] - 7'd3 : accept_pow[6:0] - 7'd3;
+
+    esf_sram_128x64 u_kpow_lo (
+        .clk(clk),
+        .ce(power_enable),
+        .we(key_write),
+        .addr(power_address),
+        .wdata(product[63:0]),
+        .rdata(power_low_rdata)
+    );
+
+    esf_sram_128x64 u_kpow_hi (
+        .clk(clk),
+        .ce(power_enable),
+        .we(key_write),
+        .addr(power_address),
+        .wdata(product[127:64]),
+        .rdata(power_high_rdata)
+    );
+
+    // Issue key-power products; only here the multiplier waits on its own result
+    wire key_issue_first;
+    wire key_issue_next;
+    wire key_issue;
+    wire operand_load;
+
+    assign key_issue_first = key_busy_q & key_first_q & ~block_valid_q & ~operand_valid_q & ~multiplier_busy;
+    assign key_issue_next = key_product & (key_power_q != 8'd130);
+    assign key_issue = key_issue_first | key_issue_next;
+    assign operand_load = block_valid_q | key_issue;
+
+    // Load the operands
+    always @(posedge clk) begin
+        if (block_valid_q) begin
+            operand_q <= block_data_q;
+            if (block_from_memory_q)
+                power_q <= {power_high_rdata, power_low_rdata};
+            else if (block_square_q)
+                power_q <= hash_square_q;
+            else
+                power_q <= hash_key_q;
+            operand_key_q <= 1'b0;
+            operand_ctx_q <= block_ctx_q;
+            operand_first_q <= block_first_q;
+            operand_last_q <= block_last_q;
+        end else if (key_issue) begin
+            operand_q <= key_first_q ? hash_key_q : product;
+            power_q <= hash_key_q;
+            operand_key_q <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            operand_valid_q <= 1'b0;
+        else
+            operand_valid_q <= operand_load;
+    end
+
+    // Gate the multiplier while no product is in flight
+    esf_icg u_multiplier_gate (
+        .clk(clk),
+        .en(rst | operand_valid_q | multiplier_busy),
+        .scan_en(scan_en),
+        .gclk(multiplier_clock)
+    );
+
+    esf_gfmul #(
+        .DIGIT_W(DIGIT_W)
+    ) u_gfmul (
+        .clk(multiplier_clock),
+        .rst(rst),
+        .start(operand_valid_q),
+        .a(operand_q),
+        .b(power_q),
+        .product(product),
+        .product_valid(product_valid),
+        .busy(multiplier_busy)
+    );
+
+    // Carry the block tags beside the multiplier
+    always @(posedge clk) begin
+        partial_key_q <= operand_key_q;
+        partial_ctx_q <= operand_ctx_q;
+        partial_first_q <= operand_first_q;
+        partial_last_q <= operand_last_q;
+        product_key_q <= partial_key_q;
+        product_ctx_q <= partial_ctx_q;
+        product_first_q <= partial_first_q;
+        product_last_q <= partial_last_q;
+    end
+
+    // Accumulate by context; the last block goes to the result register instead
+    wire         accumulate;
+    wire [127:0] accumulator_select;
+    wire [127:0] sum;
+
+    assign accumulate = product_valid & ~product_key_q;
+    assign accumulator_select = product_ctx_q[1] ? (product_ctx_q[0] ? accumulator3_q : accumulator2_q)
+                                                 : (product_ctx_q[0] ? accumulator1_q : accumulator0_q);
+    assign sum = (product_first_q ? {128{1'b0}} : accumulator_select) ^ product;
+
+    always @(posedge clk) begin
+        if (accumulate & ~product_last_q & (product_ctx_q == 2'd0))
+            accumulator0_q <= sum;
+        if (accumulate & ~product_last_q & (product_ctx_q == 2'd1))
+            accumulator1_q <= sum;
+        if (accumulate & ~product_last_q & (product_ctx_q == 2'd2))
+            accumulator2_q <= sum;
+        if (accumulate & ~product_last_q & (product_ctx_q == 2'd3))
+            accumulator3_q <= sum;
+        if (accumulate & product_last_q) begin
+            result_q <= sum;
+            result_ctx_q <= product_ctx_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            result_valid_q <= 1'b0;
+        else
+            result_valid_q <= accumulate & product_last_q;
+    end
+
+    assign res_valid = result_valid_q;
+    assign res_ctx = result_ctx_q;
+    assign res_s = swap_bit_order(result_q);
+
+    // Sequence the key load
+    always @(posedge clk) begin
+        if (rst) begin
+            key_busy_q <= 1'b0;
+            key_first_q <= 1'b0;
+            key_power_q <= 8'd0;
+        end else if (key_start) begin
+            key_busy_q <= 1'b1;
+            key_first_q <= 1'b1;
+            key_power_q <= 8'd2;
+        end else begin
+            if (key_issue_first)
+                key_first_q <= 1'b0;
+            if (key_product)
+                key_power_q <= key_power_q + 8'd1;
+            if (key_product & (key_power_q == 8'd130))
+                key_busy_q <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            key_done_q <= 1'b0;
+        else
+            key_done_q <= key_product & (key_power_q == 8'd130) & ~key_start;
+    end
+
+    // Hold H and H^2 in registers
+    always @(posedge clk) begin
+        if (rst) begin
+            hash_key_q <= {128{1'b0}};
+            hash_square_q <= {128{1'b0}};
+        end else begin
+            if (key_start)
+                hash_key_q <= swap_bit_order(key_h);
+            if (key_product & (key_power_q == 8'd2))
+                hash_square_q <= product;
+        end
+    end
+
+    assign key_busy = key_busy_q;
+    assign key_done = key_done_q;
+
+endmodule
