@@ -1,0 +1,38 @@
+# Balingen-ESF sign-off configuration for level esf (flat block)
+include = "signoff/esf.limits.toml"
+design = "design.json"
+
+# Placeholder paths until the flow writes its outputs
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# SRAM macros: the kit's, and an own model where the kit's is an empty stub
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+# Modes: one SDC, selected by a variable
+[[mode]]
+name = "func"
+sdc = ["flow/esf.sdc"]
+vars = { ESF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/esf.sdc"]
+vars = { ESF_MODE = "shift" }
+
+# Scan chains are stitched in the layout; functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches 16 scan chains after synthesis; the RTL ties scan_out low and leaves scan_in unread"
