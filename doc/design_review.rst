@@ -1,0 +1,117 @@
+==========================
+Balingen-ESF design review
+==========================
+
+The plan of the block was reviewed against the requirements before design work began.
+Each finding below comes with the case that fails without its fix.
+No requirement was eased.
+The fixes are part of *Balingen-ESF block specification* and *Balingen-ESF interface*.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A spill, a refill and a second spill of segment 40 are accepted in three consecutive cycles. If each descriptor waits for every matching one of the other direction, the refill waits for the second spill and the second spill for the refill, and both queues stop. If a descriptor counts as in flight only once it is processed, a refill accepted behind three queued spills starts first and returns the contents from before a spill that was accepted earlier
+     - high
+     - A descriptor is in flight from acceptance. Each waits only for the youngest older descriptor of the other direction for its segment, and the spill is older when both are accepted in one cycle
+     - Bench run ``test=ordering``; ordering model in ``make model``
+   * - DR-2
+     - A refill looks up version 7 of segment 40 before waiting for a queued spill of the same segment, which then commits 8. The refill builds A and J0 from 7, fails every replay and poisons good data. A spill refused with WRAP issues no write, so no write response ever completes it, and a refill waiting for it hangs the refill queue
+     - high
+     - The counter access of both directions comes after the wait. A spill completes on its last write response or on its refusal
+     - Bench runs ``test=ordering`` and ``test=wrap_frame``
+   * - DR-3
+     - Segments 8 and 9 share counter line 2. Misses in consecutive cycles start two fills of the line, and the second fill overwrites the new version of segment 8 with the old one, so a later spill repeats an IV. A fill built from an old tag word clears a dirty bit set in between. Two increments of one line in consecutive cycles both read before the first writes
+     - high
+     - One MSHR a line, and a second miss looks up again after the fill. A lookup to a set with a pending update waits or takes the pending value. The tag word is rewritten from its newest value
+     - Bench run ``test=misses`` from a cold cache; counter cache model in ``make model``
+   * - DR-4
+     - The compute side holds ``refill_ready`` low during a release. The refill keystream buffer fills, the next in-order AES response belongs to the refill and cannot be taken, and the spill stops too. A compute side that drains refills only after its spill completes hangs
+     - medium
+     - Requests are credit based with a reserved response entry, and ``aes_rsp_ready`` stays 1
+     - Bench run ``test=backpressure``
+   * - DR-5
+     - A dirty counter line with version 6 is evicted and the write response is SLVERR. Memory keeps 5, and the next spill reuses version 6 under the same key and epoch. A fill answered with DECERR and installed as zeros gives version 1 to every spill of its line
+     - high
+     - A failed fill is not installed. Either error is sticky, raises ``irq`` and blocks every spill until the next key load. The refill that waited on the fill is poisoned
+     - Bench run ``test=axi_errors``
+   * - DR-6
+     - A core reset comes after 5 of 16 W beats. The next spill's beats complete the old burst at the old address, stale write responses complete the new spill early, a stale counter fill is installed for another line, and a stale E_K(0^128) is taken as the new hash key
+     - high
+     - ``rst_n`` also resets the memory controller's port and the stream peers. After each core reset the first AES request is a fence, and every response up to its answer is discarded
+     - Bench run ``test=core_reset``
+   * - DR-7
+     - A core reset comes after 60 of 128 beats of a spill. The source, which is not reset, goes on, and beats 61 to 128 become the first 68 beats of the next segment. Every later segment is shifted, verifies, and wrong plaintext is released without poison
+     - high
+     - Packets are framed by ``spill_first`` and ``spill_last``. Beats are discarded after a reset until ``spill_first``, and a packet of any length but 128 ends with FRAME and writes nothing
+     - Bench runs ``test=core_reset`` and ``test=wrap_frame``
+   * - DR-8
+     - A verified refill is held while ``refill_ready`` is low, and software changes ``KEY_EPOCH``. The release requests keystream for the new epoch and emits wrong plaintext without poison. A change of the engine key has no safe point at all
+     - high
+     - Key change by ``DRAIN``, then ``IDLE``, then the engine key, then ``KEY_LOAD``. ``KEY_EPOCH`` and the base registers are shadowed and load at ``KEY_LOAD``
+     - Bench run ``test=key_change``
+   * - DR-9
+     - The core is sized from the synthesised area. The scan swap adds 0.0729 um2 a flop and the tap cells add about 200 um2, so with 6,000 flops the floorplan reads 47.7% instead of 46%
+     - medium
+     - The core is sized from the scan-swapped netlist with tap cells and macros, the basis of the check
+     - Floorplan utilization check
+   * - DR-10
+     - With 58,000 cells at ``DIGIT_W`` = 128 and 41,600 at 64, the rule "nearest to 48,000 cells" picks 64. Throughput then falls to 260 cycles a segment against 130, and the verify budget has no spare cycle
+     - medium
+     - ``DIGIT_W`` is chosen only among widths that keep 130 cycles, which leaves 128. Both counts are recorded, and the planned size is corrected if the count at 128 is far off
+     - Cell count of the first synthesis at both widths; ``seg_cycles`` of bench run ``test=workload``
+
+Second review
+=============
+
+The specification was reviewed again after the architecture changed.
+Each case below failed in the earlier specification and is fixed in the present one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 8 20 16
+
+   * - Case
+     - Failing case
+     - Verdict
+     - Fix
+     - Covered by
+   * - IV across channels
+     - The eight instances share one AES engine and its key. Two instances that spill the same segment number with the same version under the same epoch form the same IV, so their keystreams and tag masks repeat
+     - fixed
+     - ``CHANNEL``\ [2:0] is part of the IV, and each instance is programmed with its own value
+     - Bench run ``test=channel``
+   * - Counter lines across ``KEY_LOAD``
+     - Counter lines cached under the old ``CTR_BASE`` stay valid after a key load. A hit returns a counter of the old region for the new one, and an eviction writes an old line to the new region
+     - fixed
+     - ``KEY_LOAD`` invalidates every line without write-back. A new epoch comes with every key load, so no IV repeats
+     - Bench runs ``test=channel`` and ``test=key_change``
+   * - Refused-spill data
+     - A spill refused with WRAP, or while blocked, did not take its packet. Its 128 beats became the data of the next spill, and every later packet was shifted by one segment
+     - fixed
+     - Every accepted descriptor consumes exactly one packet. A refused spill discards its packet before its ``spill_done``
+     - Bench runs ``test=wrap_frame`` and ``test=axi_errors``
+   * - Failed eviction blocking ``KEY_LOAD``
+     - An eviction with an error response kept its MSHR until an OKAY that never came. The MSHR stayed busy, ``IDLE`` never rose, and ``KEY_LOAD`` could never be accepted
+     - fixed
+     - The MSHR is freed on any write response. An error sets ``ERR_STATUS.CTR_WB`` and the sticky ``SPILL_BLOCKED``, which ``KEY_LOAD`` clears
+     - Bench run ``test=axi_errors``
+   * - FRAME after increment
+     - A spill committed its new version before its packet ended. A short packet then ended with FRAME and wrote nothing, and the stored tag of the segment no longer matched its counter, so a refill of the earlier good contents was poisoned
+     - fixed
+     - The commit waits for a good packet end, beat 128 with ``spill_last``
+     - Bench run ``test=wrap_frame``
+   * - Keystream depth
+     - A 16-entry keystream buffer covers the 16-cycle engine round trip but not the registers and the credit return around it. One direction alone then gets about 16 blocks in every 22 cycles, and a spill-only stream takes about 176 cycles a segment
+     - fixed
+     - 24 entries a direction. The bench measures spill-only and refill-only throughput as well as mixed
+     - Figures ``spill_seg_cycles`` and ``refill_seg_cycles`` of bench run ``test=workload``
