@@ -95,6 +95,63 @@ module esf #(
     wire rst = ~core_released;
     wire p_rst = ~apb_released;
 
+    // Re-register the core reset once for each unit, so that each reset net stays local
+    // The registers are kept apart, because merging them would rebuild the single die-wide net.
+    reg reset_bridge;
+    reg reset_regs;
+    reg reset_order;
+    reg reset_aes;
+    reg reset_counter;
+    reg reset_mac;
+    reg reset_axi;
+    reg reset_spill;
+    reg reset_refill;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_bridge <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_regs <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_order <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_aes <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_counter <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_mac <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_axi <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_spill <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_refill <= rst;
+    end
+
     esf_sync #(
         .WIDTH(1)
     ) u_core_reset_sync (
@@ -127,7 +184,7 @@ module esf #(
         .pclk(pclk),
         .p_rst(p_rst),
         .clk(clk),
-        .c_rst(rst),
+        .c_rst(reset_bridge),
         .apb_paddr(apb_paddr),
         .apb_psel(apb_psel),
         .apb_penable(apb_penable),
@@ -182,7 +239,7 @@ module esf #(
 
     esf_regs u_regs (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_regs),
         .access_valid(access_valid),
         .access_write(access_write),
         .access_addr(access_addr),
@@ -239,7 +296,7 @@ module esf #(
 
     esf_order u_order (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_order),
         .enable(desc_enable),
         .spill_desc_valid(spill_desc_valid),
         .spill_desc_ready(spill_desc_ready),
@@ -285,7 +342,7 @@ module esf #(
 
     esf_aes_if u_aes_if (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_aes),
         .sp_keystream_valid(sp_keystream_valid),
         .sp_keystream_ready(sp_keystream_ready),
         .sp_keystream_data(sp_keystream_data),
@@ -323,9 +380,11 @@ module esf #(
     wire         sp_ctr_write;
     wire [24:0]  sp_ctr_seg;
     wire [31:0]  sp_ctr_wdata;
+    wire [2:0]   sp_ctr_tag;
     wire         rf_ctr_valid;
     wire         rf_ctr_ready;
     wire [24:0]  rf_ctr_seg;
+    wire [2:0]   rf_ctr_tag;
     wire         ctr_req_valid;
     wire         ctr_req_ready;
     wire         ctr_req_write;
@@ -353,15 +412,17 @@ module esf #(
 
     esf_ctr_arb u_ctr_arb (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_counter),
         .sp_valid(sp_ctr_valid),
         .sp_ready(sp_ctr_ready),
         .sp_write(sp_ctr_write),
         .sp_seg(sp_ctr_seg),
         .sp_wdata(sp_ctr_wdata),
+        .sp_tag(sp_ctr_tag),
         .rf_valid(rf_ctr_valid),
         .rf_ready(rf_ctr_ready),
         .rf_seg(rf_ctr_seg),
+        .rf_tag(rf_ctr_tag),
         .req_valid(ctr_req_valid),
         .req_ready(ctr_req_ready),
         .req_write(ctr_req_write),
@@ -376,7 +437,7 @@ module esf #(
 
     esf_ctrcache u_ctrcache (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_counter),
         .scan_en(scan_en),
         .ctr_base(ctr_base),
         .req_valid(ctr_req_valid),
@@ -431,7 +492,7 @@ module esf #(
         .DIGIT_W(DIGIT_W)
     ) u_mac (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_mac),
         .scan_en(scan_en),
         .sp_valid(sp_mac_valid),
         .sp_ready(sp_mac_ready),
@@ -478,7 +539,7 @@ module esf #(
 
     esf_axi u_axi (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_axi),
         .sp_aw_valid(sp_aw_valid),
         .sp_aw_ready(sp_aw_ready),
         .sp_aw_addr(sp_aw_addr),
@@ -544,7 +605,7 @@ module esf #(
     // Spill path
     esf_spill u_spill (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_spill),
         .epoch(epoch),
         .channel(channel),
         .seg_base(seg_base),
@@ -560,7 +621,9 @@ module esf #(
         .ctr_req_write(sp_ctr_write),
         .ctr_req_seg(sp_ctr_seg),
         .ctr_req_wdata(sp_ctr_wdata),
+        .ctr_req_tag(sp_ctr_tag),
         .ctr_rsp_valid(sp_ctr_rsp_valid),
+        .ctr_rsp_tag(ctr_rsp_tag[2:0]),
         .ctr_rsp_data(ctr_rsp_data),
         .ctr_rsp_err(ctr_rsp_err),
         .keystream_req_valid(sp_keystream_valid),
@@ -610,7 +673,7 @@ module esf #(
     // Refill path
     esf_refill u_refill (
         .clk(clk),
-        .rst(rst),
+        .rst(reset_refill),
         .epoch(epoch),
         .channel(channel),
         .seg_base(seg_base),
@@ -624,7 +687,9 @@ module esf #(
         .ctr_req_valid(rf_ctr_valid),
         .ctr_req_ready(rf_ctr_ready),
         .ctr_req_seg(rf_ctr_seg),
+        .ctr_req_tag(rf_ctr_tag),
         .ctr_rsp_valid(rf_ctr_rsp_valid),
+        .ctr_rsp_tag(ctr_rsp_tag[2:0]),
         .ctr_rsp_data(ctr_rsp_data),
         .ctr_rsp_err(ctr_rsp_err),
         .keystream_req_valid(rf_keystream_valid),

@@ -165,7 +165,13 @@ module esf_apb_bridge (
     assign apb_pslverr = pslverr;
     assign irq = irq_q;
 
-    // Serve the request in the clk domain
+    // Take the held access into the clk domain, then perform it in the next cycle
+    reg        taken;
+    reg        taken_write;
+    reg [11:0] taken_addr;
+    reg [31:0] taken_wdata;
+    reg [3:0]  taken_strb;
+
     wire c_half_rst = c_rst | c_apb_rst;
     wire serve = ~c_half_rst & (request_sync != request_seen);
 
@@ -173,23 +179,35 @@ module esf_apb_bridge (
         if (c_half_rst) begin
             request_seen <= 1'b0;
             ack_toggle <= 1'b0;
-        end else if (serve) begin
-            request_seen <= request_sync;
-            ack_toggle <= request_sync;
+            taken <= 1'b0;
+        end else begin
+            taken <= serve;
+            if (serve) begin
+                request_seen <= request_sync;
+            end
+            if (taken) begin
+                ack_toggle <= request_seen;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (serve) begin
+            taken_write <= hold_write;
+            taken_addr <= hold_addr;
+            taken_wdata <= hold_wdata;
+            taken_strb <= hold_strb;
+        end
+        if (taken) begin
             response_rdata <= access_rdata;
             response_slverr <= access_slverr;
         end
     end
 
-    assign access_valid = serve;
-    assign access_write = hold_write;
-    assign access_addr = hold_addr;
-    assign access_wdata = hold_wdata;
-    assign access_strb = hold_strb;
+    assign access_valid = taken;
+    assign access_write = taken_write;
+    assign access_addr = taken_addr;
+    assign access_wdata = taken_wdata;
+    assign access_strb = taken_strb;
 
 endmodule

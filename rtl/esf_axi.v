@@ -95,7 +95,7 @@ module esf_axi (
 
     // Grant the write address channel
     wire aw_slice_ready;
-    // W follows its AW only once the AW is taken at the port; the slice may hold two more
+    // Let a W beat follow its AW only after the port took the AW, and keep room for the two AWs in the slice
     wire aw_room = aw_slice_ready & (order_count < 4'd6);
     wire aw_taken = m_axi_awvalid & m_axi_awready;
     wire evict_aw_request = evict_full & ~evict_aw_done;

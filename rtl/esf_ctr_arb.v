@@ -9,9 +9,11 @@ module esf_ctr_arb (
     input  wire        sp_write,
     input  wire [24:0] sp_seg,
     input  wire [31:0] sp_wdata,
+    input  wire [2:0]  sp_tag,
     input  wire        rf_valid,
     output wire        rf_ready,
     input  wire [24:0] rf_seg,
+    input  wire [2:0]  rf_tag,
 
     output wire        req_valid,
     input  wire        req_ready,
@@ -34,7 +36,7 @@ module esf_ctr_arb (
     assign req_write = pick_refill ? 1'b0 : sp_write;
     assign req_seg = pick_refill ? rf_seg : sp_seg;
     assign req_wdata = sp_wdata;
-    assign req_tag = pick_refill ? 4'b1000 : 4'b0000;
+    assign req_tag = pick_refill ? {1'b1, rf_tag} : {1'b0, sp_tag};
     assign sp_ready = req_ready & ~pick_refill;
     assign rf_ready = req_ready & pick_refill;
 

@@ -49,13 +49,18 @@ module esf_fifo #(
     end
 
     // Count the entries
+    // Both outcomes of pop are prepared, because pop arrives late in the cycle.
+    wire [DEPTH_LOG2:0] level_kept = level + push;
+    wire                nonempty_if_pop = level_kept > 1;
+    wire                nonempty_if_kept = level_kept != 0;
+
     always @(posedge clk) begin
         if (rst) begin
             level <= {(DEPTH_LOG2 + 1){1'b0}};
             nonempty <= 1'b0;
         end else begin
-            level <= level + push - pop;
-            nonempty <= (level + push - pop) != {(DEPTH_LOG2 + 1){1'b0}};
+            level <= level_kept - pop;
+            nonempty <= pop ? nonempty_if_pop : nonempty_if_kept;
         end
     end
 

@@ -30,6 +30,24 @@ module esf_gfmul #(
         end
     endfunction
 
+    // Unreduced product of a and one lane-wide digit of b, coefficient k in bit k
+    function [LANE_W+126:0] multiply_wide;
+        input [127:0] operand;
+        input [LANE_W-1:0] digit;
+        reg [2*LANE_W+125:0] mirror;
+        integer k;
+        begin
+            // Mirror the operand between zero pads, so that one window gives every term of a coefficient
+            mirror = {(2 * LANE_W + 126){1'b0}};
+            for (k = 0; k < 128; k = k + 1)
+                mirror[LANE_W - 1 + k] = operand[127 - k];
+
+            // Sum each coefficient as one balanced tree
+            for (k = 0; k < LANE_W + 127; k = k + 1)
+                multiply_wide[k] = ^(mirror[(LANE_W + 126 - k) +: LANE_W] & digit);
+        end
+    endfunction
+
     // Reduced product of a and one lane-wide digit of b
     function [127:0] multiply_lane;
         input [127:0] operand;
@@ -83,22 +101,38 @@ module esf_gfmul #(
 
             reg [127:0] partial_low_q;
             reg [127:0] partial_high_q;
+            reg [62:0]  partial_low_upper_q;
+            reg [62:0]  partial_high_upper_q;
             reg         partial_valid_q;
             reg [127:0] product_q;
             reg         product_valid_q;
 
-            // Stage 1: one reduced partial product a digit
+            wire [190:0] wide_low;
+            wire [190:0] wide_high;
+            wire [127:0] reduced_low;
+            wire [127:0] reduced_high;
+
+            // Coefficient 128+t of a digit product belongs to output slice t
+            assign wide_low = multiply_wide(a, b[63:0]);
+            assign wide_high = multiply_wide(a, b[127:64]);
+
+            // Stage 1: unreduced partial product a digit, no fold
             always @(posedge clk) begin
                 if (start) begin
-                    partial_low_q <= multiply_lane(a, b[63:0]);
-                    partial_high_q <= multiply_lane(a, b[127:64]);
+                    partial_low_q <= wide_low[127:0];
+                    partial_low_upper_q <= wide_low[190:128];
+                    partial_high_q <= wide_high[127:0];
+                    partial_high_upper_q <= wide_high[190:128];
                 end
             end
 
-            // Stage 2: combine the digits
+            // Stage 2: fold each digit, then combine the digits
+            assign reduced_low = fold(partial_low_q, {65'd0, partial_low_upper_q});
+            assign reduced_high = fold(partial_high_q, {65'd0, partial_high_upper_q});
+
             always @(posedge clk) begin
                 if (partial_valid_q)
-                    product_q <= shift_digit(partial_high_q) ^ partial_low_q;
+                    product_q <= shift_digit(reduced_high) ^ reduced_low;
             end
 
             // Track valid products

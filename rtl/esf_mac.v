@@ -48,6 +48,19 @@ module esf_mac #(
 
     reg         refill_turn_q;
 
+    reg         spill_hold_valid_q;
+    reg [127:0] spill_hold_data_q;
+    reg [1:0]   spill_hold_ctx_q;
+    reg [7:0]   spill_hold_pow_q;
+    reg         spill_hold_first_q;
+    reg         spill_hold_last_q;
+    reg         refill_hold_valid_q;
+    reg [127:0] refill_hold_data_q;
+    reg [1:0]   refill_hold_ctx_q;
+    reg [7:0]   refill_hold_pow_q;
+    reg         refill_hold_first_q;
+    reg         refill_hold_last_q;
+
     reg         block_valid_q;
     reg [127:0] block_data_q;
     reg [1:0]   block_ctx_q;
@@ -97,27 +110,85 @@ module esf_mac #(
     wire [63:0]  power_low_rdata;
     wire [63:0]  power_high_rdata;
 
-    // Arbitrate the ports, round robin per block
+    // Arbitrate the ports, round robin per block. The grant and the hold registers are flops, so that every ready
+    // and the block select come from flops. The granted port's block enters the block stage; the block of the other
+    // port waits in its hold register.
     wire accept_open;
-    wire sp_accept;
-    wire rf_accept;
-    wire accept;
     wire slot_open;
+    wire spill_granted;
+    wire refill_granted;
+    wire spill_drain;
+    wire refill_drain;
+    wire spill_direct;
+    wire refill_direct;
+    wire spill_accept;
+    wire refill_accept;
+    wire spill_take;
+    wire refill_take;
+    wire accept;
+    wire spill_hold_next;
+    wire refill_hold_next;
+    wire grant_switch;
+    wire grant_idle;
 
     assign accept_open = ~rst & ~key_busy_q & slot_open;
-    assign sp_ready = accept_open & (~rf_valid | ~refill_turn_q);
-    assign rf_ready = accept_open & (~sp_valid | refill_turn_q);
-    assign sp_accept = sp_valid & sp_ready;
-    assign rf_accept = rf_valid & rf_ready;
-    assign accept = sp_accept | rf_accept;
+    assign spill_granted = accept_open & ~refill_turn_q;
+    assign refill_granted = accept_open & refill_turn_q;
+    assign spill_drain = spill_granted & spill_hold_valid_q;
+    assign refill_drain = refill_granted & refill_hold_valid_q;
+    assign sp_ready = ~rst & ~key_busy_q & (~spill_hold_valid_q | spill_drain);
+    assign rf_ready = ~rst & ~key_busy_q & (~refill_hold_valid_q | refill_drain);
+    assign spill_accept = sp_valid & sp_ready;
+    assign refill_accept = rf_valid & rf_ready;
+    assign spill_direct = spill_granted & ~spill_hold_valid_q & sp_valid;
+    assign refill_direct = refill_granted & ~refill_hold_valid_q & rf_valid;
+    assign spill_take = spill_drain | spill_direct;
+    assign refill_take = refill_drain | refill_direct;
+    assign accept = spill_take | refill_take;
+
+    // Hold a block that does not enter the block stage
+    assign spill_hold_next = (spill_accept & ~spill_direct) | (spill_hold_valid_q & ~spill_drain);
+    assign refill_hold_next = (refill_accept & ~refill_direct) | (refill_hold_valid_q & ~refill_drain);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            spill_hold_valid_q <= 1'b0;
+            refill_hold_valid_q <= 1'b0;
+        end else begin
+            spill_hold_valid_q <= spill_hold_next;
+            refill_hold_valid_q <= refill_hold_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sp_ready) begin
+            spill_hold_data_q <= sp_data;
+            spill_hold_ctx_q <= sp_ctx;
+            spill_hold_pow_q <= sp_pow;
+            spill_hold_first_q <= sp_first;
+            spill_hold_last_q <= sp_last;
+        end
+        if (rf_ready) begin
+            refill_hold_data_q <= rf_data;
+            refill_hold_ctx_q <= rf_ctx;
+            refill_hold_pow_q <= rf_pow;
+            refill_hold_first_q <= rf_first;
+            refill_hold_last_q <= rf_last;
+        end
+    end
+
+    // Pass the grant after a block when the other port waits; give it to the refill port when all is idle
+    assign grant_switch = refill_turn_q ? (spill_hold_next & (refill_take | ~refill_hold_next))
+                                        : (refill_hold_next & (spill_take | ~spill_hold_next));
+    assign grant_idle = ~spill_hold_next & ~refill_hold_next & ~accept;
 
     always @(posedge clk) begin
         if (rst)
-            refill_turn_q <= 1'b0;
-        else if (sp_accept)
             refill_turn_q <= 1'b1;
-        else if (rf_accept)
-            refill_turn_q <= 1'b0;
+        else if (grant_switch)
+            refill_turn_q <= ~refill_turn_q;
+        else if (grant_idle)
+            refill_turn_q <= 1'b1;
     end
 
     // Space the blocks by the passes of one product
@@ -140,7 +211,7 @@ module esf_mac #(
         end
     endgenerate
 
-    // Select the accepted block
+    // Select the block from the grant and the hold flags only
     wire [127:0] accept_data;
     wire [1:0]   accept_ctx;
     wire [7:0]   accept_pow;
@@ -148,16 +219,21 @@ module esf_mac #(
     wire         accept_last;
     wire         accept_from_memory;
 
-    assign accept_data = rf_accept ? rf_data : sp_data;
-    assign accept_ctx = rf_accept ? rf_ctx : sp_ctx;
-    assign accept_pow = rf_accept ? rf_pow : sp_pow;
-    assign accept_first = rf_accept ? rf_first : sp_first;
-    assign accept_last = rf_accept ? rf_last : sp_last;
+    assign accept_data = refill_turn_q ? (refill_hold_valid_q ? refill_hold_data_q : rf_data)
+                                       : (spill_hold_valid_q ? spill_hold_data_q : sp_data);
+    assign accept_ctx = refill_turn_q ? (refill_hold_valid_q ? refill_hold_ctx_q : rf_ctx)
+                                      : (spill_hold_valid_q ? spill_hold_ctx_q : sp_ctx);
+    assign accept_pow = refill_turn_q ? (refill_hold_valid_q ? refill_hold_pow_q : rf_pow)
+                                      : (spill_hold_valid_q ? spill_hold_pow_q : sp_pow);
+    assign accept_first = refill_turn_q ? (refill_hold_valid_q ? refill_hold_first_q : rf_first)
+                                        : (spill_hold_valid_q ? spill_hold_first_q : sp_first);
+    assign accept_last = refill_turn_q ? (refill_hold_valid_q ? refill_hold_last_q : rf_last)
+                                       : (spill_hold_valid_q ? spill_hold_last_q : sp_last);
     assign accept_from_memory = accept_pow > 8'd2;
 
     // Register the block in GHASH bit order
     always @(posedge clk) begin
-        if (accept) begin
+        if (accept_open) begin
             block_data_q <= swap_bit_order(accept_data);
             block_ctx_q <= accept_ctx;
             block_first_q <= accept_first;

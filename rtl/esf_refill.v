@@ -19,7 +19,9 @@ module esf_refill (
     output wire         ctr_req_valid,
     input  wire         ctr_req_ready,
     output wire [24:0]  ctr_req_seg,
+    output wire [2:0]   ctr_req_tag,
     input  wire         ctr_rsp_valid,
+    input  wire [2:0]   ctr_rsp_tag,
     input  wire [31:0]  ctr_rsp_data,
     input  wire         ctr_rsp_err,
 
@@ -90,51 +92,89 @@ module esf_refill (
     wire [24:0] gen_seg = seg_table[25*gen_entry +: 25];
     wire [24:0] out_seg = seg_table[25*out_entry +: 25];
 
-    // Read the counter
-    reg         prep_busy;
-    wire        read_issue = prep_valid & ~prep_busy & ctr_req_ready;
-    wire        prep_done = prep_busy & ctr_rsp_valid;
+    // Read the counters, one outstanding for each entry, answered in any order
+    // The read taken from the queue waits in a register, so the ordering wait ends at a flop.
+    reg  [7:0]  prepared;
+    reg         counter_pending;
+    reg  [24:0] counter_seg;
+    reg  [2:0]  counter_tag;
 
-    assign ctr_req_valid = prep_valid & ~prep_busy;
-    assign ctr_req_seg = prep_seg;
-    assign prep_take = prep_done;
+    wire [2:0]  answer_entry = ctr_rsp_tag;
+    wire        counter_read = counter_pending & ctr_req_ready;
+    wire        counter_load = prep_valid & (~counter_pending | counter_read);
+
+    assign ctr_req_valid = counter_pending;
+    assign ctr_req_seg = counter_seg;
+    assign ctr_req_tag = counter_tag;
+    assign prep_take = counter_load;
 
     always @(posedge clk) begin
         if (rst) begin
-            prep_busy <= 1'b0;
             prep_pointer <= 4'd0;
+            counter_pending <= 1'b0;
         end else begin
-            if (read_issue) begin
-                prep_busy <= 1'b1;
-            end
-            if (prep_done) begin
-                prep_busy <= 1'b0;
+            if (counter_load) begin
                 prep_pointer <= prep_pointer + 4'd1;
             end
+            counter_pending <= counter_load | (counter_pending & ~counter_read);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_load) begin
+            counter_seg <= prep_seg;
+            counter_tag <= prep_entry;
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
+            prepared <= 8'd0;
             fill_error <= 8'd0;
-        end else if (prep_done) begin
-            fill_error[prep_entry] <= ctr_rsp_err;
+        end else begin
+            if (counter_load) begin
+                prepared[prep_entry] <= 1'b0;
+            end
+            if (ctr_rsp_valid) begin
+                prepared[answer_entry] <= 1'b1;
+                fill_error[answer_entry] <= ctr_rsp_err;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (prep_done) begin
-            version[prep_entry] <= ctr_rsp_data;
+        if (ctr_rsp_valid) begin
+            version[answer_entry] <= ctr_rsp_data;
         end
     end
 
     // Request the release keystream, for every entry
     reg  [6:0]  gen_index;
-    wire        gen_active = gen_pointer != prep_pointer;
+    wire        gen_active = (gen_pointer != prep_pointer) & prepared[gen_entry];
     wire        keystream_can_reserve;
-    wire        keystream_issue = keystream_req_valid & keystream_req_ready;
+    wire [127:0] gen_block;
+    reg          gen_request_full;
+    reg  [127:0] gen_request_block;
 
-    assign keystream_req_valid = gen_active & keystream_can_reserve;
+    // Hold each request in a register, so that the AES arbiter starts from flops
+    wire        keystream_issue = gen_active & keystream_can_reserve & (~gen_request_full | keystream_req_ready);
+
+    assign keystream_req_valid = gen_request_full;
+    assign keystream_req_data = gen_request_block;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            gen_request_full <= 1'b0;
+        end else begin
+            gen_request_full <= keystream_issue | (gen_request_full & ~keystream_req_ready);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (keystream_issue) begin
+            gen_request_block <= gen_block;
+        end
+    end
 
     esf_iv_block u_gen_block (
         .epoch(epoch),
@@ -142,7 +182,7 @@ module esf_refill (
         .seg(gen_seg),
         .version(version[gen_entry]),
         .counter({24'd0, gen_index + 8'd2}),
-        .block(keystream_req_data)
+        .block(gen_block)
     );
 
     always @(posedge clk) begin
@@ -176,7 +216,7 @@ module esf_refill (
         .empty()
     );
 
-    // Attempt contexts: one read of a segment and its tag, verified in MAC context 2 or 3
+    // Attempt contexts, each a read of a segment and its tag in MAC context 2 or 3
     reg  [1:0]   context_busy;
     reg  [2:0]   context_entry [0:1];
     reg  [1:0]   context_slot [0:1];
@@ -205,7 +245,7 @@ module esf_refill (
     reg  [35:0]  ar_tag_addr;
 
     // Choose the next attempt: a replay of this context, of the other, or a first read
-    wire         first_active = first_pointer != prep_pointer;
+    wire         first_active = (first_pointer != prep_pointer) & prepared[first_entry];
     wire         first_poison = first_active & fill_error[first_entry] & (slots_used != 3'd4);
     wire         attempt_room = ~ar_busy & ~context_busy[next_context] & ~mask_pending;
     // A replay decided in this cycle is taken at once
@@ -318,7 +358,13 @@ module esf_refill (
 
     wire [24:0] mask_seg = seg_table[25*mask_entry +: 25];
 
-    assign mask_req_valid = mask_pending;
+    wire [127:0] mask_block;
+    reg          mask_building;
+    reg  [127:0] mask_request_block;
+
+    // Build the block one cycle after the attempt is issued, then offer it from a register
+    assign mask_req_valid = mask_pending & ~mask_building;
+    assign mask_req_data = mask_request_block;
 
     esf_iv_block u_mask_block (
         .epoch(epoch),
@@ -326,17 +372,25 @@ module esf_refill (
         .seg(mask_seg),
         .version(version[mask_entry]),
         .counter(32'd1),
-        .block(mask_req_data)
+        .block(mask_block)
     );
+
+    always @(posedge clk) begin
+        if (mask_building) begin
+            mask_request_block <= mask_block;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             mask_pending <= 1'b0;
+            mask_building <= 1'b0;
             mask_response_context <= 1'b0;
         end else begin
+            mask_building <= attempt_issue;
             if (attempt_issue) begin
                 mask_pending <= 1'b1;
-            end else if (mask_req_ready) begin
+            end else if (mask_req_valid & mask_req_ready) begin
                 mask_pending <= 1'b0;
             end
             if (mask_rsp_valid) begin
@@ -358,7 +412,7 @@ module esf_refill (
         end
     end
 
-    // MAC input: A and L of each attempt, then its ciphertext straight from the R slice
+    // Feed A and L of each attempt, then its ciphertext straight from the R slice
     reg          open_step;
     reg          open_context;
     reg          receive_context;
@@ -383,18 +437,21 @@ module esf_refill (
     wire         receive_tag = receive_beat[7];
     wire         receive_final = receive_beat == 8'd127;
     wire         receive_at_tag = receive_active & receive_tag;
-    wire         hold_taken;
-    wire         beat_allowed = receive_active & ~receive_tag & (~receive_final | mask_held[receive_context]) & ~hold_taken;
+    wire         hold_room;
+    wire         beat_allowed = receive_active & ~receive_tag & (~receive_final | mask_held[receive_context]) & hold_room;
     wire         beat_valid = beat_allowed & r_valid;
     wire         beat_take = beat_valid & mac_ready;
     wire         tag_take = receive_at_tag & r_valid;
     wire [2:0]   receive_entry = context_entry[receive_context];
     wire [1:0]   receive_slot = context_slot[receive_context];
     wire [139:0] beat_word = {r_data, 1'b1, receive_context, 8'd129 - receive_beat, 1'b0, receive_final};
-    wire [139:0] open_word = open_step ? {8'h00, 8'h40, 48'd0, 8'h80, 56'd0, 1'b1, open_context, 8'd1, 1'b0, 1'b0} : {a_block, 1'b1, open_context, 8'd130, 1'b1, 1'b0};
+    reg  [127:0] a_block_q;
+    reg          open_settled;
+    wire [139:0] open_word = open_step ? {8'h00, 8'h40, 48'd0, 8'h80, 56'd0, 1'b1, open_context, 8'd1, 1'b0, 1'b0} : {a_block_q, 1'b1, open_context, 8'd130, 1'b1, 1'b0};
 
     // A goes in the cycle of the previous attempt's tag beat, L in the next one
-    wire         open_valid = open_active & (~receive_active | receive_at_tag);
+    // A comes from a register, which follows the opened attempt one cycle later.
+    wire         open_valid = open_active & open_settled & (~receive_active | receive_at_tag);
     wire         open_push = open_valid & mac_ready;
 
     // A ciphertext beat is taken only in a cycle in which the MAC takes it
@@ -407,10 +464,12 @@ module esf_refill (
             attempts_opened <= 2'd0;
             attempts_received <= 2'd0;
             open_step <= 1'b0;
+            open_settled <= 1'b0;
             open_context <= 1'b0;
             receive_context <= 1'b0;
             receive_beat <= 8'd0;
         end else begin
+            open_settled <= ~(attempt_issue | (open_push & open_step));
             if (open_push) begin
                 open_step <= ~open_step;
                 if (open_step) begin
@@ -429,29 +488,78 @@ module esf_refill (
         end
     end
 
+    // Queue the hold-bank writes, so that the reader's claim on a bank does not reach the R handshake
+    wire [1:0]   hold_queue_count;
+    wire         hold_queue_valid;
+    wire [141:0] hold_queue_head;
+    wire         head_final = hold_queue_head[141];
+    wire         head_context = hold_queue_head[140];
+    wire [2:0]   head_entry = hold_queue_head[139:137];
+    wire         head_bank = hold_queue_head[136];
+    wire [7:0]   head_addr = hold_queue_head[135:128];
+    wire [127:0] head_data = hold_queue_head[127:0];
+    wire         hold_write_go;
+
+    assign hold_room = hold_queue_count < 2'd2;
+
+    esf_fifo #(
+        .WIDTH(142),
+        .DEPTH_LOG2(1)
+    ) u_hold_queue (
+        .clk(clk),
+        .rst(rst),
+        .push(beat_take),
+        .push_data({receive_final, receive_context, receive_entry, receive_slot[0], receive_slot[1], receive_beat[6:0], r_data}),
+        .pop(hold_write_go),
+        .head_data(hold_queue_head),
+        .head_valid(hold_queue_valid),
+        .count(hold_queue_count)
+    );
+
+    always @(posedge clk) begin
+        a_block_q <= a_block;
+    end
+
     // Write the hold bank
     reg          hold_write_q;
     reg          hold_bank_q;
     reg  [7:0]   hold_addr_q;
     reg  [127:0] hold_data_q;
+    reg  [1:0]   final_written;
+    integer      w;
 
     always @(posedge clk) begin
         if (rst) begin
             hold_write_q <= 1'b0;
         end else begin
-            hold_write_q <= beat_take;
+            hold_write_q <= hold_write_go;
         end
     end
 
     always @(posedge clk) begin
-        if (beat_take) begin
-            hold_bank_q <= receive_slot[0];
-            hold_addr_q <= {receive_slot[1], receive_beat[6:0]};
-            hold_data_q <= r_data;
+        if (hold_write_go) begin
+            hold_bank_q <= head_bank;
+            hold_addr_q <= head_addr;
+            hold_data_q <= head_data;
         end
     end
 
-    // Compare S xor mask with the stored tag when both are known
+    // Note the attempt's last beat in the bank; its decision waits for it
+    always @(posedge clk) begin
+        if (rst) begin
+            final_written <= 2'd0;
+        end else begin
+            for (w = 0; w < 2; w = w + 1) begin
+                if (attempt_issue & (next_context == w)) begin
+                    final_written[w] <= 1'b0;
+                end else if (hold_write_go & head_final & (head_context == w)) begin
+                    final_written[w] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // Compare S xor mask with the registered tag when both are known
     reg  [1:0]   decision_valid;
     reg  [1:0]   decision_pass;
     reg  [1:0]   decision_replay;
@@ -472,9 +580,9 @@ module esf_refill (
     always @(*) begin
         for (i = 0; i < 2; i = i + 1) begin
             sum_now[i] = (result_refill & (res_ctx[0] == i)) ? (res_s ^ mask_value[i]) : mask_value[i];
-            tag_now[i] = (tag_take & (receive_context == i)) ? r_data : tag_value[i];
-            decide[i] = context_busy[i] & (sum_held[i] | (result_refill & (res_ctx[0] == i))) & (tag_held[i] | (tag_take & (receive_context == i)));
-            match[i] = (sum_now[i] == tag_now[i]) & ~read_error[i] & ~(tag_take & (receive_context == i) & r_err);
+            tag_now[i] = tag_value[i];
+            decide[i] = context_busy[i] & (sum_held[i] | (result_refill & (res_ctx[0] == i))) & tag_held[i] & final_written[i];
+            match[i] = (sum_now[i] == tag_now[i]) & ~read_error[i];
         end
     end
 
@@ -564,7 +672,7 @@ module esf_refill (
                     decided[k] <= 1'b1;
                     poisoned[k] <= 1'b1;
                 end
-                if (beat_take & receive_final & (receive_entry == k)) begin
+                if (hold_write_go & head_final & (head_entry == k)) begin
                     hold_full[k] <= 1'b1;
                 end
                 for (p = 0; p < 2; p = p + 1) begin
@@ -658,8 +766,8 @@ module esf_refill (
     wire        read_credit = (cipher_count + read_q + read_qq) < CIPHER_DEPTH;
     wire        read_go = read_active & read_ready & read_credit & ~rewind;
 
-    // The reader has the bank first: a late release would otherwise meet the writer of the next segment
-    assign hold_taken = read_go & (receive_slot[0] == read_slot[0]);
+    // The reader has the bank first, because a late release would otherwise meet the writer of the next segment
+    assign hold_write_go = hold_queue_valid & ~(read_go & (head_bank == read_slot[0]));
     wire        read_next = read_go & (read_beat == 8'd127);
     wire        kill_q = rewind & (read_generation_q == read_generation);
     wire        kill_qq = rewind & (read_generation_qq == read_generation);

@@ -51,9 +51,8 @@ module esf_regs (
     localparam [2:0] LOAD_IDLE = 3'd0;
     localparam [2:0] LOAD_REQUEST = 3'd1;
     localparam [2:0] LOAD_WAIT_H = 3'd2;
-    localparam [2:0] LOAD_START = 3'd3;
-    localparam [2:0] LOAD_POWERS = 3'd4;
-    localparam [2:0] LOAD_CACHE = 3'd5;
+    localparam [2:0] LOAD_POWERS = 3'd3;
+    localparam [2:0] LOAD_CACHE = 3'd4;
 
     // Shadow registers
     reg [31:0]  epoch_shadow;
@@ -84,7 +83,6 @@ module esf_regs (
     reg [24:0]  err_seg;
     reg         irq_q;
     reg [2:0]   load_state;
-    reg [127:0] hash_key;
     reg [1:0]   guard;
 
     wire idle = draining & units_idle;
@@ -268,11 +266,8 @@ module esf_regs (
                 end
                 LOAD_WAIT_H: begin
                     if (key_rsp_valid) begin
-                        load_state <= LOAD_START;
+                        load_state <= LOAD_POWERS;
                     end
-                end
-                LOAD_START: begin
-                    load_state <= LOAD_POWERS;
                 end
                 LOAD_POWERS: begin
                     guard <= 2'd3;
@@ -291,12 +286,6 @@ module esf_regs (
                     end
                 end
             endcase
-        end
-    end
-
-    always @(posedge clk) begin
-        if (key_rsp_valid & (load_state == LOAD_WAIT_H)) begin
-            hash_key <= key_rsp_data;
         end
     end
 
@@ -358,8 +347,9 @@ module esf_regs (
     assign desc_enable = key_valid & ~draining;
     assign spill_blocked = blocked;
     assign key_req_valid = load_state == LOAD_REQUEST;
-    assign mac_key_start = load_state == LOAD_START;
-    assign mac_key_h = hash_key;
+    // The MAC takes H with the start pulse
+    assign mac_key_start = (load_state == LOAD_WAIT_H) & key_rsp_valid;
+    assign mac_key_h = key_rsp_data;
     assign ctr_invalidate = load_accept;
     assign ctr_flush = flush_accept;
     assign irq_level = irq_q;

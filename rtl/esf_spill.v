@@ -21,7 +21,9 @@ module esf_spill (
     output wire         ctr_req_write,
     output wire [24:0]  ctr_req_seg,
     output wire [31:0]  ctr_req_wdata,
+    output wire [2:0]   ctr_req_tag,
     input  wire         ctr_rsp_valid,
+    input  wire [2:0]   ctr_rsp_tag,
     input  wire [31:0]  ctr_rsp_data,
     input  wire         ctr_rsp_err,
 
@@ -120,69 +122,99 @@ module esf_spill (
     wire [24:0] write_seg = seg_table[25*write_entry +: 25];
     wire [24:0] done_seg = seg_table[25*done_entry +: 25];
 
-    // Counter read and commit
-    reg         prep_busy;
-    reg         next_context;
+    // Counter reads, one outstanding for each entry, answered in any order, and the commit
+    // The read taken from the queue waits in a register, so the ordering wait ends at a flop.
+    reg  [7:0]  prepared;
     reg         commit_pending;
     reg  [24:0] commit_seg;
     reg  [31:0] commit_version;
+    reg         counter_pending;
+    reg  [24:0] counter_seg;
+    reg  [2:0]  counter_tag;
 
-    wire counter_read = prep_valid & ~prep_busy & ~commit_pending & ctr_req_ready;
+    wire [2:0] answer_entry = ctr_rsp_tag;
+    wire counter_read = counter_pending & ~commit_pending & ctr_req_ready;
+    wire counter_load = prep_valid & (~counter_pending | counter_read);
     wire commit_issue = commit_pending & ctr_req_ready;
-    wire prep_done = prep_busy & ctr_rsp_valid;
     wire refuse_axi = blocked | ctr_rsp_err;
     wire refuse_wrap = ctr_rsp_data == 32'hFFFF_FFFF;
     wire refuse_now = refuse_axi | refuse_wrap;
 
-    assign ctr_req_valid = commit_pending | (prep_valid & ~prep_busy);
+    assign ctr_req_valid = commit_pending | counter_pending;
     assign ctr_req_write = commit_pending;
-    assign ctr_req_seg = commit_pending ? commit_seg : prep_seg;
+    assign ctr_req_seg = commit_pending ? commit_seg : counter_seg;
     assign ctr_req_wdata = commit_version;
-    assign prep_take = prep_done;
+    assign ctr_req_tag = counter_tag;
+    assign prep_take = counter_load;
 
     always @(posedge clk) begin
         if (rst) begin
-            prep_busy <= 1'b0;
             prep_pointer <= 4'd0;
-            next_context <= 1'b0;
+            counter_pending <= 1'b0;
         end else begin
-            if (counter_read) begin
-                prep_busy <= 1'b1;
-            end
-            if (prep_done) begin
-                prep_busy <= 1'b0;
+            if (counter_load) begin
                 prep_pointer <= prep_pointer + 4'd1;
-                if (~refuse_now) begin
-                    next_context <= ~next_context;
-                end
             end
+            counter_pending <= counter_load | (counter_pending & ~counter_read);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_load) begin
+            counter_seg <= prep_seg;
+            counter_tag <= prep_entry;
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
+            prepared <= 8'd0;
             refused <= 8'd0;
-            context_bit <= 8'd0;
-        end else if (prep_done) begin
-            refused[prep_entry] <= refuse_now;
-            context_bit[prep_entry] <= next_context;
+        end else begin
+            if (counter_load) begin
+                prepared[prep_entry] <= 1'b0;
+            end
+            if (ctr_rsp_valid) begin
+                prepared[answer_entry] <= 1'b1;
+                refused[answer_entry] <= refuse_now;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (prep_done) begin
-            version[prep_entry] <= ctr_rsp_data + 32'd1;
+        if (ctr_rsp_valid) begin
+            version[answer_entry] <= ctr_rsp_data + 32'd1;
         end
     end
 
     // Request keystream blocks
     reg  [6:0]  gen_index;
-    wire        gen_active = gen_pointer != prep_pointer;
+    wire        gen_active = (gen_pointer != prep_pointer) & prepared[gen_entry];
     wire        gen_skip = gen_active & refused[gen_entry];
     wire        keystream_can_reserve;
-    wire        keystream_issue = keystream_req_valid & keystream_req_ready;
+    wire [127:0] gen_block;
+    reg          gen_request_full;
+    reg  [127:0] gen_request_block;
 
-    assign keystream_req_valid = gen_active & ~refused[gen_entry] & keystream_can_reserve;
+    // Hold each request in a register, so that the AES arbiter starts from flops
+    wire        keystream_issue = gen_active & ~refused[gen_entry] & keystream_can_reserve & (~gen_request_full | keystream_req_ready);
+
+    assign keystream_req_valid = gen_request_full;
+    assign keystream_req_data = gen_request_block;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            gen_request_full <= 1'b0;
+        end else begin
+            gen_request_full <= keystream_issue | (gen_request_full & ~keystream_req_ready);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (keystream_issue) begin
+            gen_request_block <= gen_block;
+        end
+    end
 
     esf_iv_block u_gen_block (
         .epoch(epoch),
@@ -190,7 +222,7 @@ module esf_spill (
         .seg(gen_seg),
         .version(version[gen_entry]),
         .counter({24'd0, gen_index + 8'd2}),
-        .block(keystream_req_data)
+        .block(gen_block)
     );
 
     always @(posedge clk) begin
@@ -215,12 +247,32 @@ module esf_spill (
     reg  [127:0] tag_value [0:1];
     reg  [1:0]   tag_full;
 
-    wire mask_active = mask_pointer != prep_pointer;
-    wire mask_skip = mask_active & refused[mask_entry];
-    wire mask_context = context_bit[mask_entry];
-    wire mask_issue = mask_req_valid & mask_req_ready;
+    // Give each written segment its MAC context here, the first stage in order that needs it
+    reg  mask_context;
 
-    assign mask_req_valid = mask_active & ~refused[mask_entry] & (mask_state[mask_context] == MASK_EMPTY);
+    wire mask_active = (mask_pointer != prep_pointer) & prepared[mask_entry];
+    wire mask_skip = mask_active & refused[mask_entry];
+    wire [127:0] mask_block;
+    reg          mask_request_full;
+    reg  [127:0] mask_request_block;
+    wire         mask_issue = mask_active & ~refused[mask_entry] & (mask_state[mask_context] == MASK_EMPTY) & (~mask_request_full | mask_req_ready);
+
+    assign mask_req_valid = mask_request_full;
+    assign mask_req_data = mask_request_block;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            mask_request_full <= 1'b0;
+        end else begin
+            mask_request_full <= mask_issue | (mask_request_full & ~mask_req_ready);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (mask_issue) begin
+            mask_request_block <= mask_block;
+        end
+    end
 
     esf_iv_block u_mask_block (
         .epoch(epoch),
@@ -228,14 +280,22 @@ module esf_spill (
         .seg(mask_seg),
         .version(version[mask_entry]),
         .counter(32'd1),
-        .block(mask_req_data)
+        .block(mask_block)
     );
 
     always @(posedge clk) begin
         if (rst) begin
             mask_pointer <= 4'd0;
-        end else if (mask_skip | mask_issue) begin
-            mask_pointer <= mask_pointer + 4'd1;
+            mask_context <= 1'b0;
+            context_bit <= 8'd0;
+        end else begin
+            if (mask_skip | mask_issue) begin
+                mask_pointer <= mask_pointer + 4'd1;
+            end
+            if (mask_issue) begin
+                mask_context <= ~mask_context;
+                context_bit[mask_entry] <= mask_context;
+            end
         end
     end
 
@@ -299,7 +359,7 @@ module esf_spill (
         .count(mac_count)
     );
 
-    // Open the next segment: staging slot, A and L, while the one before it still streams
+    // Open the next segment (staging slot, A and L) while the one before it still streams
     reg  [3:0]  open_pointer;
     reg         open_step;
     reg  [1:0]  slot_alloc;
@@ -309,7 +369,7 @@ module esf_spill (
     wire [24:0] open_seg = seg_table[25*open_entry +: 25];
     wire        open_context = context_bit[open_entry];
     wire        open_near = (open_pointer == stream_pointer) | (open_pointer == stream_pointer + 4'd1);
-    wire        open_active = (open_pointer != prep_pointer) & open_near;
+    wire        open_active = (open_pointer != prep_pointer) & (open_pointer != mask_pointer) & open_near;
     wire        open_refused = open_active & refused[open_entry];
     wire        open_push = open_active & ~refused[open_entry] & mac_room & (open_step | (slots_used != 3'd4));
     wire        open_take_slot = open_push & ~open_step;
@@ -544,7 +604,7 @@ module esf_spill (
         end
     end
 
-    // Read the staging bank of the oldest written entry: 128 data beats, then the tag as beat 128
+    // Read 128 data beats of the oldest written entry, then its tag as beat 128
     reg  [7:0]   read_beat;
     reg          read_q;
     reg          read_bank_q;
@@ -601,9 +661,12 @@ module esf_spill (
 
     wire [2:0]  aw_entry = aw_pointer[2:0];
     wire [24:0] aw_seg = seg_table[25*aw_entry +: 25];
-    wire        aw_active = aw_pointer != stream_pointer;
-    wire        aw_skip = aw_active & ~good[aw_entry];
-    wire        aw_start = aw_active & good[aw_entry] & ~aw_started;
+    // Compute the addresses while the segment still streams; issue them once its packet has ended well
+    wire        aw_prepared = (aw_pointer != prep_pointer) & prepared[aw_entry] & ~refused[aw_entry];
+    wire        aw_streamed = aw_pointer != stream_pointer;
+    wire        aw_unused = aw_streamed & ~good[aw_entry];
+    wire        aw_start = aw_prepared & ~aw_started & ~aw_unused;
+    wire        aw_skip = aw_unused & (~aw_started | aw_loaded);
     wire        aw_last = aw_valid & aw_ready & (aw_count == 4'd8);
 
     esf_seg_addr u_aw_addr (
@@ -618,7 +681,7 @@ module esf_spill (
         .tag_addr(aw_tag_addr)
     );
 
-    assign aw_valid = aw_loaded;
+    assign aw_valid = aw_loaded & aw_streamed & good[aw_entry];
     assign aw_addr = aw_count[3] ? {aw_tag_addr, 4'd0} : {aw_seg_addr, aw_count[2:0], 8'd0};
     assign aw_len = aw_count[3] ? 8'd0 : 8'd15;
 
@@ -635,12 +698,12 @@ module esf_spill (
             if (aw_start) begin
                 aw_started <= 1'b1;
                 aw_count <= 4'd0;
-            end else if (aw_last) begin
+            end else if (aw_last | aw_skip) begin
                 aw_started <= 1'b0;
             end
             if (aw_addr_done) begin
                 aw_loaded <= 1'b1;
-            end else if (aw_last) begin
+            end else if (aw_last | aw_skip) begin
                 aw_loaded <= 1'b0;
             end else if (aw_valid & aw_ready) begin
                 aw_count <= aw_count + 4'd1;
@@ -790,8 +853,8 @@ module esf_spill (
 
     // Set the completion code
     always @(posedge clk) begin
-        if (prep_done) begin
-            code[prep_entry] <= refuse_axi ? CODE_AXI : (refuse_wrap ? CODE_WRAP : CODE_OK);
+        if (ctr_rsp_valid) begin
+            code[answer_entry] <= refuse_axi ? CODE_AXI : (refuse_wrap ? CODE_WRAP : CODE_OK);
         end
         if (frame_end) begin
             code[stream_entry] <= CODE_FRAME;
