@@ -2,7 +2,7 @@
 module esf_ctr_mshr (
     input  wire         clk,
     input  wire         rst,
-    input  wire [39:0]  ctr_base,
+    input  wire [3:0]   base_offset,
 
     input  wire [7:0]   look_set,
     output wire         look_busy,
@@ -20,20 +20,22 @@ module esf_ctr_mshr (
     input  wire [31:0]  alloc_wdata,
     input  wire [3:0]   alloc_rtag,
     input  wire         alloc_evict,
+    input  wire [35:0]  alloc_address,
 
     output reg          fill_valid,
     input  wire         fill_ready,
     output reg  [39:0]  fill_addr,
 
+    input  wire         install_next,
     input  wire         install_valid,
-    output wire [7:0]   install_set,
-    output wire [14:0]  install_tag,
-    output wire         install_way,
-    output wire [16:0]  install_keep,
-    output wire         install_write,
-    output wire [1:0]   install_word,
-    output wire [31:0]  install_wdata,
-    output wire [3:0]   install_rtag,
+    output reg  [7:0]   install_set,
+    output reg  [14:0]  install_tag,
+    output reg          install_way,
+    output reg  [16:0]  install_keep,
+    output reg          install_write,
+    output reg  [1:0]   install_word,
+    output reg  [31:0]  install_wdata,
+    output reg  [3:0]   install_rtag,
 
     input  wire         evict_issue,
     input  wire [2:0]   evict_issue_index,
@@ -53,6 +55,9 @@ module esf_ctr_mshr (
     reg  [31:0] entry_wdata [0:7];
     reg  [3:0]  entry_rtag  [0:7];
 
+    // line address bits 39:4, ctr_base + line * 16, computed before allocation
+    reg  [35:0] entry_address [0:7];
+
     // fill and eviction response order
     reg  [2:0]  fill_order  [0:7];
     reg  [2:0]  fill_push;
@@ -63,7 +68,9 @@ module esf_ctr_mshr (
 
     wire [7:0]  entry_busy;
     wire [7:0]  set_match;
-    wire [2:0]  install_index;
+    reg  [2:0]  install_index;
+    wire [2:0]  head_pointer;
+    wire [2:0]  head_index;
     wire [2:0]  evict_done_index;
     wire        fill_load;
     reg         fill_pending;
@@ -114,16 +121,24 @@ module esf_ctr_mshr (
 
     assign fill_load = fill_pending & (!fill_valid | fill_ready);
 
-    // head of the fill order
-    assign install_index = fill_order[fill_pop];
-    assign install_set = entry_set[install_index];
-    assign install_tag = entry_tag[install_index];
-    assign install_way = entry_way[install_index];
-    assign install_keep = entry_keep[install_index];
-    assign install_write = entry_write[install_index];
-    assign install_word = entry_word[install_index];
-    assign install_wdata = entry_wdata[install_index];
-    assign install_rtag = entry_rtag[install_index];
+    // Register the head of the fill order one cycle before its install. The head entry is stable from its fill
+    // handshake to its install; an install in the same cycle moves the head one place on.
+    assign head_pointer = fill_pop + {2'd0, install_valid};
+    assign head_index = fill_order[head_pointer];
+
+    always @(posedge clk) begin
+        if (install_next) begin
+            install_index <= head_index;
+            install_set <= entry_set[head_index];
+            install_tag <= entry_tag[head_index];
+            install_way <= entry_way[head_index];
+            install_keep <= entry_keep[head_index];
+            install_write <= entry_write[head_index];
+            install_word <= entry_word[head_index];
+            install_wdata <= entry_wdata[head_index];
+            install_rtag <= entry_rtag[head_index];
+        end
+    end
 
     assign evict_done_index = evict_order[evict_pop];
 
@@ -165,6 +180,7 @@ module esf_ctr_mshr (
             entry_word[free_first] <= alloc_word;
             entry_wdata[free_first] <= alloc_wdata;
             entry_rtag[free_first] <= alloc_rtag;
+            entry_address[free_first] <= alloc_address;
         end
     end
 
@@ -179,9 +195,10 @@ module esf_ctr_mshr (
         end
     end
 
+    // Load the line address stored at allocation; no add in this path
     always @(posedge clk) begin
         if (fill_load) begin
-            fill_addr <= ctr_base + {13'd0, entry_tag[fill_index], entry_set[fill_index], 4'd0};
+            fill_addr <= {entry_address[fill_index], base_offset};
         end
     end
 

@@ -69,6 +69,10 @@ module esf_ctrcache (
     reg  [7:0]   sweep_set;
     reg          flush_way;
     reg  [255:0] lru;
+    reg          request_lru;
+    reg          lru_write_q;
+    reg  [7:0]   lru_set_q;
+    reg          lru_value_q;
 
     // commands and write-back accounting
     reg          invalidate_pending;
@@ -78,6 +82,16 @@ module esf_ctrcache (
     // owner of the eviction in the register
     reg          evict_flush;
     reg  [2:0]   evict_owner;
+
+    // Line addresses, ctr_base + line * 16, added in two stages: bits 15:4 and 26:16 first, then the carries.
+    // Address bit 4 + k is line bit k.
+    reg  [12:0]  request_address_low;
+    reg  [11:0]  request_address_middle;
+    reg  [35:0]  request_address;
+    reg  [22:0]  evict_line_q;
+    reg  [12:0]  evict_address_low;
+    reg  [11:0]  evict_address_middle;
+    reg          evict_load;
 
     // fill response register
     reg          install_valid;
@@ -124,7 +138,7 @@ module esf_ctrcache (
     wire         hit_way = hit1;
 
     // victim choice: an invalid way first, else the LRU way
-    wire         victim_way = !tag_word[16] ? 1'b0 : (!tag_word[33] ? 1'b1 : lru[request_set]);
+    wire         victim_way = !tag_word[16] ? 1'b0 : (!tag_word[33] ? 1'b1 : request_lru);
     wire [16:0]  victim_entry = victim_way ? tag_word[33:17] : tag_word[16:0];
     wire [16:0]  keep_entry = victim_way ? tag_word[16:0] : tag_word[33:17];
     wire         victim_dirty = victim_entry[16] & victim_entry[15];
@@ -133,7 +147,6 @@ module esf_ctrcache (
     wire         flush_dirty0 = tag_word[16] & tag_word[15];
     wire         flush_dirty1 = tag_word[33] & tag_word[32];
     wire         flush_next_way = !flush_dirty0;
-    wire [14:0]  flush_tag = flush_way ? tag_word[31:17] : tag_word[14:0];
 
     // install of a returned fill
     wire [16:0]  install_entry = install_err ? 17'd0 : {1'b1, install_write, install_tag};
@@ -147,6 +160,7 @@ module esf_ctrcache (
 
     // eviction accounting and sweep states
     wire         evict_handshake = evict_valid & evict_ready;
+    wire         evict_full = evict_valid | evict_load;
     wire         flush_response = evict_rsp_valid & (flush_outstanding != 10'd0);
     wire         mshr_evict_done = evict_rsp_valid & (flush_outstanding == 10'd0);
     wire         sweeping = (state == STATE_INVALIDATE) | (state == STATE_FLUSH_TAG) | (state == STATE_FLUSH_LOOK) |
@@ -227,7 +241,7 @@ module esf_ctrcache (
                         data0_ce = !hit_way;
                         data1_ce = hit_way;
                     end else if (victim_dirty) begin
-                        if (mshr_any_free & !evict_valid) begin
+                        if (mshr_any_free & !evict_full) begin
                             data0_ce = !victim_way;
                             data1_ce = victim_way;
                         end
@@ -265,7 +279,7 @@ module esf_ctrcache (
                     data1_addr = sweep_set;
                     tag_addr = sweep_set;
                     if (flush_dirty0 | flush_dirty1) begin
-                        if (!evict_valid) begin
+                        if (!evict_full) begin
                             data0_ce = !flush_next_way;
                             data1_ce = flush_next_way;
                         end
@@ -336,7 +350,7 @@ module esf_ctrcache (
                             state <= STATE_DATA;
                         end
                     end else if (victim_dirty) begin
-                        if (mshr_any_free & !evict_valid & !hold) begin
+                        if (mshr_any_free & !evict_full & !hold) begin
                             state <= STATE_EVICT;
                         end
                     end else if (mshr_any_free) begin
@@ -389,7 +403,7 @@ module esf_ctrcache (
 
                 STATE_FLUSH_SCAN: begin
                     if (flush_dirty0 | flush_dirty1) begin
-                        if (!evict_valid) begin
+                        if (!evict_full) begin
                             state <= STATE_FLUSH_COPY;
                         end
                     end else if (sweep_set == 8'd255) begin
@@ -406,7 +420,7 @@ module esf_ctrcache (
 
                 // flush drain; unused state codes leave through it too
                 default: begin
-                    if (!evict_valid & (flush_outstanding == 10'd0)) begin
+                    if (!evict_full & (flush_outstanding == 10'd0)) begin
                         state <= STATE_IDLE;
                     end
                 end
@@ -436,7 +450,7 @@ module esf_ctrcache (
         end
 
         // clear the dirty bit of the way being copied out
-        if ((state == STATE_FLUSH_SCAN) & (flush_dirty0 | flush_dirty1) & !evict_valid) begin
+        if ((state == STATE_FLUSH_SCAN) & (flush_dirty0 | flush_dirty1) & !evict_full) begin
             flush_way <= flush_next_way;
             if (flush_next_way) begin
                 tag_word[32] <= 1'b0;
@@ -458,15 +472,38 @@ module esf_ctrcache (
     wire         lru_write = (install_valid & !install_err) | ((state == STATE_DECIDE) & hit & !hold);
     wire [7:0]   lru_set = install_valid ? install_set : request_set;
     wire         lru_value = install_valid ? !install_way : !hit_way;
-    wire [15:0]  lru_row = 16'd1 << lru_set[7:4];
-    wire [15:0]  lru_column = 16'd1 << lru_set[3:0];
+
+    // Register the update, so that the 256 bits are written one cycle later. The next lookup of the same set reads
+    // the bit in LOOK, at least two cycles after an install (set lock, install hold in IDLE) and four after a hit.
+    always @(posedge clk) begin
+        if (rst) begin
+            lru_write_q <= 1'b0;
+        end else begin
+            lru_write_q <= lru_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        lru_set_q <= lru_set;
+        lru_value_q <= lru_value;
+    end
+
+    wire [15:0]  lru_row = 16'd1 << lru_set_q[7:4];
+    wire [15:0]  lru_column = 16'd1 << lru_set_q[3:0];
+
+    // Read the bit of the request's set in LOOK; nothing writes that set until DECIDE ends
+    always @(posedge clk) begin
+        if (state == STATE_LOOK) begin
+            request_lru <= lru[request_set];
+        end
+    end
 
     genvar set;
     generate
         for (set = 0; set < 256; set = set + 1) begin : lru_bit
             always @(posedge clk) begin
-                if (lru_write & lru_row[set / 16] & lru_column[set % 16]) begin
-                    lru[set] <= lru_value;
+                if (lru_write_q & lru_row[set / 16] & lru_column[set % 16]) begin
+                    lru[set] <= lru_value_q;
                 end
             end
         end
@@ -509,25 +546,72 @@ module esf_ctrcache (
         end
     end
 
-    // eviction register
+    // Add ctr_base to the request line. The request register holds its line from acceptance, at least two cycles
+    // before DECIDE, where the first allocation can take the address; ctr_base changes only while the cache is idle.
+    wire         request_carry = request_address_middle[11] | (&request_address_middle[10:0] & request_address_low[12]);
+
+    always @(posedge clk) begin
+        request_address_low <= {1'b0, ctr_base[15:4]} + {1'b0, request_seg[13:2]};
+        request_address_middle <= {1'b0, ctr_base[26:16]} + {1'b0, request_seg[24:14]};
+        request_address[11:0] <= request_address_low[11:0];
+        request_address[22:12] <= request_address_middle[10:0] + {10'd0, request_address_low[12]};
+        request_address[35:23] <= ctr_base[39:27] + {12'd0, request_carry};
+    end
+
+    // Load the eviction register in two steps: the data in EVICT or FLUSH_COPY, the cycle after the read; the
+    // address and evict_valid one cycle later (evict_load), when the add is done.
+    always @(posedge clk) begin
+        if (rst) begin
+            evict_load <= 1'b0;
+        end else begin
+            evict_load <= (state == STATE_EVICT) | (state == STATE_FLUSH_COPY);
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             evict_valid <= 1'b0;
-        end else if ((state == STATE_EVICT) | (state == STATE_FLUSH_COPY)) begin
+        end else if (evict_load) begin
             evict_valid <= 1'b1;
         end else if (evict_ready) begin
             evict_valid <= 1'b0;
         end
     end
 
-    // line of the eviction: the victim of a miss, or the way copied out by a flush
+    // Register the line of the eviction: the victim of a miss in DECIDE, or the way to copy out in FLUSH_SCAN.
+    // The next state (EVICT or FLUSH_COPY) adds its low parts and does not load it.
+    always @(posedge clk) begin
+        if (state == STATE_DECIDE) begin
+            evict_line_q <= {victim_entry[14:0], request_set};
+        end
+        if (state == STATE_FLUSH_SCAN) begin
+            evict_line_q <= {flush_next_way ? tag_word[31:17] : tag_word[14:0], sweep_set};
+        end
+    end
+
+    // add ctr_base to the eviction line
+    always @(posedge clk) begin
+        evict_address_low <= {1'b0, ctr_base[15:4]} + {1'b0, evict_line_q[11:0]};
+        evict_address_middle <= {1'b0, ctr_base[26:16]} + {1'b0, evict_line_q[22:12]};
+    end
+
+    wire         evict_carry = evict_address_middle[11] | (&evict_address_middle[10:0] & evict_address_low[12]);
+
+    always @(posedge clk) begin
+        if (evict_load) begin
+            evict_addr[3:0] <= ctr_base[3:0];
+            evict_addr[15:4] <= evict_address_low[11:0];
+            evict_addr[26:16] <= evict_address_middle[10:0] + {10'd0, evict_address_low[12]};
+            evict_addr[39:27] <= ctr_base[39:27] + {12'd0, evict_carry};
+        end
+    end
+
+    // line data of the eviction: the victim of a miss, or the way copied out by a flush
     wire         flush_copy = (state == STATE_FLUSH_COPY);
-    wire [22:0]  evict_line = flush_copy ? {flush_tag, sweep_set} : {victim_entry[14:0], request_set};
     wire         evict_way = flush_copy ? flush_way : victim_way;
 
     always @(posedge clk) begin
         if ((state == STATE_EVICT) | flush_copy) begin
-            evict_addr <= ctr_base + {13'd0, evict_line, 4'd0};
             evict_data <= evict_way ? data1_rdata : data0_rdata;
         end
     end
@@ -566,7 +650,7 @@ module esf_ctrcache (
     esf_ctr_mshr u_mshr (
         .clk               (clk),
         .rst               (rst),
-        .ctr_base          (ctr_base),
+        .base_offset       (ctr_base[3:0]),
         .look_set          (request_set),
         .look_busy         (mshr_look_busy),
         .any_free          (mshr_any_free),
@@ -582,9 +666,11 @@ module esf_ctrcache (
         .alloc_wdata       (request_wdata),
         .alloc_rtag        (request_tag),
         .alloc_evict       (state == STATE_EVICT),
+        .alloc_address     (request_address),
         .fill_valid        (fill_valid),
         .fill_ready        (fill_ready),
         .fill_addr         (fill_addr),
+        .install_next      (fill_rsp_valid),
         .install_valid     (install_valid),
         .install_set       (install_set),
         .install_tag       (install_tag),
