@@ -560,6 +560,8 @@ module esf_refill (
     end
 
     // Compare S xor mask with the registered tag when both are known
+    // The compare starts from the mask register, one cycle after the MAC result, because the result comes
+    // from the slice stack and a compare in its own cycle missed 937.5 ps at SS after placement.
     reg  [1:0]   decision_valid;
     reg  [1:0]   decision_pass;
     reg  [1:0]   decision_replay;
@@ -579,9 +581,9 @@ module esf_refill (
 
     always @(*) begin
         for (i = 0; i < 2; i = i + 1) begin
-            sum_now[i] = (result_refill & (res_ctx[0] == i)) ? (res_s ^ mask_value[i]) : mask_value[i];
+            sum_now[i] = mask_value[i];
             tag_now[i] = tag_value[i];
-            decide[i] = context_busy[i] & (sum_held[i] | (result_refill & (res_ctx[0] == i))) & tag_held[i] & final_written[i];
+            decide[i] = context_busy[i] & sum_held[i] & tag_held[i] & final_written[i];
             match[i] = (sum_now[i] == tag_now[i]) & ~read_error[i];
         end
     end
