@@ -78,7 +78,8 @@
       "+test=apb_reset",
       "+test=ordering",
       "+test=backpressure",
-      "+test=channel"
+      "+test=channel",
+      "+test=lru"
     ]
   },
   "spec": "doc/spec.rst",

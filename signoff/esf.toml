@@ -2,11 +2,11 @@
 include = "signoff/esf.limits.toml"
 design = "design.json"
 
-# Placeholder paths until the flow writes its outputs
+# Synthesised netlist, final database and GDS
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/backend/6_final.odb"
+gds = "build/backend/6_final.gds"
 
 # SRAM macros: the kit's, and an own model where the kit's is an empty stub
 [[macro]]
@@ -23,12 +23,10 @@ model = ["rtl/models/fakeram7_128x64.v"]
 [[mode]]
 name = "func"
 sdc = ["flow/esf.sdc"]
-vars = { ESF_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/esf.sdc"]
-vars = { ESF_MODE = "shift" }
 
 # Scan chains are stitched in the layout; functional mode holds scan_en low
 [[inserted]]

@@ -363,6 +363,9 @@ module esf_tb;
   int unsigned counter_outstanding_max = 0;
   int unsigned w_beats_open = 0;
   int unsigned aes_key_requests = 0;
+  int unsigned fill_count [logic [39:0]];
+  logic [39:0] eviction_expected = 40'h0;
+  bit          eviction_armed = 1'b0;
 
   // Addresses of a segment under the working copies
   function automatic logic [39:0] seg_address(input logic [24:0] seg, input int unsigned block);
@@ -778,7 +781,11 @@ module esf_tb;
     int          index;
     if (m_axi_awid == 4'd1) begin
       offset = m_axi_awaddr - work_ctr_base;
-      if (offset[39:27] != 0 || m_axi_awlen != 8'd0) fail($sformatf("eviction at %h length %0d outside the counter lines", m_axi_awaddr, m_axi_awlen + 1));
+      if (offset[39:27] != 0 || m_axi_awlen != 8'd0)
+        fail($sformatf("eviction at %h length %0d outside the counter lines", m_axi_awaddr, m_axi_awlen + 1));
+      if (eviction_armed && m_axi_awaddr !== eviction_expected)
+        fail($sformatf("eviction of the line at %h, expected the least recently used line at %h", m_axi_awaddr, eviction_expected));
+      eviction_armed = 1'b0;
       counter_outstanding++;
       if (counter_outstanding > counter_outstanding_max) counter_outstanding_max = counter_outstanding;
       return;
@@ -826,7 +833,9 @@ module esf_tb;
     int unsigned step;
     if (m_axi_arid == 4'd1) begin
       offset = m_axi_araddr - work_ctr_base;
-      if (offset[39:27] != 0 || m_axi_arlen != 8'd0) fail($sformatf("fill at %h length %0d outside the counter lines", m_axi_araddr, m_axi_arlen + 1));
+      if (offset[39:27] != 0 || m_axi_arlen != 8'd0)
+        fail($sformatf("fill at %h length %0d outside the counter lines", m_axi_araddr, m_axi_arlen + 1));
+      fill_count[m_axi_araddr] = (fill_count.exists(m_axi_araddr) ? fill_count[m_axi_araddr] : 0) + 1;
       counter_outstanding++;
       if (counter_outstanding > counter_outstanding_max) counter_outstanding_max = counter_outstanding;
       return;
@@ -1058,7 +1067,8 @@ module esf_tb;
             spill_done_valid !== 1'b0 || aes_req_valid !== 1'b0 || aes_rsp_ready !== 1'b0 ||
             m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0 ||
             m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0)
-          fail_once("core reset outputs", $sformatf("valid or ready high during core reset: desc %b%b data %b refill %b done %b aes %b%b axi %b%b%b%b%b",
+          fail_once("core reset outputs",
+                    $sformatf("valid or ready high during core reset: desc %b%b data %b refill %b done %b aes %b%b axi %b%b%b%b%b",
                          spill_desc_ready, refill_desc_ready, spill_ready, refill_valid, spill_done_valid, aes_req_valid,
                          aes_rsp_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready));
       end
@@ -1527,7 +1537,7 @@ module esf_tb;
   endtask
 
   // Measure the verify decision of one uncontended refill
-  task automatic measure_verify(input logic [24:0] seg, input bit corrupt_first, inout int unsigned worst);
+  task automatic measure_verify(input logic [24:0] seg, input int unsigned corrupt_reads, inout int unsigned worst);
     int unsigned beats;
     int unsigned last_edge;
     int unsigned start;
@@ -1538,15 +1548,14 @@ module esf_tb;
     armed = 1'b0;
     released = 1'b0;
     start = cycle;
-    if (corrupt_first) begin
-      u_mem.corrupt_read(seg_address(seg, 127), 1);
-      refill(seg, REFILL_DATA, 2);
-    end
-    else refill(seg);
+    u_mem.corrupt_read(seg_address(seg, 127), corrupt_reads);
+    if (corrupt_reads > replay_max) refill(seg, REFILL_POISON, 1 + replay_max);
+    else refill(seg, REFILL_DATA, 1 + corrupt_reads);
     while (!released) begin
       @(posedge clk);
       if (armed && (refill_valid === 1'b1 || (m_axi_arvalid === 1'b1 && m_axi_arid == 4'd0))) begin
-        note($sformatf("seg %h: %s %0d cycles after the last R beat", seg, refill_valid ? "release" : "replay", cycle - last_edge));
+        note($sformatf("seg %h: %s %0d cycles after the last R beat", seg,
+                       refill_valid ? (refill_poison ? "poison" : "release") : "replay", cycle - last_edge));
         if (cycle - last_edge > worst) worst = cycle - last_edge;
         armed = 1'b0;
         if (refill_valid === 1'b1) released = 1'b1;
@@ -1611,9 +1620,16 @@ module esf_tb;
     wait_quiet("mixed");
     segment_figure("seg_cycles", mixed_segment_cycles(mark, 2));
 
-    // Verify decision without contention; the third refill replays once
+    // Verify decision without contention: release, replay, and poison after the last replay
     verify_worst = 0;
-    for (int k = 0; k < 4; k++) measure_verify(base + 16 + k, k == 2, verify_worst);
+    measure_verify(base + 16, 0, verify_worst);
+    measure_verify(base + 17, 1, verify_worst);
+    reg_write(REG_REPLAY_MAX, 32'h0);
+    replay_max = 0;
+    measure_verify(base + 18, 1, verify_worst);
+    reg_write(REG_REPLAY_MAX, 32'h3);
+    replay_max = 3;
+    clear_errors(7'h7F);
     $display("FIGURE verify_cycles %0d", verify_worst);
     if (verify_worst == 0 || verify_worst > 8) fail($sformatf("verify_cycles %0d, target at most 8", verify_worst));
 
@@ -1707,6 +1723,28 @@ module esf_tb;
     refill(line_x);
     wait_quiet("refill of line 9/42");
 
+    // The least recently used way is evicted; spill and refill lookups both count as use
+    peers_fast();
+    spill(seg_of(1, 44, 0));
+    wait_quiet("LRU: first line");
+    spill(seg_of(2, 44, 0));
+    wait_quiet("LRU: second line");
+    spill(seg_of(1, 44, 1));
+    wait_quiet("LRU: first line again");
+    eviction_expected = ctr_address(seg_of(2, 44, 0));
+    eviction_armed = 1'b1;
+    spill(seg_of(3, 44, 0));
+    wait_quiet("LRU: third line");
+    if (eviction_armed) fail("LRU: no eviction for the third line of set 44");
+    refill(seg_of(1, 44, 0));
+    wait_quiet("LRU: refill of the first line");
+    eviction_expected = ctr_address(seg_of(3, 44, 0));
+    eviction_armed = 1'b1;
+    spill(seg_of(4, 44, 0));
+    wait_quiet("LRU: fourth line");
+    if (eviction_armed) fail("LRU: no eviction for the fourth line of set 44");
+    eviction_armed = 1'b0;
+
     // FLUSH and KEY_LOAD need IDLE
     peers_fast();
     spill(seg_of(13, 43, 0));
@@ -1770,6 +1808,31 @@ module esf_tb;
     check_errors("replays");
     clear_errors(7'h7F);
 
+    // Replays of queued refills, with the read address channel and the AES engine stalling
+    u_mem.ar_ready_percent = 50;
+    u_aes.stall_percent = 60;
+    u_mem.corrupt_read(seg_address(segs[0], 17), 1);
+    u_mem.corrupt_read(tag_address(segs[2]), 2);
+    u_mem.corrupt_read(seg_address(segs[4], 120), 1);
+    u_mem.corrupt_read(seg_address(segs[6], 64), 1);
+    u_mem.corrupt_read(tag_address(segs[8]), 1);
+    refill(segs[0], REFILL_DATA, 2);
+    refill(segs[2], REFILL_DATA, 3);
+    refill(segs[4], REFILL_DATA, 2);
+    refill(segs[6], REFILL_DATA, 2);
+    refill(segs[8], REFILL_DATA, 2);
+    refill(segs[0]);
+    wait_quiet("replays of queued refills");
+    u_mem.ar_ready_percent = 100;
+    u_aes.stall_percent = 0;
+    u_mem.clear_faults();
+
+    // A replay decided while the next refill's reads are issued
+    for (int early = 0; early < 30; early++) begin
+      refill_near_decision(segs[1 + early % 2], segs[5], early);
+    end
+    u_mem.clear_faults();
+
     // No replay
     reg_write(REG_REPLAY_MAX, 32'h0);
     replay_max = 0;
@@ -1801,6 +1864,22 @@ module esf_tb;
     check_errors("replay counts");
     clear_errors(7'h7F);
     finish_checks();
+  endtask
+
+  // Refill one segment with a replay, and offer the next refill a given number of beats before its last R beat
+  task automatic refill_near_decision(input logic [24:0] replayed, input logic [24:0] next, input int unsigned early_beats);
+    int unsigned beats;
+    int unsigned start;
+    u_mem.corrupt_read(seg_address(replayed, 127), 1);
+    refill(replayed, REFILL_DATA, 2);
+    beats = 0;
+    start = cycle;
+    while (beats + early_beats < 129 && cycle - start < 5000) begin
+      @(posedge clk);
+      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && m_axi_rid == 4'd0) beats++;
+    end
+    refill(next);
+    wait_quiet("refill offered near a replay decision");
   endtask
 
   // Recover from SPILL_BLOCKED with a new epoch
@@ -2263,6 +2342,20 @@ module esf_tb;
     if (irq !== 1'b0) fail("irq high after ERR_STATUS was cleared");
     wait_quiet("traffic through APB resets");
 
+    // An error set after the last access survives an APB reset, after an odd and an even number of accesses
+    wait_quiet("traffic through APB resets");
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity == 1) reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "extra access");
+      clear_errors(7'h7F);
+      spill(segs[0], 3);
+      wait_quiet("FRAME before an APB reset");
+      #1.3;
+      pulse_apb_reset(reset_min_ns);
+      repeat (2) @(posedge pclk);
+      check_errors("error set before an APB reset");
+    end
+    clear_errors(7'h7F);
+
     // Both resets together from a random point of the traffic
     for (int i = 0; i < 4; i++) begin
       refill(segs[i]);
@@ -2526,7 +2619,7 @@ module esf_tb;
   task automatic test_channel();
     logic [127:0] key;
     logic [127:0] first_block;
-    logic [24:0]  shared_seg;
+    logic [24:0]  common_seg;
     logic [24:0]  repeated;
     key = be(128'h1f2e3d4c5b6a79880123456789abcdef);
     start_run("channel", key, 90000);
@@ -2534,17 +2627,17 @@ module esf_tb;
     sw_start(key, 32'h0000_B00B, 3'd5, SEG_BASE, TAG_BASE, CTR_BASE);
 
     // One segment and version under channels 5 and 2
-    shared_seg = seg_of(80, 200, 0);
-    spill(shared_seg);
+    common_seg = seg_of(80, 200, 0);
+    spill(common_seg);
     wait_quiet("channel 5");
-    first_block = u_mem.peek(seg_address(shared_seg, 0));
+    first_block = u_mem.peek(seg_address(common_seg, 0));
     sw_shadows(32'h0000_B00B, 3'd2, SEG_BASE, TAG_BASE, CTR_BASE);
     sw_drain();
     sw_key_load();
-    spill(shared_seg);
+    spill(common_seg);
     wait_quiet("channel 2");
-    if (stored[shared_seg].version != 1) fail("channel case: version is not the same under both channels");
-    if (u_mem.peek(seg_address(shared_seg, 0)) === first_block) fail("channel 2 gives the ciphertext of channel 5");
+    if (stored[common_seg].version != 1) fail("channel case: version is not the same under both channels");
+    if (u_mem.peek(seg_address(common_seg, 0)) === first_block) fail("channel 2 gives the ciphertext of channel 5");
 
     // KEY_LOAD drops dirty counter lines: the next spill counts from memory
     repeated = seg_of(80, 201, 1);
@@ -2713,6 +2806,48 @@ module esf_tb;
     run_step(STEP_REG_EXPECT);
   endtask
 
+  // Run 12: LRU replacement in every set, with refused spills whose counter lookups allocate clean lines
+  task automatic test_lru();
+    logic [127:0] key;
+    logic [24:0]  line_seg [4];
+    int unsigned  order [10];
+    int unsigned  expected_fills [4];
+    int unsigned  start;
+    key = be(128'h2718281828459045235360287471352f);
+    start_run("lru", key, 90000);
+    sw_start(key, 32'h0000_C00C, 3'd3, SEG_BASE, TAG_BASE, CTR_BASE);
+
+    // Lines A, B, C, D of each set hold 0xFFFF_FFFF, so each spill is refused with WRAP after its lookup
+    for (int set = 0; set < 256; set++) begin
+      for (int line = 0; line < 4; line++) begin
+        for (int word = 0; word < 4; word++) preload_counter(seg_of(90 + line, set, word), 32'hFFFF_FFFF);
+      end
+    end
+
+    // Access order per set: A B A C A B B D B A; the least recently used way is the victim each time.
+    // The sets take turns, so that an LRU bit written for another set shows.
+    order = '{0, 1, 0, 2, 0, 1, 1, 3, 1, 0};
+    expected_fills = '{2, 2, 1, 1};
+    fill_count.delete();
+    start = cycle;
+    for (int step = 0; step < 10; step++) begin
+      for (int set = 0; set < 256; set++) spill(seg_of(90 + order[step], set, step % 4), 1);
+    end
+    wait_quiet("lookups in every set", 80000);
+    note($sformatf("2560 lookups in %0d cycles", cycle - start));
+    for (int set = 0; set < 256; set++) begin
+      for (int line = 0; line < 4; line++) begin
+        logic [39:0] address;
+        address = ctr_address(seg_of(90 + line, set, 0));
+        if ((fill_count.exists(address) ? fill_count[address] : 0) != expected_fills[line])
+          fail($sformatf("set %0d line %0d filled %0d times, expected %0d with LRU replacement", set, line,
+                         fill_count.exists(address) ? fill_count[address] : 0, expected_fills[line]));
+      end
+    end
+    clear_errors(7'h7F);
+    finish_checks();
+  endtask
+
   initial begin : main
     string test;
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -2730,6 +2865,7 @@ module esf_tb;
       "ordering": test_ordering();
       "backpressure": test_backpressure();
       "channel": test_channel();
+      "lru": test_lru();
       default: fail($sformatf("unknown test %s", test));
     endcase
     note($sformatf("run %s: %0d spills and %0d refills completed, %0d errors", test, spill_done_count, refill_done_count, error_count));

@@ -27,7 +27,6 @@ module esf_tb_aes_engine (
   } response_t;
 
   response_t pending [$];
-  int unsigned requests = 0;
 
   // Request side seen at the previous edge, for the hold check
   logic         last_valid = 1'b0;
@@ -64,7 +63,6 @@ module esf_tb_aes_engine (
     // Take a request; the engine has no reset
     if (req_valid === 1'b1 && req_ready) begin
       pending.push_back('{aes_encrypt(round_keys, req_data), req_id, cycle + latency});
-      requests <= requests + 1;
     end
 
     // Retire the response taken at this edge

@@ -15,9 +15,7 @@ module esf_tb_apb_master (
 );
   import esf_tb_pkg::*;
 
-  int unsigned pclk_cycle = 0;
   int unsigned timeout_cycles = 2000;
-  bit          busy = 1'b0;
 
   // Requests are served one at a time by one process, in order
   typedef struct {
@@ -44,8 +42,6 @@ module esf_tb_apb_master (
     pstrb = 4'h0;
   end
 
-  always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
-
   // One access; with start_now the setup phase begins at once, else after the next pclk edge
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                         input logic [3:0] strobe, input bit start_now,
@@ -54,7 +50,6 @@ module esf_tb_apb_master (
     read_data = 32'h0;
     error = 1'b0;
     aborted = 1'b0;
-    busy = 1'b1;
 
     // Setup phase; signals change 1 ns after an edge
     if (!start_now) begin
@@ -99,7 +94,6 @@ module esf_tb_apb_master (
     #1;
     psel = 1'b0;
     penable = 1'b0;
-    busy = 1'b0;
   endtask
 
   initial begin : server

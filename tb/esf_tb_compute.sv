@@ -75,10 +75,6 @@ module esf_tb_compute (
     return consumed.exists(serial);
   endfunction
 
-  function automatic bit spill_idle();
-    return packets.size() == 0 && spill_descriptors.size() == 0 && !spill_valid && !spill_desc_valid;
-  endfunction
-
   always @(posedge clk) begin
     // Spill data: the source is not reset and keeps its beat while the port is in reset
     if (spill_valid && spill_ready === 1'b1 && packets.size() > 0) begin
