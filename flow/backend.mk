@@ -1,0 +1,127 @@
+# Back end of esf: clock tree, routing, ECO, final layout, hand-off views and their checks
+
+BACKEND_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BACKEND        ?= $(BACKEND_ROOT)/build/backend
+PLACED         ?= $(BACKEND_ROOT)/build/flow/3_place.odb
+PLACED_CHAINS  ?= $(dir $(PLACED))reports/scan_chains.txt
+BACKEND_OR     ?= $(shell command -v openroad)
+BACKEND_THREADS ?= 8
+BACKEND_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+# ROUTE_ANYWAY=1 routes in detail after a global route that misses the timing bar (a trial pass)
+ROUTE_ANYWAY   ?= 0
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Run one back-end step: the log goes to build/backend/logs/NAME.log
+# Repair and the ECO see SS and FF together; checks and views load one corner a session.
+BACKEND_ENV = ESF_BUILD=$(BACKEND) PYTHON_EXE=$(BACKEND_PYTHON)
+BACKEND_RUN = $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS)
+define backend_step
+	@mkdir -p $(BACKEND)/logs $(BACKEND)/reports
+	@echo "esf: $(1) ($(notdir $@))"
+	@cd $(BACKEND_ROOT) && $(BACKEND_ENV) $(2) $(BACKEND_RUN) $(3) > $(BACKEND)/logs/$(1).log 2>&1 || \
+	  { tail -30 $(BACKEND)/logs/$(1).log; false; }
+	@grep -h "^esf:" $(BACKEND)/logs/$(1).log || true
+endef
+
+.PHONY: cts route eco final views signoff-run check-clock check-scan check-clock-fail check-scan-fail
+
+# Clock tree and repair after it
+cts: $(BACKEND)/4_cts.odb
+
+# Take the placed database with the stitch report of its chains
+$(BACKEND)/3_place.odb: $(PLACED)
+	@mkdir -p $(BACKEND)
+	cp $< $@
+	cp $(PLACED_CHAINS) $(BACKEND)/scan_chains.txt
+
+$(BACKEND)/4_cts.odb: $(BACKEND)/3_place.odb $(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_ROOT)/flow/esf.sdc
+	$(call backend_step,cts,ESF_CORNERS="ss ff",flow/cts.tcl)
+
+# Global route, repair, antennas, detailed route
+route: $(BACKEND)/5_2_route.odb
+
+$(BACKEND)/5_1_grt.odb: $(BACKEND)/4_cts.odb $(BACKEND_ROOT)/flow/route.tcl
+	$(call backend_step,global_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=global ESF_ROUTE_ANYWAY=$(ROUTE_ANYWAY),flow/route.tcl)
+	@grep -h "^Total  " $(BACKEND)/logs/global_route.log | tail -1 | sed 's/^/esf: global route resources, usage, use, overflow (H \/ V \/ all): /'
+
+$(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
+	$(call backend_step,detail_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail,flow/route.tcl)
+
+# ECO on the routed database for what the extracted layout still misses
+eco: $(BACKEND)/5_3_eco.odb
+
+$(BACKEND)/5_2_route.spef: $(BACKEND)/5_2_route.odb $(BACKEND_ROOT)/flow/eco.tcl
+	$(call backend_step,eco_extract,ESF_CORNERS=ss ESF_ECO_STEP=extract,flow/eco.tcl)
+
+$(BACKEND)/5_3_eco.odb: $(BACKEND)/5_2_route.spef
+	$(call backend_step,eco,ESF_CORNERS="ss ff" ESF_ECO_STEP=repair,flow/eco.tcl)
+
+# Fill, final database, DEF, netlist and GDS
+final: $(BACKEND)/6_final.gds
+
+$(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v: $(BACKEND)/5_3_eco.odb $(BACKEND_ROOT)/flow/final.tcl
+	$(call backend_step,final,ESF_CORNERS=ss,flow/final.tcl)
+
+# Hand-off views: SPEF, LEF abstract, SS and FF Liberty, SDC of each mode
+VIEWS := $(BACKEND)/views
+views: $(VIEWS)/esf.spef $(VIEWS)/esf.lef $(VIEWS)/esf_ss.lib $(VIEWS)/esf_ff.lib $(VIEWS)/esf_func.sdc $(VIEWS)/esf_shift.sdc
+
+$(VIEWS)/esf.spef: $(BACKEND)/6_final.odb $(BACKEND_ROOT)/flow/views.tcl
+	$(call backend_step,views_spef,ESF_CORNERS=ss ESF_VIEW=spef,flow/views.tcl)
+
+$(VIEWS)/esf.lef: $(BACKEND)/6_final.odb $(BACKEND_ROOT)/flow/views.tcl
+	$(call backend_step,views_lef,ESF_CORNERS=ss ESF_VIEW=lef,flow/views.tcl)
+
+$(VIEWS)/esf_%.lib: $(VIEWS)/esf.spef
+	$(call backend_step,views_lib_$*,ESF_CORNERS=$* ESF_VIEW=lib,flow/views.tcl)
+
+$(VIEWS)/esf_%.sdc: $(VIEWS)/esf.spef
+	$(call backend_step,views_sdc_$*,ESF_CORNERS=ss ESF_VIEW=sdc ESF_MODE=$*,flow/views.tcl)
+
+# Sign-off of the final layout
+signoff-run: $(BACKEND)/6_final.gds
+	cd $(BACKEND_ROOT) && signoff run signoff/esf.toml
+
+# Clock insertion and skew over every sink, at SS, TT and FF, in both modes
+CLOCK_DB   ?= $(BACKEND)/6_final.odb
+CLOCK_SPEF ?= $(if $(filter $(BACKEND)/6_final.odb,$(CLOCK_DB)),$(VIEWS)/esf.spef)
+CLOCK_ENV   = ESF_BUILD=$(BACKEND) ESF_CHECK_DB=$(CLOCK_DB) ESF_CHECK_SPEF=$(CLOCK_SPEF)
+CLOCK_RUN   = $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS) flow/checks/clock_tree.tcl
+
+check-clock: $(CLOCK_DB) $(CLOCK_SPEF)
+	@mkdir -p $(BACKEND)/logs
+	@cd $(BACKEND_ROOT); status=0; for corner in ss tt ff; do \
+	  $(CLOCK_ENV) ESF_CORNERS=$$corner $(CLOCK_RUN) > $(BACKEND)/logs/check_clock_$$corner.log 2>&1 || status=1; \
+	  grep -E "^CHECK|^clock_tree:|^Error" $(BACKEND)/logs/check_clock_$$corner.log; \
+	done; exit $$status
+
+# Show that the clock check fails on a bad tree (tests/cases/clock_tree_late_branch.tcl)
+check-clock-fail: $(CLOCK_DB)
+	@mkdir -p $(BACKEND)/cases
+	@cd $(BACKEND_ROOT) && ESF_CASE_BASE=$(CLOCK_DB) ESF_CASE_SCRIPT=tests/cases/clock_tree_late_branch.tcl \
+	  ESF_CASE_DB=$(BACKEND)/cases/clock_tree_late_branch.odb $(BACKEND_OR) -no_init -exit flow/checks/make_case.tcl \
+	  > $(BACKEND)/logs/case_clock_tree.log 2>&1
+	@cd $(BACKEND_ROOT) && ESF_CORNERS=ss ESF_BUILD=$(BACKEND) ESF_CHECK_DB=$(BACKEND)/cases/clock_tree_late_branch.odb \
+	  $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS) flow/checks/clock_tree.tcl \
+	  > $(BACKEND)/logs/check_clock_case.log 2>&1; status=$$?; \
+	  grep -E "^CHECK|^clock_tree:" $(BACKEND)/logs/check_clock_case.log; \
+	  late=$$(sed -n 's/^case: \(.*\) clocked through.*/\1/p' $(BACKEND)/logs/case_clock_tree.log); \
+	  if [ $$status -eq 0 ] || ! grep -qF "at $$late/CLK (limit" $(BACKEND)/logs/check_clock_case.log; then \
+	    echo "check-clock-fail: the check did not fail on the late register $$late"; exit 1; fi; \
+	  echo "check-clock-fail: the check failed the bad tree at $$late, as it must"
+
+# Scan chain flush of the final netlist in shift mode
+SCAN_NETLIST ?= $(BACKEND)/6_final.v
+SCAN_CHAINS  ?= $(BACKEND)/scan_chains.txt
+
+check-scan: $(SCAN_NETLIST)
+	@$(BACKEND_ROOT)/tests/scan/run_flush.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(BACKEND)/scan
+
+# Show that the flush fails on a broken chain
+check-scan-fail: $(SCAN_NETLIST)
+	@mkdir -p $(BACKEND)/scan_broken
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) \
+	  $(BACKEND)/scan_broken/6_final_broken.v
+	@if $(BACKEND_ROOT)/tests/scan/run_flush.sh $(BACKEND)/scan_broken/6_final_broken.v $(SCAN_CHAINS) \
+	  $(BACKEND)/scan_broken; then echo "check-scan-fail: the flush passed a broken chain"; exit 1; fi; \
+	  echo "check-scan-fail: the flush failed the broken chain, as it must"
