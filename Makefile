@@ -33,17 +33,18 @@ define stage
 endef
 
 .PHONY: synth floorplan place reports check-floorplan check-place check-ci checks check-fail ci-place \
-        cts route final signoff views clean-flow
+        signoff clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.v: $(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/synth.tcl
-	mkdir -p $(BUILD)
-	rm -f $(ORFS_RESULT)/1_1_yosys_canonicalize.rtlil $(ORFS_RESULT)/1_2_yosys.v
-	$(ORFS) do-yosys-canonicalize do-yosys
-	cp $(ORFS_RESULT)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/asap7/esf/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	@mkdir -p $(BUILD)/logs
+	@echo "esf: stage synthesis (synth.v)"
+	@rm -f $(ORFS_RESULT)/1_1_yosys_canonicalize.rtlil $(ORFS_RESULT)/1_2_yosys.v
+	@$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; false; }
+	@cp $(ORFS_RESULT)/1_2_yosys.v $@
+	@cp $(ORFS_WORK)/reports/asap7/esf/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/synth_stat.txt | sed 's/^/esf: synthesis: /'
 
 # Floorplan: outline, pins, macros, taps, power grid, slice registers
@@ -122,7 +123,24 @@ ci-place:
 clean-flow:
 	rm -rf $(BUILD)
 
-# Later stages
-cts route final signoff views:
-	@echo "make $@: this stage is not yet built; the flow ends at placement (make place)."
-	@false
+# Back end, protocol models
+include flow/backend.mk
+include model/model.mk
+
+# Tests that CI runs: the model, the bench with coverage and mutants, the flow through placement with
+# the own checks and the early sign-off run, and the bad inputs of the own checks
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+
+.PHONY: test test-function
+
+test: model-test test-function ci-place check-fail
+	@echo "make test: done"
+
+test-function:
+	signoff run signoff/esf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+# Sign-off: every stage from a clean build to GDS and the views, the whole signoff run, and the own
+# checks that signoff does not make
+signoff: place views
+	signoff run signoff/esf.toml
+	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail

@@ -9,6 +9,11 @@ BACKEND_THREADS ?= 8
 BACKEND_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 # ROUTE_ANYWAY=1 routes in detail after a global route that misses the timing bar (a trial pass)
 ROUTE_ANYWAY   ?= 0
+# GRT_REPAIR=0 skips repair after global routing and DRT_ITERATIONS caps the detailed router (trial passes)
+GRT_REPAIR     ?= 1
+DRT_ITERATIONS ?=
+# ECO_REPAIR=0 keeps the routed database after the extracted report (trial passes)
+ECO_REPAIR     ?= 1
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Run one back-end step: the log goes to build/backend/logs/NAME.log
@@ -41,11 +46,11 @@ $(BACKEND)/4_cts.odb: $(BACKEND)/3_place.odb $(BACKEND_ROOT)/flow/cts.tcl $(BACK
 route: $(BACKEND)/5_2_route.odb
 
 $(BACKEND)/5_1_grt.odb: $(BACKEND)/4_cts.odb $(BACKEND_ROOT)/flow/route.tcl
-	$(call backend_step,global_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=global ESF_ROUTE_ANYWAY=$(ROUTE_ANYWAY),flow/route.tcl)
+	$(call backend_step,global_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=global ESF_ROUTE_ANYWAY=$(ROUTE_ANYWAY) ESF_GRT_REPAIR=$(GRT_REPAIR),flow/route.tcl)
 	@grep -h "^Total  " $(BACKEND)/logs/global_route.log | tail -1 | sed 's/^/esf: global route resources, usage, use, overflow (H \/ V \/ all): /'
 
 $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
-	$(call backend_step,detail_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail,flow/route.tcl)
+	$(call backend_step,detail_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail ESF_DRT_ITERATIONS=$(DRT_ITERATIONS),flow/route.tcl)
 
 # ECO on the routed database for what the extracted layout still misses
 eco: $(BACKEND)/5_3_eco.odb
@@ -54,7 +59,7 @@ $(BACKEND)/5_2_route.spef: $(BACKEND)/5_2_route.odb $(BACKEND_ROOT)/flow/eco.tcl
 	$(call backend_step,eco_extract,ESF_CORNERS=ss ESF_ECO_STEP=extract,flow/eco.tcl)
 
 $(BACKEND)/5_3_eco.odb: $(BACKEND)/5_2_route.spef
-	$(call backend_step,eco,ESF_CORNERS="ss ff" ESF_ECO_STEP=repair,flow/eco.tcl)
+	$(call backend_step,eco,ESF_CORNERS="ss ff" ESF_ECO_STEP=repair ESF_ECO_REPAIR=$(ECO_REPAIR),flow/eco.tcl)
 
 # Fill, final database, DEF, netlist and GDS
 final: $(BACKEND)/6_final.gds

@@ -59,10 +59,12 @@ proc report_stage {stage} {
 report_stage 5_3_eco_before
 
 # Keep the routed database where nothing fails
+# ESF_ECO_REPAIR=0 keeps it in any case, for a trial pass.
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_worst >= 0 && $hold_worst >= 0} {
-  puts "esf: 5_3_eco: no violation; the routed database is kept unchanged"
+set skip [expr {[info exists ::env(ESF_ECO_REPAIR)] && $::env(ESF_ECO_REPAIR) eq "0"}]
+if {$skip || ($setup_worst >= 0 && $hold_worst >= 0)} {
+  puts "esf: 5_3_eco: [expr {$skip ? {repair skipped (ESF_ECO_REPAIR=0)} : {no violation}}]; the routed database is kept unchanged"
   file copy -force $esf_build/5_2_route.odb $esf_build/5_3_eco.odb
   file mtime $esf_build/5_3_eco.odb [clock seconds]
   exit 0

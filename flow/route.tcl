@@ -48,7 +48,11 @@ if {$step eq "global"} {
 
   # Route globally
   # A run that ends with overflow stops here, with its database kept for the congestion map.
-  pin_access
+  # ESF_GRT_REPAIR=0 leaves out pin access and the repair steps below, for a trial pass only.
+  set repair [expr {![info exists ::env(ESF_GRT_REPAIR)] || $::env(ESF_GRT_REPAIR) ne "0"}]
+  if {$repair} {
+    pin_access
+  }
   if {[catch {global_route -congestion_report_file $esf_build/reports/5_1_grt_congestion.rpt -verbose} message]} {
     write_db $esf_build/5_1_grt-failed.odb
     error "route: global routing left overflow ($message); see 5_1_grt-failed.odb"
@@ -57,19 +61,21 @@ if {$step eq "global"} {
   report_stage 5_1_grt_before_repair
 
   # Repair slew, capacitance and fanout on the routed wires
-  repair_design
-  legalise
-  estimate_parasitics -global_routing
+  if {$repair} {
+    repair_design
+    legalise
+    estimate_parasitics -global_routing
 
-  # Repair setup and hold at SS and FF
-  # Smaller margins (ps) than after the tree: these parasitics come from the routes themselves. Hold buffers
-  # split off the failing loads, as after the tree.
-  set setup_margin 5
-  set hold_margin 15
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
-  legalise
-  estimate_parasitics -global_routing
+    # Repair setup and hold at SS and FF
+    # Smaller margins (ps) than after the tree: these parasitics come from the routes themselves. Hold
+    # buffers split off the failing loads, as after the tree.
+    set setup_margin 5
+    set hold_margin 15
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
+    legalise
+    estimate_parasitics -global_routing
+  }
 
   # Repair antennas
   # The kit's technology LEF states no antenna rule, so check_antennas normally finds nothing.

@@ -59,8 +59,12 @@ proc esf_open {stage} {
 }
 
 # Save a stage's database
+# Cells added since the power grid (port and repair buffers, ties, lockup latches) get their supplies first.
 proc esf_save {stage} {
   global esf_build
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+    global_connect
+  }
   write_db $esf_build/$stage.odb
   puts "esf: saved $esf_build/$stage.odb"
 }

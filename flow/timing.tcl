@@ -25,4 +25,6 @@ puts $summary [format "hold_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd m
 puts $summary [format "setup_violators %d" [sta::endpoint_violation_count max]]
 puts $summary [format "hold_violators %d" [sta::endpoint_violation_count min]]
 close $summary
-puts "esf: [string trim [exec cat ${prefix}_summary.txt]]"
+puts [format "esf: %s at %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (ideal clocks)" $stage $corner \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]

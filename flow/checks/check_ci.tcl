@@ -26,9 +26,33 @@ if {[catch {read_sdc $root/flow/esf.sdc} message]} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
-set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $text -> unconstrained
-result unconstrained_endpoints [expr {$unconstrained == 0}] "$unconstrained endpoints without a check; [string range [string map {\n { }} $text] 0 300]"
+set listed 0
+regexp {There are ([0-9]+) unconstrained endpoints} $text -> listed
+
+# Count as constrained an endpoint that a path delay bounds
+# The reset synchronisers' first stages have no clocked arrival: their only bound is the set_max_delay from
+# the asynchronous reset ports, as signoff's constrained check also reads them.
+set unconstrained {}
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name] || [string match "*unconstrained*" $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    set pins [get_ports -quiet $name]
+  }
+  set bounded 0
+  foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+    if {[get_property $path slack] ne "INF" && [get_property $path slack] < 1e20} {
+      set bounded 1
+    }
+  }
+  if {!$bounded} {
+    lappend unconstrained $name
+  }
+}
+result unconstrained_endpoints [expr {![llength $unconstrained]}] "[llength $unconstrained] endpoints without a check or bound ($listed listed by check_setup); [lrange $unconstrained 0 5]"
 
 # Check the macros
 set die [$block getDieArea]

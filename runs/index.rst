@@ -1,0 +1,72 @@
+=================
+Runs of level esf
+=================
+
+Each row is one run of the flow on the full-size block (``DIGIT_W`` = 128).
+Slack is setup at SS (0.63 V, 100 C) and hold at FF unless a column says otherwise.
+Placement figures use placement parasitics and ideal clocks, with derates and uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, area
+   * - ``place-1``
+     - working tree of 19:26, before the first RTL commit
+     - placement and repair
+     - -573 ps
+     - not recorded
+     - not recorded
+     - none
+     - not run
+     - 112,631 cells after repair
+   * - ``place-2``
+     - working tree of 20:45 (close to commit ``3b08d95``)
+     - placement and repair
+     - -254.4 ps
+     - -203.1 ns
+     - -10.2 ps
+     - none
+     - not run
+     - 104,791 cells at synthesis
+   * - ``place-3``
+     - working tree of 21:25 (between ``ab9e207`` and ``a48424e``)
+     - placement and repair
+     - -2.0 ps
+     - -6.2 ps
+     - -10.6 ps
+     - none
+     - not run
+     - 109,210 cells at synthesis, 23,994 um2 with macros
+   * - ``place-4``
+     - RTL ``570a062``, flow ``cf9f6aa``
+     - placement and repair
+     - -0.7 ps
+     - -1.1 ps
+     - -10.5 ps
+     - none
+     - not run
+     - 108,513 cells at synthesis, 109,514 after repair
+   * - ``route-1``
+     - trial back end on the ``place-1`` database
+     - see ``route-1.rst``
+     - see ``route-1.rst``
+     -
+     -
+     -
+     -
+     -
+
+Records:
+
+- ``place-1.rst``: the first placement and the RTL paths that it showed.
+- ``place-2.rst``: the RTL fixes of the first round and what remained.
+- ``place-4.rst``: the placement that meets the target, with its report excerpts in ``place-4/``.
+- ``route-1.rst``: the trial clock tree and routing pass.

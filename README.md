@@ -1,59 +1,87 @@
 # Balingen-ESF
 
 Balingen-ESF is the encrypted spill FIFO of a confidential-compute inference accelerator.
-One instance serves one LPDDR5X x16 channel.
-It encrypts 2 KiB segments with AES-CTR on their way to DRAM, tags them with the GHASH tag of AES-GCM, and verifies and decrypts them on their way back.
-The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 100 C) with nine SRAM macros, built from Verilog RTL to GDS with OpenROAD-flow-scripts.
+It encrypts 2 KiB activation and KV-cache segments with AES-CTR on their way to DRAM, tags them with the
+GHASH tag of AES-GCM, and verifies and decrypts them on their way back.
+The chip carries eight instances, one per LPDDR5X x16 channel.
+The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 100 C) with nine SRAM macros.
 
-The block is not yet signed off.
+The block is not signed off. The flow ends at placement with the timing target met; clock tree, routing,
+GDS and the whole sign-off run are open.
+
+![Placement of run place-4](runs/place-4/3_place.png)
+
+Placement of run `place-4` (RTL `570a062`, flow `cf9f6aa`): SRAM macros in grey, the 128-slice register
+stack in red, 289.8 x 192.8 um core.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Segment throughput at the MAC, mixed (`seg_cycles`) | 130 cycles or fewer | 130 | bench `test=workload`, `570a062` |
+| Spill-only and refill-only throughput | 130 cycles or fewer | 130 and 130 | bench `test=workload`, `570a062` |
+| Verify latency (`verify_cycles`) | 8 cycles or fewer | 8 | bench `test=workload`, `570a062` |
+| Testbench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, `570a062` |
+| Coverage, lines and branches | 90% | 99.8% and 98.9% | `signoff run --only ...,coverage`, `570a062` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff run --only ...,mutants`, `570a062` |
+| Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.7 ps | `place-4` |
+| Setup and hold slack, every mode and corner, routed | 0 ps or more | not measured | open |
+| Standard cells at synthesis | about 48,000 planned, 96,000 ceiling | 108,513 | `place-4` |
+| Starting utilization | 46% | 46.00% | `place-4` |
+| Aspect ratio | about 1.5:1 | 1.503 | `place-4` |
+| Pin edges, clock pin at the southwest corner | per interface | pass | `place-4`, `flow/checks/check_floorplan.tcl` |
+| Scan | 16 chains, every flop | 16 chains, 18,891 flops, 6 lockup latches | `place-4`, `flow/checks/check_place.tcl` |
+| SLVT share of cells | 35% or less | 3.7% | `place-4` |
+| Slice register displacement after the last repair | 2 um or less | 0.000 um | `place-4` |
+| Global-route overflow at placement | none | none (20.94% of resources) | `place-4` |
+| Clock insertion delay, skew | 350 ps, 80 ps | not measured | open |
+| Static IR drop per rail | 3% or less | not measured | open |
+| DRC, LVS, antennas | clean | not measured | open |
+
+The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
+(design review DR-10). At `DIGIT_W` = 64 the first synthesis gave 90,253 cells (run `place-1`).
+
+## Build and test
+
+| Command | What it does |
+|---|---|
+| `make test` | Model tests, the bench with coverage and mutants, synthesis through placement with the own checks and the early sign-off run, and the own checks on their bad inputs (what CI runs) |
+| `make place` | Synthesis, floorplan, pins, macros, power grid, slices, global placement, scan, repair, reports |
+| `make signoff` | Every stage from a clean build to GDS and the views, the whole `signoff` run, and the own checks |
+| `make model` | The Murphi models of the ordering protocol and the counter cache (Rumur, about 5 minutes; not in CI) |
+
+Outputs go to `build/` (make it a link to a folder outside the checkout). `runs/` records each run.
+
+## Tools
+
+- `signoff`, the project's sign-off command (required; only SIGNOFF PASS is signed off)
+- OpenROAD-flow-scripts with Yosys and OpenROAD (`$FLOW_HOME`) and the ASAP7 kit
+- Verilator and Icarus Verilog
+- Python 3 with `cryptography` and `pytest` (installed by `.ci/run`)
+- Rumur (Debian package `rumur`), for `make model` only
 
 ## Documents
 
 | Document | Content |
 |---|---|
 | `doc/spec.rst` | Specification: units, memories, clocks, resets, data format, budgets, floorplan, clock tree |
-| `doc/interface.rst` | Ports, registers and everything seen at them |
-| `doc/design_review.rst` | Findings of the design reviews, their fixes and the tests that cover them |
-
-## Tools
-
-- `signoff`, the project's sign-off command (required)
-- OpenROAD-flow-scripts with Yosys and OpenROAD (`$FLOW_HOME`), and the ASAP7 kit
-- Verilator and Icarus Verilog
-- Rumur, for the protocol models
-- Python 3 with KLayout
-
-## Build and test
-
-| Command | What it does |
-|---|---|
-| `make test` | Runs the testbench on the RTL |
-| `make model` | Runs the protocol models |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS and runs `signoff` |
-
-## Targets and results
-
-| Target | Limit | Measured |
-|---|---|---|
-| Clock period, SS 0.63 V 100 C | 937.5 ps | not yet measured |
-| Setup and hold slack, every mode and corner | 0 ps or more | not yet measured |
-| Standard cells | about 48,000 | not yet measured |
-| Starting utilization | 46% | not yet measured |
-| Segment throughput at the MAC (`seg_cycles`) | 130 cycles or fewer | not yet measured |
-| Verify latency (`verify_cycles`) | 8 cycles or fewer | not yet measured |
-| Clock insertion delay | 350 ps or less | not yet measured |
-| Clock skew | 80 ps or less | not yet measured |
-| SLVT share of cells | 35% or less | not yet measured |
-| Static IR drop per rail | 3% or less | not yet measured |
-| Slice register displacement | 2 um or less | not yet measured |
+| `doc/interface.rst` | Ports, registers and what is seen at them |
+| `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
+| `runs/index.rst` | Table of the runs and their records |
 
 ## Closed and open
 
 Closed:
 
-- Design review findings DR-1 to DR-10, fixed in the specification
-- Second review, six cases, fixed in the specification
+- RTL at full size, with the fixes of design review findings DR-1 to DR-10 and of the six cases of the second review
+- Reference model, bench vectors, protocol models
+- Testbench: twelve runs, throughput 130 cycles mixed, spill-only and refill-only, verify 8 cycles
+- Constraints by mode, and the flow through placement with the timing target met at SS (`place-4`)
 
 Open:
 
-- Every target in the table above
+- Clock tree, routing, ECO, GDS and hand-off views of the current RTL (scripts exist; a trial pass on the
+  first placement is recorded in `runs/route-1.rst`)
+- The whole `signoff` run, power and IR drop, DRC and LVS
+- Gate-level simulation, equivalence and crossings, which need the final netlist
+- Clock insertion and skew (own check `flow/checks/clock_tree.tcl`) and the scan flush (`tests/scan/`) on the final netlist
