@@ -174,7 +174,7 @@ begin
 end;
 
 
--- helpers
+-- functions
 
 function busy_entry(e: MshrEntry): boolean;
 begin

@@ -99,7 +99,7 @@ var
   last_written: array [Segment] of Version;
 
 
--- ring helpers
+-- ring functions
 
 function other(d: Direction): Direction;
 begin
@@ -175,7 +175,7 @@ begin
 end;
 
 
--- fifo helpers
+-- fifo functions
 
 procedure push_counter(d: Direction; s: Slot; w: boolean; v: Version);
 begin

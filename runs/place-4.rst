@@ -3,7 +3,7 @@ Run place-4: target met at SS
 =============================
 
 Placement of RTL ``570a062`` with flow ``cf9f6aa``, started with
-``make place BUILD=build/lead/flow4 THREADS=6``.
+``make place THREADS=6``, with ``BUILD`` set to a folder of its own.
 During the run, ``flow/setup.tcl`` gained a ``global_connect`` before each database is saved; the stages
 after the power grid ran with it.
 

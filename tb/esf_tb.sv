@@ -363,6 +363,9 @@ module esf_tb;
   int unsigned counter_outstanding_max = 0;
   int unsigned w_beats_open = 0;
   int unsigned aes_key_requests = 0;
+  int unsigned key_request_cycle = 0;
+  int unsigned key_end_cycle = 0;
+  bit          key_end_seen = 1'b0;
   int unsigned fill_count [logic [39:0]];
   logic [39:0] eviction_expected = 40'h0;
   bit          eviction_armed = 1'b0;
@@ -731,6 +734,8 @@ module esf_tb;
         if (aes_req_data !== 128'h0) fail("KEY request data is not 0");
         if (!key_loading) fail("KEY request outside a key load");
         aes_key_requests++;
+        key_request_cycle = cycle;
+        key_end_seen = 1'b0;
       end
       AES_SPILL_KS, AES_SPILL_MASK, AES_REFILL_KS, AES_REFILL_MASK: begin
         if (epoch !== work_epoch || channel !== work_channel || pad !== 4'h0)
@@ -1042,6 +1047,23 @@ module esf_tb;
     end
   endfunction
 
+  // Time and number of the latest clk edge, and the first rise of spill_desc_ready after a KEY request
+  realtime      clk_edge_time = 0.0;
+  realtime      clk_edge_period = 0.0;
+  int unsigned  clk_edge_cycle = 0;
+  bit           last_desc_ready = 1'b0;
+
+  always @(posedge clk) begin
+    clk_edge_period = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+    clk_edge_cycle = cycle;
+    if (spill_desc_ready === 1'b1 && !last_desc_ready && !key_end_seen) begin
+      key_end_cycle = cycle;
+      key_end_seen = 1'b1;
+    end
+    last_desc_ready = spill_desc_ready === 1'b1;
+  end
+
   // Clock-domain port monitor
   int unsigned  core_reset_edges = 0;
   int unsigned  core_run_edges = 0;
@@ -1145,7 +1167,11 @@ module esf_tb;
   int unsigned apb_reset_edges = 0;
   int unsigned apb_run_edges = 0;
   int unsigned core_reset_pclk_edges = 0;
+  int unsigned core_run_pclk_edges = 0;
   bit          access_in_core_reset = 1'b0;
+  int unsigned apb_wait_states = 0;
+  bit          apb_wait_low_bound = 1'b0;
+  bit          apb_wait_high_bound = 1'b0;
 
   always @(posedge pclk) begin
     if (!apb_presetn && apb_reset_edges >= 4) begin
@@ -1160,9 +1186,30 @@ module esf_tb;
       fail("APB access that started during core reset completed before it ended");
     if (apb_psel && apb_penable && apb_pready === 1'b1) access_in_core_reset = 1'b0;
 
+    // Count wait states: 4 or 5 for every access, more only when a core reset holds the access
+    if (apb_psel && !apb_penable) begin
+      apb_wait_states = 0;
+      apb_wait_low_bound = apb_presetn;
+      apb_wait_high_bound = apb_presetn && apb_run_edges >= 4 && rst_n && core_run_pclk_edges >= 6;
+    end
+    else if (apb_psel && apb_penable) begin
+      if (!apb_presetn) apb_wait_low_bound = 1'b0;
+      if (!apb_presetn || !rst_n) apb_wait_high_bound = 1'b0;
+      if (apb_pready === 1'b1) begin
+        if (apb_wait_low_bound && apb_wait_states < 4)
+          fail($sformatf("APB access to %h completed after %0d wait states, expected 4 or 5", apb_paddr, apb_wait_states));
+        if (apb_wait_high_bound && apb_wait_states > 5)
+          fail($sformatf("APB access to %h completed after %0d wait states, expected 4 or 5", apb_paddr, apb_wait_states));
+        apb_wait_low_bound = 1'b0;
+        apb_wait_high_bound = 1'b0;
+      end
+      else apb_wait_states++;
+    end
+
     apb_reset_edges <= apb_presetn ? 0 : apb_reset_edges + 1;
     apb_run_edges <= apb_presetn ? apb_run_edges + 1 : 0;
     core_reset_pclk_edges <= rst_n ? 0 : core_reset_pclk_edges + 1;
+    core_run_pclk_edges <= rst_n ? core_run_pclk_edges + 1 : 0;
   end
 
   // Register access
@@ -1254,6 +1301,69 @@ module esf_tb;
     if (status[ST_DRAINING] || status[ST_KEY_LOADING] || status[ST_SPILL_BLOCKED] || status[ST_FLUSHING])
       fail($sformatf("STATUS %h after key load", status));
     if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
+  endtask
+
+  // Read STATUS in seven consecutive cycles around the end of a key load, one key load a read.
+  // The KEY request is held on aes_req_ready and taken a set number of cycles before the read samples STATUS.
+  // The length of a key load comes from the previous one, from its KEY request to the rise of spill_desc_ready.
+  task automatic do_key_load_sweep();
+    logic [31:0] status;
+    logic [31:0] sample;
+    bit          error;
+    bit          aborted;
+    int unsigned key_cycles;
+    int unsigned wait_edges;
+    int unsigned sample_edge;
+    int unsigned release_edge;
+    int unsigned loading_reads;
+    int unsigned valid_reads;
+    realtime     send_time;
+    if (!key_end_seen) fail("key load sweep: no spill_desc_ready after the last key load");
+    key_cycles = key_end_cycle - key_request_cycle;
+    wait_edges = int'($ceil(real'(key_cycles) * clk_period_ns / pclk_period_ns)) + 4;
+    loading_reads = 0;
+    valid_reads = 0;
+    note($sformatf("key load sweep: %0d cycles from the KEY request to spill_desc_ready", key_cycles));
+    for (int shift = -3; shift <= 3; shift++) begin
+      do_drain();
+      load_working_copies();
+      key_loading = 1'b1;
+      u_mem.quiet = 1'b1;
+      aes_key_requests = 0;
+      u_aes.ready_cycle = 32'hFFFF_FFFF;
+      reg_write(REG_CTRL, CMD_KEY_LOAD);
+      descriptors_refused = 1'b0;
+
+      // Plan the read: setup after the pclk edge wait_edges from now, the request sent one edge later.
+      // The read returns STATUS as it stands after the third clk edge past that send edge.
+      @(posedge pclk);
+      #1;
+      send_time = $realtime - 1.0 + real'(wait_edges + 2) * pclk_period_ns;
+      sample_edge = clk_edge_cycle + int'($ceil((send_time - clk_edge_time) / clk_edge_period)) + 2;
+      release_edge = sample_edge + 3 + shift - key_cycles;
+      u_aes.ready_cycle = release_edge;
+      repeat (wait_edges) @(posedge pclk);
+      #1;
+      u_apb.call(1'b0, REG_STATUS, 32'h0, 4'h0, 1'b1, sample, error, aborted);
+      if (error || aborted) fail("key load sweep: STATUS read failed");
+      wait_status(ST_KEY_VALID, 1'b1, 20000, status);
+      key_loading = 1'b0;
+      u_mem.quiet = 1'b0;
+      u_aes.ready_cycle = 0;
+      if (status[ST_DRAINING] || status[ST_KEY_LOADING] || status[ST_SPILL_BLOCKED] || status[ST_FLUSHING])
+        fail($sformatf("STATUS %h after key load", status));
+      if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
+      if (key_request_cycle != release_edge)
+        fail($sformatf("key load sweep: KEY request taken in cycle %0d, planned for %0d", key_request_cycle, release_edge));
+      note($sformatf("key load sweep: STATUS %h, KEY request %0d cycles before the read", sample, sample_edge - key_request_cycle));
+
+      // KEY_VALID, KEY_LOADING and DRAINING change together at the end of the key load
+      if (sample[ST_KEY_LOADING] && !sample[ST_KEY_VALID] && sample[ST_DRAINING] && !sample[ST_IDLE]) loading_reads++;
+      else if (sample[ST_KEY_VALID] && !sample[ST_KEY_LOADING] && !sample[ST_DRAINING]) valid_reads++;
+      else fail($sformatf("STATUS %h at the end of a key load: KEY_VALID, KEY_LOADING and DRAINING not changed together", sample));
+    end
+    if (loading_reads == 0 || valid_reads == 0)
+      fail($sformatf("key load sweep: %0d reads during and %0d after the key load, expected both", loading_reads, valid_reads));
   endtask
 
   // Change the engine key; only while idle
@@ -1627,6 +1737,9 @@ module esf_tb;
     reg_write(REG_REPLAY_MAX, 32'h0);
     replay_max = 0;
     measure_verify(base + 18, 1, verify_worst);
+
+    // Poison once more: attempts alternate between the two verify contexts
+    measure_verify(base + 19, 1, verify_worst);
     reg_write(REG_REPLAY_MAX, 32'h3);
     replay_max = 3;
     clear_errors(7'h7F);
@@ -1743,6 +1856,17 @@ module esf_tb;
     spill(seg_of(4, 44, 0));
     wait_quiet("LRU: fourth line");
     if (eviction_armed) fail("LRU: no eviction for the fourth line of set 44");
+    eviction_armed = 1'b0;
+
+    // Two refill lookups in a row after a spill: the second refill's miss evicts the spilled line
+    spill(seg_of(1, 45, 0));
+    wait_quiet("LRU: spilled line of set 45");
+    eviction_expected = ctr_address(seg_of(1, 45, 0));
+    eviction_armed = 1'b1;
+    refill(seg_of(2, 45, 0));
+    refill(seg_of(3, 45, 0));
+    wait_quiet("LRU: two refill lookups in set 45");
+    if (eviction_armed) fail("LRU: no eviction for the third line of set 45");
     eviction_armed = 1'b0;
 
     // FLUSH and KEY_LOAD need IDLE
@@ -2127,6 +2251,12 @@ module esf_tb;
     refill(segs[3]);
     wait_quiet("after the third key");
     clear_errors(7'h7F);
+
+    // STATUS read in each cycle around the end of a key load
+    key_load_sweep();
+    spill(segs[3]);
+    refill(segs[3]);
+    wait_quiet("after the key load sweep");
     finish_checks();
   endtask
 
@@ -2685,7 +2815,8 @@ module esf_tb;
     STEP_WAIT_QUIET,
     STEP_CHECK_RESET_VALUES,
     STEP_FINISH,
-    STEP_REG_EXPECT
+    STEP_REG_EXPECT,
+    STEP_KEY_LOAD_SWEEP
   } step_t;
 
   step_t        step_kind;
@@ -2728,6 +2859,7 @@ module esf_tb;
         STEP_CHECK_RESET_VALUES: do_check_reset_values(step_where);
         STEP_FINISH: do_finish_checks();
         STEP_REG_EXPECT: do_reg_expect(step_address, step_value, step_mask, step_where);
+        STEP_KEY_LOAD_SWEEP: do_key_load_sweep();
         default: ;
       endcase
       steps_served++;
@@ -2796,6 +2928,10 @@ module esf_tb;
 
   task automatic finish_checks();
     run_step(STEP_FINISH);
+  endtask
+
+  task automatic key_load_sweep();
+    run_step(STEP_KEY_LOAD_SWEEP);
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);

@@ -17,6 +17,8 @@ module esf_tb_aes_engine (
   // Settings written by the test
   int unsigned latency = 16;
   int unsigned stall_percent = 0;
+  // First clk cycle in which a request can be taken; all ones holds aes_req_ready low
+  int unsigned ready_cycle = 0;
   logic [127:0] key = 128'h0;
   logic [1407:0] round_keys;
 
@@ -80,6 +82,6 @@ module esf_tb_aes_engine (
       rsp_valid <= 1'b0;
     end
 
-    req_ready <= ($urandom_range(99) >= stall_percent);
+    req_ready <= ($urandom_range(99) >= stall_percent) && (cycle + 1 >= ready_cycle);
   end
 endmodule
