@@ -23,7 +23,7 @@ Findings
      - A spill, a refill and a second spill of segment 40 are accepted in three consecutive cycles. If each descriptor waits for every matching one of the other direction, the refill waits for the second spill and the second spill for the refill, and both queues stop. If a descriptor counts as in flight only once it is processed, a refill accepted behind three queued spills starts first and returns the contents from before a spill that was accepted earlier
      - high
      - A descriptor is in flight from acceptance. Each waits only for the youngest older descriptor of the other direction for its segment, and the spill is older when both are accepted in one cycle
-     - Bench run ``test=ordering``; ordering model in ``make model``
+     - Bench run ``test=ordering``, ordering model of ``make model``
    * - DR-2
      - A refill looks up version 7 of segment 40 before waiting for a queued spill of the same segment, which then commits 8. The refill builds A and J0 from 7, fails every replay and poisons good data. A spill refused with WRAP issues no write, so no write response ever completes it, and a refill waiting for it hangs the refill queue
      - high
@@ -33,7 +33,7 @@ Findings
      - Segments 8 and 9 share counter line 2. Misses in consecutive cycles start two fills of the line, and the second fill overwrites the new version of segment 8 with the old one, so a later spill repeats an IV. A fill built from an old tag word clears a dirty bit set in between. Two increments of one line in consecutive cycles both read before the first writes
      - high
      - One MSHR a line, and a second miss looks up again after the fill. A lookup to a set with a pending update waits or takes the pending value. The tag word is rewritten from its newest value
-     - Bench run ``test=misses`` from a cold cache; counter cache model in ``make model``
+     - Bench run ``test=misses`` from a cold cache, counter cache model of ``make model``
    * - DR-4
      - The compute side holds ``refill_ready`` low during a release. The refill keystream buffer fills, the next in-order AES response belongs to the refill and cannot be taken, and the spill stops too. A compute side that drains refills only after its spill completes hangs
      - medium
@@ -63,12 +63,12 @@ Findings
      - The core is sized from the synthesised area. The scan swap adds 0.0729 um2 a flop and the tap cells add about 200 um2, so with 6,000 flops the floorplan reads 47.7% instead of 46%
      - medium
      - The core is sized from the scan-swapped netlist with tap cells and macros, the basis of the check
-     - Floorplan utilization check
+     - Utilization item of ``make check-floorplan``
    * - DR-10
-     - With 58,000 cells at ``DIGIT_W`` = 128 and 41,600 at 64, the rule "nearest to 48,000 cells" picks 64. Throughput then falls to 260 cycles a segment against 130, and the verify budget has no spare cycle
+     - With 58,000 cells at ``DIGIT_W`` = 128 and 41,600 at 64, the rule "nearest to 48,000 cells" picks 64. Throughput then falls to 260 cycles a segment against 130, and the verify latency rises above its 8 cycles
      - medium
      - ``DIGIT_W`` is chosen only among widths that keep 130 cycles, which leaves 128. Both counts are recorded, and the planned size is corrected if the count at 128 is far off
-     - Cell count of the first synthesis at both widths; ``seg_cycles`` of bench run ``test=workload``
+     - Cell counts of the first synthesis at both widths, and ``seg_cycles`` of bench run ``test=workload``
 
 Second review
 =============

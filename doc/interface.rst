@@ -192,7 +192,7 @@ AXI4 manager
      - in
      - 2
      - ``clk``
-     - 0 is OKAY; any other value (EXOKAY, SLVERR, DECERR) is an error
+     - 0 is OKAY. Any other value (EXOKAY, SLVERR, DECERR) is an error
    * - ``m_axi_arvalid``
      - out
      - 1
@@ -252,7 +252,7 @@ AXI4 manager
      - in
      - 2
      - ``clk``
-     - 0 is OKAY; any other value is an error
+     - 0 is OKAY. Any other value is an error
    * - ``m_axi_rlast``
      - in
      - 1
@@ -411,7 +411,7 @@ AES engine
      - in
      - 1
      - ``clk``
-     - Request ready; may drop at any time
+     - Request ready, which may drop at any time
    * - ``aes_req_data``
      - out
      - 128
@@ -562,17 +562,17 @@ Every accepted descriptor returns exactly one ``spill_done``, in acceptance orde
    * - 0 OK
      - Every write response of the segment (eight bursts and the tag) was OKAY
    * - 1 WRAP
-     - The stored counter was 0xFFFF_FFFF; nothing written, counter unchanged, ``ERR_STATUS.WRAP`` set
+     - The stored counter was 0xFFFF_FFFF. Nothing is written, the counter is unchanged, and ``ERR_STATUS.WRAP`` is set
    * - 2 FRAME
-     - The packet was not 128 beats; nothing written, counter unchanged, ``ERR_STATUS.FRAME`` set
+     - The packet was not 128 beats long. Nothing is written, the counter is unchanged, and ``ERR_STATUS.FRAME`` is set
    * - 3 AXI
-     - A write response of the segment was an error (the counter stays committed), or the spill was refused because ``STATUS.SPILL_BLOCKED`` = 1 or its counter fill failed (nothing written, counter unchanged); ``ERR_STATUS.SPILL_AXI`` set
+     - A write response of the segment was an error, and the counter stays committed. Or the spill was refused because ``STATUS.SPILL_BLOCKED`` = 1 or its counter fill failed, and nothing is written. ``ERR_STATUS.SPILL_AXI`` is set
 
-A refused spill (WRAP, or AXI while blocked) still takes and discards its packet, and only then returns its ``spill_done``.
+A refused spill (WRAP, or AXI because it was blocked or its counter fill failed) still takes and discards its packet, and only then returns its ``spill_done``.
 It issues no AES request and no AXI write.
 When both refusals apply, the spill ends with AXI.
 The ``ERR_STATUS`` bits WRAP, FRAME and SPILL_AXI, and ``ERR_SEG``, are set when the ``spill_done`` is issued.
-SPILL_AXI is set for every ``spill_done`` with AXI, including a refusal while blocked.
+SPILL_AXI is set for every ``spill_done`` with AXI, refusals included.
 A spill that ends with AXI after its commit leaves a counter that no stored tag matches, so a later refill of that segment is poisoned.
 
 Refill
@@ -595,7 +595,7 @@ Segments leave in descriptor order.
    * - Verified
      - The plaintext, ``refill_poison`` = 0
    * - Replay
-     - On a tag mismatch, or any error response on a read of the segment or its tag, the whole segment and tag are read again; at most ``REPLAY_MAX`` replays follow the first read. ``REPLAY_MAX`` is read at each decision, so a write takes effect at the next decision
+     - On a tag mismatch, or any error response on a read of the segment or its tag, the whole segment and tag are read again. At most ``REPLAY_MAX`` replays follow the first read. ``REPLAY_MAX`` is read at each decision, so a write takes effect at the next decision
    * - Poisoned
      - After the last replay fails: 128 beats of zeros with ``refill_poison`` = 1, ``ERR_STATUS.POISON`` set, ``ERR_SEG`` = ``seg``
    * - Never spilled
@@ -603,8 +603,7 @@ Segments leave in descriptor order.
    * - Poisoned without reading
      - The counter fill for the refill returned an error: the segment is poisoned without a read when its turn for a first read comes, and its 128 keystream blocks are still requested
 
-The decision (release or replay) is visible at the ports at most 8 cycles after the last R beat of the segment, without contention.
-That budget is derived in *Balingen-ESF block specification*, section Verify latency.
+The decision (release or replay) becomes visible at the ports within the verify latency that *Balingen-ESF block specification* gives and derives in section Verify latency.
 
 AXI manager
 ===========
@@ -617,7 +616,7 @@ AXI manager
   B and R are routed by ID.
 - ``m_axi_bready`` is 1 whenever the core is out of reset.
 - ``m_axi_rready`` comes from a two-entry register slice.
-  It can fall while a refill waits for its hold bank (taken by the bank's reader), for the MAC (taking a spill block), or for the tag mask before C_128.
+  It can fall while a refill waits for the MAC (taking a spill block), for room in its hold-bank write queue, or for the tag mask before C_128.
 - A counter eviction writes one 16-byte line, a counter fill reads one.
 
 An eviction error (B error on ID 1) sets ``ERR_STATUS.CTR_WB`` and ``STATUS.SPILL_BLOCKED``.
@@ -664,7 +663,8 @@ Registers
 =========
 
 The registers live in the ``clk`` domain behind the APB bridge.
-Every access has 4 or 5 wait states while it crosses to ``clk`` and back, and ends with ``apb_pready`` = 1.
+When no reset is near, every access has 4 or 5 wait states while it crosses to ``clk`` and back, and ends with ``apb_pready`` = 1.
+An access that a core reset overlaps waits longer, as section Resets at the ports describes.
 Every register is 32 bits wide at a byte offset.
 An unlisted offset returns ``apb_pslverr`` = 1 and read data 0 and has no effect.
 A write honours ``apb_pstrb`` per byte.
@@ -723,7 +723,7 @@ A write to a read-only register is ignored without error.
      - ``SEG_BASE_LO``
      - RW, shadow
      - 0
-     - [31:11] address bits 31:11; bits 10:0 read 0
+     - [31:11] address bits 31:11, bits 10:0 read 0
    * - 0x024
      - ``SEG_BASE_HI``
      - RW, shadow
@@ -733,7 +733,7 @@ A write to a read-only register is ignored without error.
      - ``TAG_BASE_LO``
      - RW, shadow
      - 0
-     - [31:4] address bits 31:4; bits 3:0 read 0
+     - [31:4] address bits 31:4, bits 3:0 read 0
    * - 0x02C
      - ``TAG_BASE_HI``
      - RW, shadow
@@ -743,7 +743,7 @@ A write to a read-only register is ignored without error.
      - ``CTR_BASE_LO``
      - RW, shadow
      - 0
-     - [31:4] address bits 31:4; bits 3:0 read 0
+     - [31:4] address bits 31:4, bits 3:0 read 0
    * - 0x034
      - ``CTR_BASE_HI``
      - RW, shadow
@@ -772,13 +772,13 @@ Several bits in one write are taken in the order ``DRAIN``, ``RESUME``, ``KEY_LO
    * - Command
      - Effect
    * - ``DRAIN``
-     - Both descriptor ports stop accepting; ``DRAINING`` = 1
+     - Both descriptor ports stop accepting, and ``DRAINING`` = 1
    * - ``RESUME``
-     - ``DRAINING`` = 0; descriptors are accepted again if ``KEY_VALID`` = 1. ``RESUME`` in the same write as ``DRAIN`` cancels it
+     - ``DRAINING`` = 0, and descriptors are accepted again if ``KEY_VALID`` = 1. ``RESUME`` in the same write as ``DRAIN`` cancels it
    * - ``KEY_LOAD``
      - Accepted only while ``IDLE`` = 1, else ignored with ``ERR_STATUS.CMD`` set. On acceptance the working copies load, ``KEY_VALID`` = 0, ``KEY_LOADING`` = 1, every counter line is invalidated without write-back and ``SPILL_BLOCKED`` = 0. The block requests E_K(0^128) with ID KEY and computes the key powers. At the end ``KEY_VALID`` = 1, ``KEY_LOADING`` = 0 and ``DRAINING`` = 0, so the block takes descriptors again
    * - ``FLUSH``
-     - Accepted only while ``IDLE`` = 1, else ignored with ``ERR_STATUS.CMD`` set. ``FLUSH`` in the same write as an accepted ``KEY_LOAD`` is a CMD error. Every dirty counter line is written back; ``FLUSHING`` = 1 for at least 3 cycles and until every write-back has its B response. The lines stay valid and become clean
+     - Accepted only while ``IDLE`` = 1, else ignored with ``ERR_STATUS.CMD`` set. ``FLUSH`` in the same write as an accepted ``KEY_LOAD`` is a CMD error. Every dirty counter line is written back. ``FLUSHING`` = 1 for at least 3 cycles and until every write-back has its B response. The lines stay valid and become clean
 
 Status
 ------
@@ -803,7 +803,8 @@ Ordering and shared resources
 =============================
 
 The table gives, for every place where two requests can meet on one address or resource, the outcome or that the order is free.
-"Older" means accepted earlier; when a spill and a refill descriptor are accepted in one cycle, the spill is older.
+"Older" means accepted earlier.
+When a spill and a refill descriptor are accepted in one cycle, the spill is older.
 
 .. list-table::
    :header-rows: 1
@@ -816,19 +817,19 @@ The table gives, for every place where two requests can meet on one address or r
    * - Refill, then spill of one segment
      - The spill waits for the refill's completion (the last beat of its release or poison accepted) before its counter access. The refill returns the contents from before the spill
    * - Two spills of one segment
-     - The younger waits for the older's ``spill_done`` before its counter read. After an older OK or AXI it uses version *v* + 2; after an older WRAP or FRAME it uses *v* + 1. Completions follow acceptance order
+     - The younger waits for the older's ``spill_done`` before its counter read. After an older OK or AXI it uses version *v* + 2, and after an older WRAP or FRAME it uses *v* + 1. Completions follow acceptance order
    * - Two refills of one segment
      - Both proceed in queue order and return the same contents
    * - Descriptors of different segments
-     - Order free between the directions; each direction completes in acceptance order
+     - Order free between the directions. Each direction completes in acceptance order
    * - Fill against eviction of one counter line
      - The fill (AR on ID 1) of a line is issued only after the B response of an eviction of that line still in flight, so the fill reads the evicted value. After an eviction error the fill still goes ahead, and every spill is refused until ``KEY_LOAD``
    * - Two accesses to one counter line or set
      - A request to a set with a miss in progress (fill not yet sent or answered, or eviction without its B) waits, and the requests behind it wait too. So one fill a line is outstanding, and a second miss to a line looks the line up again after the fill. Every counter read returns the newest committed value, so no increment is lost. Between accesses of different segments the order is free
    * - Commit whose fill fails
-     - A commit that misses and whose fill is answered with an error is dropped. ``ERR_STATUS.CTR_FILL`` and ``SPILL_BLOCKED`` are set, the spill completes by its write responses, and a later refill of the segment is poisoned
+     - A commit that misses and whose fill is answered with an error is dropped, and the spill still ends with OK. ``ERR_STATUS.CTR_FILL`` and ``SPILL_BLOCKED`` are set, so spills are refused until the next ``KEY_LOAD`` and no version repeats. The next refill of the segment is poisoned
    * - Writer against reader of one staging or hold bank
-     - The reader goes first, and the writer waits one cycle. A block is read only after it is written, and a slot is rewritten only after its last read. The wait can show only as timing (``spill_ready`` or ``m_axi_rready`` low for a cycle), within the throughput target
+     - The reader goes first. The spill writer waits one cycle, and the refill writer waits in its two-entry write queue. A block is read only after it is written, and a slot is rewritten only after its last read. The wait can show only as timing (``spill_ready``, or ``m_axi_rready`` when the write queue is full), within the throughput target
    * - AXI read or write by segments against counter traffic
      - Order free between ID 0 and ID 1
    * - AES requests of both directions
@@ -836,7 +837,7 @@ The table gives, for every place where two requests can meet on one address or r
    * - APB access during ``DRAIN``
      - Every register reads and writes normally. A shadow write takes effect at the next ``KEY_LOAD``. ``KEY_LOAD`` and ``FLUSH`` before ``IDLE`` = 1 are ignored with ``ERR_STATUS.CMD``. ``RESUME`` ends the drain
    * - APB access during ``KEY_LOAD``
-     - Every register reads and writes normally; ``STATUS`` reads ``KEY_LOADING`` = 1 and ``IDLE`` = 0. A shadow write does not change the running key load and takes effect at the next one. ``KEY_LOAD`` and ``FLUSH`` are ignored with ``ERR_STATUS.CMD``. ``DRAIN`` has no effect, because the end of the key load sets ``DRAINING`` = 0. ``RESUME`` sets ``DRAINING`` = 0 at once, and descriptors are accepted from ``KEY_VALID`` = 1
+     - Every register reads and writes normally, and ``STATUS`` reads ``KEY_LOADING`` = 1 and ``IDLE`` = 0. A shadow write does not change the running key load and takes effect at the next one. ``KEY_LOAD`` and ``FLUSH`` are ignored with ``ERR_STATUS.CMD``. ``DRAIN`` has no effect, because the end of the key load sets ``DRAINING`` = 0. ``RESUME`` sets ``DRAINING`` = 0 at once, and descriptors are accepted from ``KEY_VALID`` = 1
    * - ``ERR_STATUS`` write against a new error in the same cycle
      - The new error is set
    * - AES responses after a core reset
@@ -855,8 +856,8 @@ The minimum length of each reset and its derivation are given in *Balingen-ESF b
      - Core reset alone (``rst_n`` = 0)
      - APB reset alone (``apb_presetn`` = 0)
    * - During the reset
-     - Every ``clk`` ready and valid output is 0. An APB access in progress or starting during the reset waits with ``apb_pready`` = 0. An access that the registers had already answered before the reset reached the ``pclk`` half completes within 3 ``pclk`` cycles, and the reset then clears what it wrote
-     - ``apb_pready`` = 0 and an access in progress is dropped; its write may or may not have taken effect. ``irq`` = 0. The ``clk`` ports go on working
+     - Every ``clk`` ready and valid output is 0, at the latest from the fifth ``clk`` edge after ``rst_n`` falls. An APB access in progress or starting during the reset waits with ``apb_pready`` = 0. An access that the registers had already answered before the reset reached the ``pclk`` half completes within 3 ``pclk`` cycles, and the reset then clears what it wrote
+     - ``apb_pready`` = 0 and an access in progress is dropped. Its write may or may not have taken effect. ``irq`` = 0. The ``clk`` ports go on working
    * - State after it
      - Every register at its reset value, ``KEY_VALID`` = 0, counter cache empty, no transaction outstanding
      - Every register keeps its value

@@ -14,7 +14,8 @@ A spill takes a 2 KiB segment from the compute side, encrypts it with AES-CTR an
 A refill reads the ciphertext and the tag back, holds the segment until the tag verifies and then releases the plaintext.
 A segment whose tag does not verify is read again, up to a programmed count, and is then poisoned.
 The tag is the GHASH tag of AES-GCM, bit-exact to NIST SP 800-38D.
-The AES engine is not part of the block: it is the chip's shared engine, reached through a request and response interface.
+The AES engine is not part of the block.
+The block uses the chip's shared engine through a request and response interface.
 
 The clock follows the memory channel.
 At 8533 MT/s a x16 channel moves 16 bytes per cycle of the 1.0667 GHz core clock, which is one 128-bit block per cycle.
@@ -45,6 +46,8 @@ The block is built from these modules.
      - AXI4 manager, registers in the ``clk`` domain, APB bridge between ``pclk`` and ``clk``
    * - ``esf_order``, ``esf_aes_if``
      - In-flight tables for segment ordering, AES request arbitration with credits and the reset fence
+   * - ``esf_seg_addr``
+     - Segment and tag addresses, SEG_BASE + seg x 2048 and TAG_BASE + seg x 16, in four registered steps
 
 Every SRAM, clock gate and synchroniser sits behind a wrapper (``esf_sram_256x128``, ``esf_sram_256x34``, ``esf_sram_128x64``, ``esf_icg``, ``esf_sync``).
 Every port is registered at the block edge.
@@ -92,7 +95,8 @@ A refill runs through these steps:
 
 At most two attempts are in flight, in the MAC contexts 2 and 3 by turns.
 A ciphertext beat is taken from R only in a cycle in which the MAC takes it, so no ciphertext block waits in front of the MAC.
-A and L of the next attempt wait in the MAC feed and enter the MAC in cycles without a ciphertext beat, such as the cycle of the tag beat, so the MAC gets 130 blocks in 130 cycles.
+The beat goes to its hold bank through a two-entry write queue, and the decision of an attempt waits until its last beat is in the bank.
+A and L of the next attempt are offered to the MAC in the cycle of the current attempt's tag beat and the cycle after it, which carry no ciphertext, so the MAC gets 130 blocks in 130 cycles.
 The hold bank of a segment is read into an 8-entry ciphertext queue as soon as all 128 beats of the attempt are written, before the decision.
 A replay removes that segment's entries from the queue again.
 The read cannot wait for the decision, because the next segment but one writes the same bank about 260 cycles after the first beat of this one, and the decision comes only about 136 cycles after it.
@@ -102,7 +106,9 @@ Only verified plaintext leaves the block.
 MAC engine
 ----------
 
-The MAC takes one 128-bit block a cycle from either direction, alternating per block when both have one.
+The MAC takes one 128-bit block a cycle into its pipeline from either direction, alternating per block when both have one.
+Each port has a one-entry hold register, so a block can be accepted on both ports in one cycle, and each port's ready comes from flops only.
+A block that waits in the hold register enters the pipeline when its port has the grant.
 Each block carries its context and the exponent of the key power that multiplies it.
 Spill segments use contexts 0 and 1 by turns, and refill attempts use contexts 2 and 3 by turns.
 Because every product of a segment uses its own key power, no product waits on another result.
@@ -114,7 +120,9 @@ The reduction is wired for the fixed field polynomial F = x^128 + x^7 + x^2 + x 
 
 The parameter ``DIGIT_W`` sets how much of B is multiplied in one cycle, and so trades size against cycles.
 At ``DIGIT_W`` = 128 two lanes multiply both digits in parallel.
-Stage 1 registers A · B_1 mod F and A · B_0 mod F, and stage 2 forms (A · B_1 mod F) · x^64 mod F + A · B_0 mod F.
+Stage 1 registers the unreduced digit products A · B_1 and A · B_0, 191 bits each.
+Stage 2 folds their upper coefficients back and forms (A · B_1) · x^64 + A · B_0 mod F.
+The fold sits in stage 2 so that stage 1 holds only the AND terms and their XOR trees (6 XOR levels for 64 terms).
 The multiplier then takes a new block every cycle.
 At ``DIGIT_W`` = 64 one lane makes the two passes in turn, so it takes a block every second cycle.
 The latency is the same at both widths.
@@ -126,13 +134,13 @@ The latency is the same at both widths.
    * - Edge
      - Register
    * - 0
-     - Block register, in GHASH bit order; the key-power SRAM read starts
+     - Block register, in GHASH bit order, while the key-power SRAM read starts
    * - 1
      - Operand register and key-power register (the power from the SRAM, or H or H^2 from their registers)
    * - 2
-     - Multiplier stage 1, the two reduced partial products
+     - Multiplier stage 1, the two unreduced digit products
    * - 3
-     - Multiplier stage 2, the product
+     - Multiplier stage 2, the reduced product
    * - 4
      - Accumulator of the context, or the result register for the last block of a segment
 
@@ -165,7 +173,7 @@ These rules keep the counters coherent:
 - An eviction frees its MSHR on any B response, OKAY or error.
 
 After a core reset, and at ``KEY_LOAD``, the cache writes every tag word to 0, one set a cycle.
-A flush reads every tag word and writes back each dirty line, at least 3 cycles a set and 2 more a dirty line.
+A flush reads every tag word and writes back each dirty line, at least 3 cycles a set and 3 more a dirty line.
 
 Memories
 ========
@@ -185,7 +193,7 @@ A bank is read or written in a cycle, never both.
    * - ``u_spill_stg0``, ``u_spill_stg1``
      - ``fakeram_256x128``
      - 16.72 x 84.0
-     - Spill ciphertext staging, two segments a bank; consecutive segments alternate banks
+     - Spill ciphertext staging, two segments a bank, consecutive segments in alternate banks
    * - ``u_refill_hold0``, ``u_refill_hold1``
      - ``fakeram_256x128``
      - 16.72 x 84.0
@@ -209,7 +217,8 @@ The kit ships only a typical view of the fakeram macros, so every SRAM timing fi
 The kit's model of ``fakeram7_128x64`` is empty, so the project supplies its own behavioural model of it.
 
 At full rate a staging or hold bank is busy in 256 of 260 cycles (128 writes and 128 reads of one segment in the time of two segments).
-The reader of a bank has priority over its writer, and the writer waits one cycle when the reader takes the bank.
+The reader of a bank has priority over its writer.
+The spill writer waits one cycle when the reader takes its bank, and the refill writer waits in a two-entry write queue.
 A reader that lost to a continuous writer would slide by a whole segment, while a writer that waits loses only the overlap cycles.
 
 Clocks and crossings
@@ -224,10 +233,10 @@ Clocks and crossings
      - Use
    * - ``clk``
      - 937.5 ps
-     - Core clock, 1.0667 GHz at SS, 0.63 V, 100 C; pin at the southwest corner
+     - Core clock, 1.0667 GHz at SS, 0.63 V, 100 C, pin at the southwest corner
    * - ``pclk``
      - 10 ns
-     - APB clock, asynchronous to ``clk``; pin on the west edge
+     - APB clock, asynchronous to ``clk``, pin on the west edge
    * - ``clk``, ``pclk`` in shift mode
      - 10 ns
      - Scan shift
@@ -241,9 +250,9 @@ Every signal that passes between ``clk`` and ``pclk`` uses one of these schemes.
    * - Crossing
      - Scheme
    * - APB request, ``pclk`` to ``clk``
-     - Request toggle through a two-flop ``esf_sync``; address, write data and strobes held stable until acknowledged
+     - Request toggle through a two-flop ``esf_sync``. Address, write data and strobes are held stable until acknowledged, and the ``clk`` half registers them when it sees the toggle
    * - APB response, ``clk`` to ``pclk``
-     - Acknowledge toggle through a two-flop ``esf_sync``; read data and error held stable until the next request
+     - Acknowledge toggle through a two-flop ``esf_sync``. Read data and error are held stable until the next request
    * - ``irq``, ``clk`` to ``pclk``
      - OR of the ``ERR_STATUS`` bits through a two-flop ``esf_sync``, then a ``pclk`` flop
    * - ``rst_n``, ``apb_presetn``
@@ -269,9 +278,10 @@ Each reset reaches the other domain's half of the bridge through a synchroniser,
 Core reset
 ----------
 
-``rst_n`` resets every flop of the ``clk`` domain.
+``rst_n`` resets every control flop of the ``clk`` domain.
 It clears the hash-key state (``KEY_VALID`` = 0), the queues, the in-flight tables, the MSHRs, the keystream buffers and the AES credits.
 It also resets the ``clk`` half of the APB bridge.
+Each unit takes the synchronised reset through its own register, so that no reset net spans the die, and every unit enters and leaves the reset in the same cycle.
 
 In the ``pclk`` half, the core reset withdraws the request toggle but keeps the access.
 The access is sent again when the core reset has ended and is performed on the reset registers.
@@ -299,7 +309,7 @@ Minimum reset length
 
 Either reset must be held for at least 8 ``pclk`` cycles (80 ns), with both clocks running.
 
-Every ``clk`` pipeline, queue and handshake inside the block clears at the first ``clk`` edge at which the synchronised reset is asserted, because every control flop and every valid bit resets synchronously.
+Every ``clk`` pipeline, queue and handshake inside the block clears at the first ``clk`` edge at which its unit's reset register is asserted, because every control flop and every valid bit resets synchronously.
 The AXI and stream handshakes are cleared at both ends, since ``rst_n`` also resets the peers.
 The AES responses still on their way need no reset length, because the fence discards them whenever they come.
 The longest chain is therefore the APB bridge, which passes through a synchroniser in each domain.
@@ -318,14 +328,16 @@ Three ``clk`` edges take at most 2.8 ns.
      - Done by
    * - Synchronised core reset asserted (three ``clk`` edges)
      - 2.8 ns
-   * - Every ``clk`` flop cleared, including the ``clk`` half of the bridge
+   * - Reset register of each unit asserted
      - 3.8 ns
-   * - Core reset reaches the ``pclk`` half (three ``pclk`` edges)
-     - 32.8 ns
+   * - Every ``clk`` flop cleared, including the ``clk`` half of the bridge
+     - 4.7 ns
+   * - Core reset reaches the ``pclk`` half (three ``pclk`` edges after the bridge's reset register)
+     - 33.8 ns
    * - Request toggle withdrawn
-     - 42.8 ns
+     - 43.8 ns
    * - Withdrawn toggle through the two ``clk`` stages of the request synchroniser
-     - 44.7 ns
+     - 45.6 ns
 
 .. list-table:: APB reset alone
    :header-rows: 1
@@ -342,7 +354,7 @@ Three ``clk`` edges take at most 2.8 ns.
    * - Cleared toggle through the two ``clk`` stages of the request synchroniser
      - 41.9 ns
 
-The longest chain ends by 44.7 ns, within five ``pclk`` cycles.
+The longest chain ends by 45.6 ns, within five ``pclk`` cycles.
 The minimum of 80 ns leaves more than three ``pclk`` cycles of margin for the phase of ``pclk`` and the release of the synchronisers.
 It is 85 ``clk`` cycles.
 
@@ -372,6 +384,8 @@ The RTL carries the scan ports with ``scan_out`` tied low.
 The flow swaps each DFFHQN flop for an SDFH flop and stitches the chains in order of location.
 A DLLx1 lockup latch is inserted where a chain passes from ``pclk`` flops to ``clk`` flops.
 No chain ends on the first stage of a synchroniser.
+Each chain is a band by height, running east along its lower half and back west along its upper half, with its ``pclk`` flops at its head.
+In run place-4 the 18,891 flops make 16 chains of 1,180 or 1,181, with 6 lockup latches.
 
 Clock gating is used throughout.
 Yosys infers ICG cells for register enables, and ``esf_icg`` gates whole idle units in the RTL.
@@ -511,7 +525,7 @@ Ordering
 ========
 
 A descriptor is in flight from its acceptance until its completion.
-A spill completes when its ``spill_done`` is issued, after its last write response or its refusal (WRAP, FRAME or AXI).
+A spill completes when its ``spill_done`` is issued, after its last write response, or after its packet when it was refused (WRAP, AXI) or ended with FRAME.
 A refill completes when the last beat of its release or its poison is accepted on the port.
 
 These rules order the accesses to one segment:
@@ -585,10 +599,11 @@ The same target holds for spill alone and for refill alone.
      - 128 keystream blocks and the tag mask
      - 129
    * - Staging or hold bank
-     - 128 writes and 128 reads; banks alternate by segment
+     - 128 writes and 128 reads, banks alternating by segment
      - 256 in the 260 cycles of two segments
 
 The MAC is the bottleneck at 130 cycles a segment.
+The testbench measures 130 cycles a segment for spill alone, refill alone and both mixed, on the RTL in its run ``test=workload``.
 With both directions mixed, the AES port carries 258 requests in 260 cycles.
 At ``DIGIT_W`` = 64 the MAC needs 260 cycles a segment, so only 128 meets the target.
 
@@ -601,7 +616,9 @@ One direction alone runs at one block a cycle, so its buffer must cover the whol
 
    * - Step
      - Cycles
-   * - Grant, with an entry reserved, to the request register slice
+   * - Entry reserved, next request built in the source's register
+     - 1
+   * - Grant to the request register slice
      - 1
    * - AES engine round trip, request handshake to response valid, at most
      - 16
@@ -612,9 +629,10 @@ One direction alone runs at one block a cycle, so its buffer must cover the whol
    * - Block taken by the consumer and its entry returned to the arbiter
      - 1
    * - Total
-     - 20
+     - 21
 
-24 entries leave four spare entries above the 20-cycle loop.
+24 entries leave three spare entries above the 21-cycle loop.
+The head of each buffer is a register, read one entry ahead, so the consumer starts from a flop.
 
 Verify latency
 --------------
@@ -635,21 +653,25 @@ The table counts edges from E0, the edge at which the tag is accepted, with C_12
    * - E-1
      - C_128 accepted into the R register slice
    * - E0
-     - C_128 from the R slice straight into the MAC block register; tag accepted into the R slice
+     - C_128 from the R slice straight into the MAC block register, tag accepted into the R slice
    * - E1
-     - Tag in the tag register of its MAC context; C_128 in the operand register with H^2
+     - Tag registered for the compare, C_128 in the operand register with H^2
    * - E2, E3
      - Multiplier stages 1 and 2
    * - E4
-     - S in the result register; S xor tag mask is compared with the tag in the following cycle
+     - S in the result register
    * - E5
-     - Decision register
+     - S xor tag mask in the mask register of the context
    * - E6
-     - Release: the first beat in the refill output slice, ``refill_valid`` = 1. Replay: the first AR, offered in the cycle before, in the AR slice, ``m_axi_arvalid`` = 1
+     - Decision register, from the compare of the mask register with the registered tag
    * - E7
+     - Release: the first beat in the refill output slice, ``refill_valid`` = 1. Replay: the first AR, offered in the cycle before, in the AR slice, ``m_axi_arvalid`` = 1
+   * - E8
      - First edge that samples the decision at the ports
 
-Both outcomes take 7 cycles, one less than the target.
+Both outcomes take 8 cycles, the whole budget, and the testbench measures 8 for release, replay and poison on the RTL.
+The compare starts from the mask register, one cycle after the MAC result, because the result comes from the slice stack and a compare in the same cycle missed the clock period after placement.
+At ``DIGIT_W`` = 64 the decision comes later still, because C_128 waits in the R slice for the MAC, which takes a block every second cycle, so 64 misses this target as well as the throughput.
 The release is this quick because the ciphertext queue and the keystream buffer already hold the first beat, and it takes the decision from the decision register in the same cycle.
 
 Floorplan
@@ -665,28 +687,32 @@ Its area is set from the starting utilization of 46%:
 
 This is the same basis on which the utilization is checked at floorplan.
 The scan swap replaces each DFFHQNx1 (0.2916 um2) with an SDFHx1 (0.3645 um2), so it adds 0.0729 um2 a flop.
+The tap cells are counted on a trial floorplan, because the rows that the macros cut get their own end caps.
+``flow/floorplan.tcl`` computes the core at each run and writes the figures to its floorplan report.
 
-.. list-table:: Core size (derived estimate, to be replaced by the first synthesis)
+.. list-table:: Core size of run place-4 (``DIGIT_W`` = 128)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Area (um2)
-   * - Standard cells as synthesised, about 48,000 cells
-     - 7,500
-   * - Scan swap, about 6,000 flops x 0.0729
-     - 440
-   * - Tap cells
-     - 200
-   * - Macros
-     - 9,524
+   * - Standard cells after the scan swap (108,513 cells, 18,891 flops)
+     - 15,980.5
+   * - Tap cells (trial floorplan)
+     - 194.1
+   * - Macros (LEF outlines)
+     - 9,524.2
    * - Sum
-     - 17,664
+     - 25,698.9
    * - Core at 46%
-     - 38,400
+     - 55,867
 
-At 1.5:1 the core is then 240 um wide and 160 um tall.
-The die adds the ring margin on each side.
+The core is rounded to whole row pairs in y and whole sites in x, which gives 289.818 x 192.780 um (aspect 1.503).
+The die adds a margin of 6.48 um on each side for the M8 and M9 supply ring, 302.778 x 205.740 um.
+At ``DIGIT_W`` = 64 the first synthesis had 90,253 cells against 108,448 at 128, but 64 misses the throughput target.
+Both counts are far above the planned 48,000 cells.
+Only 128 keeps the throughput, so the width stays and the planned size is corrected to the count, as finding DR-10 of *Balingen-ESF design review* sets out.
+The two keystream buffers hold about a third of the flops (2 x 24 x 129).
 
 Pins
 ----
@@ -716,29 +742,50 @@ Slice map
 The multiplier pipeline registers, the four accumulators, the keystream XOR registers and the hold-bank read registers of one bit position form one slice.
 The 128 slices are stacked in bit order along y, bit 0 to the south, in the middle of the core.
 A slice is 4 rows tall, which is 4 x 0.27 = 1.08 um, so the stack is 128 x 1.08 = 138.24 um tall.
-This leaves 21.76 um of the 160 um core height for the ends of the stack.
+It is centred in the 192.78 um core height, which leaves 54.54 um for the logic above and below it.
+The scripted registers stand in columns 2.7 um apart, from west to east: the hold-bank read queue, the MAC operand registers, the multiplier, the accumulators and the spill keystream XOR.
+In run place-4 the stack holds 2,432 scripted registers: 512 of the accumulators, 384 of the operand and key-power registers, 384 of the multiplier, 1,024 of the hold-bank read path and 128 of the keystream XOR.
+Bit t of the upper halves of the stage 1 products belongs to slice t, since it folds onto output slices t, t + 1, t + 2 and t + 7.
 Each slice register has a scripted site, and the remaining logic is placed around the stack.
 After the last repair step, no scripted register may lie more than 2 um from its site, and every run reports the largest displacement.
 
 Macros
 ------
 
-A ``fakeram_256x128`` is 84 um tall, so two do not fit in one 160 um column, and each bank gets its own column.
-The columns stand alternately against the north and the south core edge, so that each leaves a pocket for port logic at the other edge.
+A ``fakeram_256x128`` is 84 um tall, so two do not fit in one 192 um column, and each bank gets its own column.
+The columns stand alternately against the north and the south core edge, so that each leaves a pocket at the other edge.
+The smaller macros sit in the pockets.
 The macro pins face the logic that uses them.
+West of the slice stack the macros are mirrored (MY) with their pins east, and east of it they stand in R0 with their pins west.
 
-.. list-table::
+.. list-table:: Macro columns from west to east (run place-4)
    :header-rows: 1
-   :widths: 30 70
+   :widths: 15 45 40
 
-   * - Place
+   * - x (um)
      - Macros
-   * - West end, beside the registers and the APB bridge
-     - ``u_ctr_data0``, ``u_ctr_data1``, ``u_ctr_tag``
-   * - West of the slice stack, pins east
-     - ``u_refill_hold0``, ``u_refill_hold1``, then ``u_kpow_lo``, ``u_kpow_hi``
-   * - East of the stack, pins west
-     - ``u_spill_stg0``, ``u_spill_stg1``, set back from the east edge by a strip for the AES pins and keystream buffers
+     - Use
+   * - 6.5
+     - ``u_ctr_data0`` (north)
+     - Counter lines, beside the registers and the APB bridge
+   * - 28.2
+     - ``u_ctr_data1`` (south), ``u_ctr_tag`` (north pocket)
+     - Counter lines and tags
+   * - 54.9
+     - ``u_refill_hold0`` (north), ``u_kpow_lo`` (south pocket)
+     - Hold bank, key powers
+   * - 81.6
+     - ``u_refill_hold1`` (south), ``u_kpow_hi`` (north pocket)
+     - Hold bank, key powers
+   * - 
+     - Channel of 106.1 um for the slice stack
+     - 
+   * - 204.4
+     - ``u_spill_stg0`` (north)
+     - Staging bank
+   * - 226.2
+     - ``u_spill_stg1`` (south)
+     - Staging bank, then a strip of 53.4 um for the AES pins and the keystream buffers
 
 Each macro has a 5 um halo, and a channel between facing pins is at least 10 um wide.
 
@@ -746,21 +793,24 @@ Power grid
 ----------
 
 The rails are on M1 with M2 followpins.
-Straps run on M5 and M6 and on M7 to M9.
-The block power pins are on M9.
-Each SRAM gets an M5 grid over its M4 power pins.
-Signals route on M1 to M7.
+Straps run on M5 and M6 at the platform pitches, on M7 (0.544 um wide, 10.8 um pitch) and on M8 and M9 (1.6 um wide, 21.6 um pitch).
+A ring on M8 and M9 surrounds the core, and the block power pins are on M9.
+The M4 power pins of each SRAM are joined to the M5 straps over it.
+Signals route on M2 to M7, and M1 carries only the rails and the cell pins.
 The static drop is at most 3% per rail, with 6 mW for each 256x128 macro and 2 mW for each smaller macro.
 
 Clock tree
 ==========
 
 The ``clk`` root is the pin at the southwest corner, next to the clock generator of the memory controller.
-The tree runs on M5 and above with LVT buffers.
+The tree is routed on M5 to M7 with SLVT BUFx12 buffers, because with LVT buffers the latest sink came 45 ps later at SS.
+Before the tree is built, each clock gate is split into local copies (ICGx5, at most 24 registers within 25 um a copy), so that every gate is a leaf of the tree and gated branches arrive with the free ones.
 The SRAM clock pins are sinks of the register tree.
 Insertion delay is at most 350 ps and skew at most 80 ps, over every sink including the macro clock pins, so that the block balances with the other blocks of its channel.
-The farthest sinks lie near the northeast corner, about 400 um of Manhattan distance from the root.
-The estimate for that reach is an insertion delay of 295 to 340 ps at SS with derate (derived estimate).
+The farthest sinks lie near the northeast corner, about 480 um of Manhattan distance from the root.
+The design review estimated 295 to 340 ps of insertion delay at SS with derate for a 240 x 160 um core.
+Tree trials on the placed database of run place-1 reach every sink between 304 and 442 ps at SS, with the placement estimate of the wires.
+That is 92 ps over the insertion limit and 138 ps of skew, so neither limit is met yet.
 A project script measures insertion and skew at every corner.
 
 The ``pclk`` tree is small and is not balanced with ``clk``, because the two clocks are asynchronous.
@@ -801,8 +851,14 @@ It checks that every counter read returns the last committed value, that memory 
 
 The models leave out:
 
-- A second segment in ``order`` (an earlier version of the model ran over the time limit with two), more than two entries a direction, AXI bursts, the keystream and the MAC (the data of a segment is its version number), ``DRAIN``, ``KEY_LOAD`` and the resets.
-- 256 sets, four words a line and eight MSHRs in ``ctrcache``; AXI errors in the two-set layout; more than one held counter in the spill unit; a write that lands in memory before its B response; a core reset in mid-traffic; the liveness of every read (the stuttering check covers deadlock only).
+- A second segment in ``order``, since an earlier version of the model ran over the time limit with two.
+- More than two entries a direction, and AXI bursts.
+- The keystream and the MAC, since the data of a segment is its version number.
+- ``DRAIN``, ``KEY_LOAD`` and the resets.
+- 256 sets, four words a line and eight MSHRs in ``ctrcache``.
+- AXI errors in the two-set layout, and more than one held counter in the spill unit.
+- A write that lands in memory before its B response, and a core reset in mid-traffic.
+- The liveness of every read, since the stuttering check covers deadlock only.
 
 Each model is also run on a bad input, with one rule of this specification replaced by the obvious shortcut (``make -f model/model.mk model-bad-inputs``).
 Each then gives a counterexample, and each counterexample is a test of the testbench.
