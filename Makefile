@@ -8,6 +8,12 @@ DIGIT_W     ?= 128
 OPENROAD    ?= $(shell command -v openroad)
 YOSYS       ?= $(shell command -v yosys)
 export FLOW_HOME
+
+# Give unchanged sources their recorded dates, so that a fresh checkout redoes only the stages whose inputs
+# changed in content (scripts/restore_dates.py)
+SOURCES     := $(wildcard $(addprefix $(ROOT)/,Makefile design.json rtl/*.v rtl/models/*.v flow/*.tcl flow/*.sdc \
+               flow/*.mk flow/*.sh flow/*.py flow/checks/* signoff/*.toml tests/cases/* model/*.py model/*.mk))
+$(shell python3 $(ROOT)/scripts/restore_dates.py $(ROOT)/build/source_dates.json $(SOURCES) >&2)
 PYTHON_EXE  ?= $(shell command -v python3)
 
 # ORFS runs synthesis only
@@ -32,7 +38,7 @@ define stage
 	@grep -h "^esf:" $(BUILD)/logs/$(1).log | grep -v "pins on\|_mem " || true
 endef
 
-.PHONY: synth floorplan place reports check-floorplan check-place check-ci checks check-fail ci-place \
+.PHONY: synth floorplan place placed timing-ss reports check-floorplan check-place check-ci checks check-fail ci-place \
         signoff clean-flow
 
 # Synthesis
@@ -65,6 +71,8 @@ $(BUILD)/2_6_slices.odb: $(BUILD)/2_5_pdn.odb $(ROOT)/flow/slices.tcl
 
 # Placement: global placement, scan stitching, repair
 place: $(BUILD)/3_place.odb reports
+placed: $(BUILD)/3_place.odb
+timing-ss: $(BUILD)/reports/3_place_ss_summary.txt
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_6_slices.odb $(ROOT)/flow/global_place.tcl
 	$(call stage,global_place)
@@ -95,19 +103,22 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(ROOT)/flow/image.tcl $(ROOT
 
 # Own checks
 # They judge the databases as built; make builds a database only when it is missing.
-CHECK = cd $(ROOT) && FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(THREADS)
+CHECK = cd $(ROOT) && ESF_CHECK_DB=$(1) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 check-floorplan: | $(BUILD)/2_6_slices.odb
-	@ESF_CHECK_DB=$(BUILD)/2_6_slices.odb $(CHECK) flow/checks/check_floorplan.tcl 2>&1 | grep -E "^CHECK|^check_"; \
-	  exit $${PIPESTATUS[0]}
+	@mkdir -p $(BUILD)/logs
+	@$(call CHECK,$(BUILD)/2_6_slices.odb) flow/checks/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^CHECK|^check_" $(BUILD)/logs/check_floorplan.log; exit $$status
 
 check-place: | $(BUILD)/3_place.odb
-	@ESF_CHECK_DB=$(BUILD)/3_place.odb $(CHECK) flow/checks/check_place.tcl 2>&1 | grep -E "^CHECK|^check_"; \
-	  exit $${PIPESTATUS[0]}
+	@mkdir -p $(BUILD)/logs
+	@$(call CHECK,$(BUILD)/3_place.odb) flow/checks/check_place.tcl > $(BUILD)/logs/check_place.log 2>&1; status=$$?; \
+	  grep -E "^CHECK|^check_" $(BUILD)/logs/check_place.log; exit $$status
 
 check-ci: | $(BUILD)/3_place.odb
-	@ESF_CHECK_DB=$(BUILD)/3_place.odb $(CHECK) flow/checks/check_ci.tcl 2>&1 | grep -E "^CHECK|^check_|^  "; \
-	  exit $${PIPESTATUS[0]}
+	@mkdir -p $(BUILD)/logs
+	@$(call CHECK,$(BUILD)/3_place.odb) flow/checks/check_ci.tcl > $(BUILD)/logs/check_ci.log 2>&1; status=$$?; \
+	  grep -E "^CHECK|^check_|^  " $(BUILD)/logs/check_ci.log; exit $$status
 
 checks: check-floorplan check-place check-ci
 
