@@ -1,5 +1,6 @@
 # Balingen-ESF build
 
+SHELL       := /bin/bash
 ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= $(ROOT)/build/flow
