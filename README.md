@@ -23,7 +23,7 @@ stack in red, 289.8 x 192.8 um core.
 | Verify latency (`verify_cycles`) | 8 cycles or fewer | 8 | bench `test=workload`, `570a062` |
 | Testbench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, `570a062` |
 | Coverage, lines and branches | 90% | 99.8% and 98.9% | `signoff run --only ...,coverage`, `570a062` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff run --only ...,mutants`, `570a062` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only ...,mutants`, `5c468e4` |
 | Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.7 ps | `place-4` |
 | Setup and hold slack, every mode and corner, routed | 0 ps or more | not measured | open |
 | Standard cells at synthesis | about 48,000 planned, 96,000 ceiling | 108,513 | `place-4` |
@@ -85,3 +85,8 @@ Open:
 - The whole `signoff` run, power and IR drop, DRC and LVS
 - Gate-level simulation, equivalence and crossings, which need the final netlist
 - Clock insertion and skew (own check `flow/checks/clock_tree.tcl`) and the scan flush (`tests/scan/`) on the final netlist
+- Two surviving mutants change only timing that the specification leaves open: the reset value of
+  `u_spill.slots_used` (two of four staging slots usable, throughput still 130) and the end of a key load
+  three cycles early (`u_regs.draining`)
+- A counter write (commit) that misses and whose fill fails is dropped while the spill still ends OK; the next
+  refill of that segment is poisoned (spills stay blocked until the next key load, so no version repeats)
