@@ -56,13 +56,13 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - 108,513 cells at synthesis, 109,514 after repair
    * - ``route-1``
      - trial back end on the ``place-1`` database
-     - see ``route-1.rst``
-     - see ``route-1.rst``
-     -
-     -
-     -
-     -
-     -
+     - global route (detailed route not finished)
+     - -368.8 ps
+     - -717.9 ns
+     - -26.2 ps
+     - none
+     - not run
+     - 2,371 clock-gate copies added by the tree step
 
 Records:
 
