@@ -34,7 +34,7 @@ stack in red, 289.8 x 192.8 um core.
 | SLVT share of cells | 35% or less | 3.7% | `place-4` |
 | Slice register displacement after the last repair | 2 um or less | 0.000 um | `place-4` |
 | Global-route overflow at placement | none | none (20.94% of resources) | `place-4` |
-| Clock insertion delay, skew | 350 ps, 80 ps | not measured | open |
+| Clock insertion delay, skew | 350 ps, 80 ps | 441.6 ps and 120.3 ps at SS (trial tree, placement estimate): not met | `route-1` |
 | Static IR drop per rail | 3% or less | not measured | open |
 | DRC, LVS, antennas | clean | not measured | open |
 
