@@ -19,7 +19,7 @@ make --no-print-directory floorplan THREADS="$threads"
 make --no-print-directory check-floorplan THREADS="$threads"
 
 step "placement"
-make --no-print-directory placed "$PWD/build/flow/reports/3_place_ss_summary.txt" THREADS="$threads"
+make --no-print-directory placed timing-ss THREADS="$threads"
 
 step "placement checks"
 make --no-print-directory check-place check-ci THREADS="$threads"

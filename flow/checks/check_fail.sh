@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Show that each own check fails on its bad input
-# Each tests/cases/floorplan_ITEM.tcl or place_ITEM.tcl breaks one item of a good database; the check must then
-# exit with an error and report exactly that item as failed.
+# Each tests/cases/floorplan_ITEM.tcl, place_ITEM.tcl or ci_ITEM.tcl breaks one item of a good database; the
+# check must then exit with an error and report exactly that item as failed.
 set -u -o pipefail
 
 build=${ESF_BUILD:-build/flow}
@@ -11,16 +11,19 @@ mkdir -p "$build/cases"
 missed=0
 cases=0
 
-for script in tests/cases/floorplan_*.tcl tests/cases/place_*.tcl; do
+for script in tests/cases/floorplan_*.tcl tests/cases/place_*.tcl tests/cases/ci_*.tcl; do
   name=$(basename "$script" .tcl)
   stage=${name%%_*}
   item=${name#*_}
   if [ "$stage" = floorplan ]; then
     base=$build/2_6_slices.odb
     check=flow/checks/check_floorplan.tcl
-  else
+  elif [ "$stage" = place ]; then
     base=$build/3_place.odb
     check=flow/checks/check_place.tcl
+  else
+    base=$build/3_place.odb
+    check=flow/checks/check_ci.tcl
   fi
   bad=$build/cases/$name.odb
   log=$build/cases/$name.log
