@@ -54,6 +54,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - not run
      - 108,513 cells at synthesis, 109,514 after repair
+   * - ``place-5``
+     - commit ``08d31c6`` (RTL ``570a062``), clean clone, ``make ci-place`` as CI runs it
+     - placement and repair, own checks, early sign-off
+     - -0.7 ps
+     - -1.1 ps
+     - -10.5 ps
+     - none
+     - not run
+     - 108,513 cells at synthesis, 111,946 after repair
    * - ``route-1``
      - trial back end on the ``place-1`` database
      - global route (detailed route not finished)
@@ -69,4 +78,5 @@ Records:
 - ``place-1.rst``: the first placement and the RTL paths that it showed.
 - ``place-2.rst``: the RTL fixes of the first round and what remained.
 - ``place-4.rst``: the placement that meets the target, with its report excerpts in ``place-4/``.
+  Run ``place-5`` repeated it from a clean clone with the same figures.
 - ``route-1.rst``: the trial clock tree and routing pass.

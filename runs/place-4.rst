@@ -63,4 +63,10 @@ Excerpts in ``place-4/``:
 - ``3_place_ss_summary.txt``, ``3_place_ff_summary.txt``: slack figures.
 - ``congestion.txt``, ``3_place_density.txt``, ``displacement.txt``, ``floorplan.txt``.
 
+The database of this run leaves the supply pins of cells added after the power grid (port and repair
+buffers, ties, lockup latches; 26,816 pins) on no net, which ``flow/checks/check_ci.tcl`` reports. The flow now
+connects them before each database is saved. Run ``place-5`` (commit ``08d31c6``, a clean clone, as CI runs
+it) has them connected and gives the same timing figures, and its CI gate, own checks and early sign-off
+(lock, placement, sdc, constrained, exceptions) pass.
+
 Not run: clock tree, routing and sign-off on this database.

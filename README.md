@@ -24,7 +24,7 @@ stack in red, 289.8 x 192.8 um core.
 | Testbench runs | all pass | 12 of 12 | `signoff run --only lock,design,bench`, `570a062` |
 | Coverage, lines and branches | 90% | 99.8% and 98.9% | `signoff run --only ...,coverage`, `570a062` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only ...,mutants`, `5c468e4` |
-| Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.7 ps | `place-4` |
+| Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.7 ps | `place-4`, repeated by `place-5` (`08d31c6`) |
 | Setup and hold slack, every mode and corner, routed | 0 ps or more | not measured | open |
 | Standard cells at synthesis | about 48,000 planned, 96,000 ceiling | 108,513 | `place-4` |
 | Starting utilization | 46% | 46.00% | `place-4` |
