@@ -101,12 +101,13 @@ check-clock: $(CLOCK_DB) $(CLOCK_SPEF)
 	done; exit $$status
 
 # Show that the clock check fails on a bad tree (tests/cases/clock_tree_late_branch.tcl)
+# The case is checked at FF, where a tree within the limits passes, so that the failure is the case's own.
 check-clock-fail: $(CLOCK_DB)
 	@mkdir -p $(BACKEND)/cases
 	@cd $(BACKEND_ROOT) && ESF_CASE_BASE=$(CLOCK_DB) ESF_CASE_SCRIPT=tests/cases/clock_tree_late_branch.tcl \
 	  ESF_CASE_DB=$(BACKEND)/cases/clock_tree_late_branch.odb $(BACKEND_OR) -no_init -exit flow/checks/make_case.tcl \
 	  > $(BACKEND)/logs/case_clock_tree.log 2>&1
-	@cd $(BACKEND_ROOT) && ESF_CORNERS=ss ESF_BUILD=$(BACKEND) ESF_CHECK_DB=$(BACKEND)/cases/clock_tree_late_branch.odb \
+	@cd $(BACKEND_ROOT) && ESF_CORNERS=ff ESF_BUILD=$(BACKEND) ESF_CHECK_DB=$(BACKEND)/cases/clock_tree_late_branch.odb \
 	  $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS) flow/checks/clock_tree.tcl \
 	  > $(BACKEND)/logs/check_clock_case.log 2>&1; status=$$?; \
 	  grep -E "^CHECK|^clock_tree:" $(BACKEND)/logs/check_clock_case.log; \

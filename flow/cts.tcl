@@ -25,8 +25,7 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $esf_build/reports/${stage}_hold.txt
 }
 
-# Record the registers of each clock net
-# The SRAM clock pins are hung on the leaf of the tree that clocks these registers.
+# Find the registers on a clock net
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -42,7 +41,8 @@ proc centre_of {box} {
 }
 
 # Take the SRAM clock pins off their net
-# The tree builder would put the nine macros on a tree of their own, clocked apart from the registers.
+# The tree builder would put the nine macros on a tree of their own, clocked apart from the registers. The
+# registers on the same net are kept, to find the leaf that the macro is hung on after the tree.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -56,11 +56,11 @@ foreach inst [$block getInsts] {
 }
 
 # Split the clock gates into local copies
-# A gate drives at most 24 registers within a box of 25 um half-perimeter, cut from its fanout by halving
-# the longer side of their box. Each copy
-# takes the same enable and test enable, stands at the centre of its registers and drives them without a
-# tree of its own, so that the gates are the tree's leaves: the clock passes one gate and no buffer after
-# it. A gate that drives other gates is split after them, into copies of up to 4 loads beside them.
+# Each copy drives at most 24 registers within 25 um (half-perimeter), cut from the gate's fanout by halving
+# the longer side of their box. It takes the gate's enable and test enable, stands at the centre of its
+# registers and drives them with no tree below it, so that the gates are the leaves of the tree. ICGx5
+# drives 24 registers with about 60 ps of slew at SS, ICGx2 gave 136 ps. A gate that drives other gates is
+# split after them, into copies of up to 4 loads.
 set register_fanout 24
 set gate_fanout 4
 set group_span [expr {25 * [$block getDbUnitsPerMicron]}]
@@ -182,8 +182,9 @@ proc leaf_driver {inst} {
 }
 
 # Hang each SRAM clock pin on the register tree
-# The macro gets a buffer of its own beside the leaf buffer nearest its clock pin, driven from that leaf's
-# input, so that it is clocked with the registers around it.
+# The macro gets a buffer of its own, driven from the input of the leaf buffer nearest its clock pin, so that
+# it is clocked with the registers around it. The buffer stands just outside the halo in front of the pin:
+# placed at the leaf, it drove up to 66 um of wire into the pin (121 ps of slew at TT).
 set index 0
 set all_sinks [lsort -unique [concat {*}[dict values $sram_clocks]]]
 dict for {inst sinks} $sram_clocks {
@@ -215,7 +216,9 @@ dict for {inst sinks} $sram_clocks {
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
   lassign [$best getLocation] x y
-  $buffer setLocation $x $y
+  set offset [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+  set x [expr {$x > $pin_x ? $pin_x + $offset : $pin_x - $offset}]
+  $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "esf: %s clocked by %s beside %s, %.1f um from its pin" [$inst getName] [$buffer getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]

@@ -7,7 +7,7 @@ if {$step ni {global detail}} {
 }
 set ::clock_tree_built 1
 
-# Summarise slack and overflow at each corner
+# Summarise slack at each corner
 proc report_stage {stage} {
   global esf_build esf_corners
   set summary [open $esf_build/reports/${stage}_summary.txt w]

@@ -34,3 +34,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches 16 scan chains after synthesis; the RTL ties scan_out low and leaves scan_in unread"
+
+# Scan lockup latches: where a chain passes from pclk to clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch between the pclk and clk parts of a scan chain; transparent while clk is low in shift, unused in func"

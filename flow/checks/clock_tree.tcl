@@ -172,6 +172,16 @@ foreach mode {func shift} {
       }
     }
   }
+  set sink_worst 0.0
+  set sink_worst_pin none
+  foreach pin $sinks {
+    set slew [get_property $pin slew_max]
+    if {$slew > $sink_worst} {
+      set sink_worst $slew
+      set sink_worst_pin [sta::get_full_name $pin]
+    }
+  }
+  puts [format "CHECK sink_slew_${mode}_$corner INFO worst %.1f ps at %s" $sink_worst $sink_worst_pin]
   if {[llength $clock_slew_limit]} {
     set limit [tcl::mathfunc::min {*}$clock_slew_limit]
     result slew_${mode}_$corner [expr {$worst <= $limit}] [format "worst %.1f ps at %s (limit %.1f ps)" $worst $worst_pin $limit]
