@@ -65,7 +65,7 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - 108,513 cells at synthesis, 111,946 after repair
    * - ``route-1``
      - trial back end on the ``place-1`` database
-     - global route (detailed route not finished)
+     - global route (detailed route stopped for memory)
      - -368.8 ps
      - -717.9 ns
      - -26.2 ps

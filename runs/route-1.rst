@@ -83,5 +83,9 @@ Diagnosis
 - The clock-pin slew of about 130 ps at TT is over the 60 ps that sign-off allows on ASAP7; the leaf
   buffers need a smaller load.
 
+- Detailed routing was stopped twice for memory: at 8 threads it held 26.5 GB at 20% of its first pass, and
+  at 4 threads 23.2 GB at about 12%. Its memory grows about 7 GB for each 10% of the pass at either thread
+  count, so the full block needs about 40 GB; pin access alone takes 15 minutes at 8 threads.
+
 Not reached in this session: detailed routing, GDS and the sign-off run. The trial ends here; the next pass
 starts from ``place-4``.
