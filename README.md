@@ -81,7 +81,9 @@ Closed:
 Open:
 
 - Clock tree, routing, ECO, GDS and hand-off views of the current RTL (scripts exist; a trial pass on the
-  first placement is recorded in `runs/route-1.rst`)
+  first placement is recorded in `runs/route-1.rst`; detailed routing of the block needs about 40 GB)
+- Clock insertion and skew at SS (441.6 ps and 120.3 ps on the trial tree) and the clock-pin slew at TT
+  (about 130 ps against sign-off's 60 ps on ASAP7)
 - The whole `signoff` run, power and IR drop, DRC and LVS
 - Gate-level simulation, equivalence and crossings, which need the final netlist
 - Clock insertion and skew (own check `flow/checks/clock_tree.tcl`) and the scan flush (`tests/scan/`) on the final netlist
