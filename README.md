@@ -39,7 +39,8 @@ stack in red, 289.8 x 192.8 um core.
 | DRC, LVS, antennas | clean | not measured | open |
 
 The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
-(design review DR-10). At `DIGIT_W` = 64 the first synthesis gave 90,253 cells (run `place-1`).
+(design review DR-10). At `DIGIT_W` = 64 the synthesis of RTL `570a062` gives 90,893 cells (`make synth DIGIT_W=64`;
+90,253 at the first synthesis, run `place-1`).
 
 ## Build and test
 
