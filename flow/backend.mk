@@ -28,9 +28,10 @@ define backend_step
 	@grep -h "^esf:" $(BACKEND)/logs/$(1).log || true
 endef
 
-.PHONY: cts route eco final views signoff-run check-clock check-scan check-clock-fail check-scan-fail
+.PHONY: cts-tree cts route eco final views signoff-run check-clock check-scan check-clock-fail check-scan-fail
 
-# Clock tree and repair after it
+# Clock tree, then repair after it
+cts-tree: $(BACKEND)/4_1_cts.odb
 cts: $(BACKEND)/4_cts.odb
 
 # Take the placed database with the stitch report of its chains
@@ -39,13 +40,16 @@ $(BACKEND)/3_place.odb: $(PLACED)
 	cp $< $@
 	cp $(PLACED_CHAINS) $(BACKEND)/scan_chains.txt
 
-$(BACKEND)/4_cts.odb: $(BACKEND)/3_place.odb $(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_ROOT)/flow/esf.sdc
+$(BACKEND)/4_1_cts.odb: $(BACKEND)/3_place.odb $(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_ROOT)/flow/layers.tcl $(BACKEND_ROOT)/flow/esf.sdc
 	$(call backend_step,cts,ESF_CORNERS="ss ff",flow/cts.tcl)
+
+$(BACKEND)/4_cts.odb: $(BACKEND)/4_1_cts.odb $(BACKEND_ROOT)/flow/cts_repair.tcl
+	$(call backend_step,cts_repair,ESF_CORNERS="ss ff",flow/cts_repair.tcl)
 
 # Global route, repair, antennas, detailed route
 route: $(BACKEND)/5_2_route.odb
 
-$(BACKEND)/5_1_grt.odb: $(BACKEND)/4_cts.odb $(BACKEND_ROOT)/flow/route.tcl
+$(BACKEND)/5_1_grt.odb: $(BACKEND)/4_cts.odb $(BACKEND_ROOT)/flow/route.tcl $(BACKEND_ROOT)/flow/layers.tcl
 	$(call backend_step,global_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=global ESF_ROUTE_ANYWAY=$(ROUTE_ANYWAY) ESF_GRT_REPAIR=$(GRT_REPAIR),flow/route.tcl)
 	@grep -h "^Total  " $(BACKEND)/logs/global_route.log | tail -1 | sed 's/^/esf: global route resources, usage, use, overflow (H \/ V \/ all): /'
 

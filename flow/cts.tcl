@@ -1,9 +1,10 @@
-# Clock tree of esf
+# Clock tree of esf: gate copies, tree, SRAM clock pins on the register tree (4_1_cts.odb)
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/layers.tcl
 esf_open 3_place
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M5-M7
+esf_set_layers
 
 # Summarise slack at each corner
 proc report_stage {stage} {
@@ -60,11 +61,12 @@ foreach inst [$block getInsts] {
 # the longer side of their box. It takes the gate's enable and test enable, stands at the centre of its
 # registers and drives them with no tree below it, so that the gates are the leaves of the tree. ICGx5
 # drives 24 registers with about 60 ps of slew at SS, ICGx2 gave 136 ps. A gate that drives other gates is
-# split after them, into copies of up to 4 loads.
-set register_fanout 24
+# split after them, into copies of up to 4 loads. SLVT gates: 6 to 8 ps faster than LVT at SS at these loads
+# (the kit's SS Liberty), on a few thousand cells.
+set register_fanout [expr {[info exists ::env(ESF_GATE_FANOUT)] ? $::env(ESF_GATE_FANOUT) : 24}]
 set gate_fanout 4
 set group_span [expr {25 * [$block getDbUnitsPerMicron]}]
-set leaf_gate ICGx5_ASAP7_75t_L
+set leaf_gate ICGx5_ASAP7_75t_SL
 proc split_sinks {sinks limit} {
   global group_span
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -134,6 +136,54 @@ proc split_gate {gate limit} {
   return [expr {$part - 1}]
 }
 
+# Merge nested clock gates
+# A gate clocked by another gate's output takes that gate's clock instead, with the two enables ANDed:
+# both latch their enables while the clock is low, so the merged gate opens in the same cycles. The
+# registers then sit one gate below the tree, not two (a gate costs about 42 ps at SS). A parent left with
+# no load is removed.
+proc gate_driver {gate} {
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set merged 0
+foreach gate [$block getInsts] {
+  if {![is_gate $gate]} {
+    continue
+  }
+  set parent [gate_driver $gate]
+  if {$parent eq "NULL"} {
+    continue
+  }
+  set enable [odb::dbInst_create $block $and_master "[$gate getName]_merged_enable"]
+  [$enable findITerm A] connect [[$parent findITerm ENA] getNet]
+  [$enable findITerm B] connect [[$gate findITerm ENA] getNet]
+  set net [odb::dbNet_create $block "[$gate getName]_merged_ena"]
+  [$enable findITerm Y] connect $net
+  [$gate findITerm ENA] disconnect
+  [$gate findITerm ENA] connect $net
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [[$parent findITerm CLK] getNet]
+  lassign [$gate getLocation] x y
+  $enable setLocation $x $y
+  $enable setPlacementStatus PLACED
+  incr merged
+}
+set removed 0
+foreach gate [$block getInsts] {
+  if {[is_gate $gate] && [llength [[[$gate findITerm GCLK] getNet] getITerms]] == 1} {
+    set output [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "esf: $merged nested gates merged into their parents' clocks, $removed parents removed"
+
 set leaves {}
 set parents {}
 foreach gate [$block getInsts] {
@@ -167,8 +217,14 @@ foreach port {clk pclk} {
 # BUFx12 through the tree, wires estimated on M5. SLVT: with LVT buffers the latest sink came 45 ps later
 # at SS. The clock gates are leaves; up to 16 of them within 40 um share a leaf buffer.
 set tree_buffer BUFx12_ASAP7_75t_SL
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $tree_buffer -buf_list [list $tree_buffer] \
-  -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets
+set tree_args [list -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+  -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets]
+# ESF_CTS_ARGS adds arguments for a trial of the tree alone
+if {[info exists ::env(ESF_CTS_ARGS)]} {
+  lappend tree_args {*}$::env(ESF_CTS_ARGS)
+}
+puts "esf: clock_tree_synthesis $tree_args"
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$tree_args
 
 # Find the tree buffer that drives a register's clock pin
 proc leaf_driver {inst} {
@@ -235,21 +291,6 @@ set ::clock_tree_built 1
 read_sdc $esf_root/flow/esf.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_stage 4_cts_tree
+report_stage 4_1_cts
+esf_save 4_1_cts
 
-# Repair setup and hold at SS and FF
-# The margins (ps) cover the gap from placement parasitics to the extracted layout and, for hold, the fast
-# corner's XOR arcs, which differ from the slow library's in this session (STA-1111). Hold buffers split off
-# the failing loads only (mostly scan inputs), so they may go on a driver whose other loads miss setup
-# (-allow_setup_violations); without it hold repair stopped after 340 buffers.
-set setup_margin 10
-set hold_margin 20
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_stage 4_cts
-esf_save 4_cts

@@ -1,6 +1,7 @@
 # Timing ECO of esf on the routed database
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/layers.tcl
 set step $::env(ESF_ECO_STEP)
 set ::clock_tree_built 1
 set block ""
@@ -36,7 +37,7 @@ set_propagated_clock [all_clocks]
 read_parasitics
 esf_set_rc
 set_dont_use $esf_dont_use
-set_routing_layers -signal M2-M7 -clock M5-M7
+esf_set_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Summarise slack at each corner

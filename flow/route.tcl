@@ -1,6 +1,7 @@
 # Routing of esf
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/layers.tcl
 set step $::env(ESF_ROUTE_STEP)
 if {$step ni {global detail}} {
   error "route: ESF_ROUTE_STEP is $step, not global or detail"
@@ -30,7 +31,7 @@ proc report_stage {stage} {
 # Signals on M2 to M7, the clock tree on M5 to M7; M8 and M9 carry supply only. The platform's 0.25 keeps
 # a quarter of each layer's tracks for the detailed router.
 proc set_layers {} {
-  set_routing_layers -signal M2-M7 -clock M5-M7
+  esf_set_layers
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 

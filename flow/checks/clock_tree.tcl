@@ -1,6 +1,7 @@
 # Clock tree check of esf
 
 source [file dirname [info script]]/../setup.tcl
+source [file dirname [info script]]/../layers.tcl
 set check_db $::env(ESF_CHECK_DB)
 set corner [lindex $esf_corners 0]
 set failures 0
@@ -44,8 +45,11 @@ if {[info exists ::env(ESF_CHECK_SPEF)] && $::env(ESF_CHECK_SPEF) ne ""} {
 }
 
 # Find the sinks of the tree
-# Every flop and latch clock pin, every clock gate's clock pin and every SRAM clock pin.
+# Every flop and latch clock pin, every clock gate's clock pin and every SRAM clock pin. Insertion counts
+# over all of them. Skew counts over the clocked elements (flops, latches, SRAMs): a clock gate's clock pin
+# comes one gate delay ahead of its registers by design, so its arrival is reported but not skewed.
 set sinks {}
+set clocked {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
@@ -61,6 +65,7 @@ foreach inst [$block getInsts] {
     exit 1
   }
   lappend sinks $sta_pin
+  dict set clocked $sta_pin [expr {![string match ICG* $master]}]
 }
 
 # Record the slew limit that the constraints set on clock paths
@@ -131,7 +136,7 @@ foreach mode {func shift} {
       if {[lsearch -exact [lmap object [get_property $pin clocks] {get_name $object}] $clock] < 0} {
         continue
       }
-      lappend arrivals [list [sta::time_sta_ui [$path arrival]] [sta::get_full_name $pin]]
+      lappend arrivals [list [sta::time_sta_ui [$path arrival]] [sta::get_full_name $pin] [dict get $clocked $pin]]
     }
     set item "${mode}_${corner}_$clock"
     if {![llength $arrivals]} {
@@ -139,13 +144,24 @@ foreach mode {func shift} {
       continue
     }
     set sorted [lsort -real -index 0 $arrivals]
+    lassign [lindex $sorted end] latest latest_pin
+    result insertion_$item [expr {$latest <= $insertion_limit}] \
+      [format "%d sinks, latest %.1f ps at %s (limit %.0f ps)" [llength $arrivals] $latest $latest_pin $insertion_limit]
+    set gates [lsearch -all -inline -index 2 $sorted 0]
+    if {[llength $gates]} {
+      puts [format "CHECK gates_$item INFO %d clock gates, clock pins from %.1f ps to %.1f ps" [llength $gates] \
+        [lindex $gates 0 0] [lindex $gates end 0]]
+    }
+    set sorted [lsearch -all -inline -index 2 $sorted 1]
+    if {![llength $sorted]} {
+      result skew_$item 0 "no clocked element of $clock is timed"
+      continue
+    }
     lassign [lindex $sorted 0] earliest earliest_pin
     lassign [lindex $sorted end] latest latest_pin
     set skew [expr {$latest - $earliest}]
-    result insertion_$item [expr {$latest <= $insertion_limit}] \
-      [format "%d sinks, latest %.1f ps at %s (limit %.0f ps)" [llength $arrivals] $latest $latest_pin $insertion_limit]
     result skew_$item [expr {$skew <= $skew_limit}] \
-      [format "%.1f ps, from %.1f ps at %s to %.1f ps at %s (limit %.0f ps)" $skew $earliest $earliest_pin $latest $latest_pin $skew_limit]
+      [format "%d clocked elements, %.1f ps, from %.1f ps at %s to %.1f ps at %s (limit %.0f ps)" [llength $sorted] $skew $earliest $earliest_pin $latest $latest_pin $skew_limit]
   }
 
   # Collect sinks that no clock reaches
