@@ -84,6 +84,32 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -allow_setup_violations
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# Mend the hold misses that repair_timing leaves
+# repair_timing -hold can stop with endpoints left (RSZ-0064), such as a chain's first scan input straight
+# from its port. A delay buffer goes in front of each such pin, in up to four rounds; BUFx2 RVT adds about
+# 12 ps at FF (the kit's FF Liberty, light load).
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  set pins [lsort -unique $pins]
+  if {![llength $pins]} {
+    break
+  }
+  foreach name $pins {
+    set pin [get_pins $name]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    lassign [$inst getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_$mended \
+      -net_name eco_hold_net_$mended -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr mended
+  }
+  puts "esf: 5_3_eco: hold round $round, [llength $pins] endpoints given a delay buffer"
+}
+
 # Legalise only new and resized cells
 foreach inst [dict keys $before] {
   if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq [lindex [dict get $before $inst] 0]} {

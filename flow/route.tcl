@@ -49,11 +49,10 @@ if {$step eq "global"} {
 
   # Route globally
   # A run that ends with overflow stops here, with its database kept for the congestion map.
-  # ESF_GRT_REPAIR=0 leaves out pin access and the repair steps below, for a trial pass only.
+  # Pin access is left to the detailed router, which computes it again in any case (about 30 minutes at
+  # this size); global routing takes the pins' shapes. ESF_GRT_REPAIR=0 leaves out the repair steps below,
+  # for a trial pass only.
   set repair [expr {![info exists ::env(ESF_GRT_REPAIR)] || $::env(ESF_GRT_REPAIR) ne "0"}]
-  if {$repair} {
-    pin_access
-  }
   if {[catch {global_route -congestion_report_file $esf_build/reports/5_1_grt_congestion.rpt -verbose} message]} {
     write_db $esf_build/5_1_grt-failed.odb
     error "route: global routing left overflow ($message); see 5_1_grt-failed.odb"
@@ -67,13 +66,12 @@ if {$step eq "global"} {
     legalise
     estimate_parasitics -global_routing
 
-    # Repair setup and hold at SS and FF
-    # Smaller margins (ps) than after the tree: these parasitics come from the routes themselves. Hold
-    # buffers split off the failing loads, as after the tree.
+    # Repair setup at SS and FF
+    # A smaller margin (ps) than after the tree: these parasitics come from the routes themselves. Hold is
+    # left to the ECO on the extracted layout: here it made no progress in 30 minutes (2,283 endpoints,
+    # worst -38 ps at FF, most within 2 ps), after the tree's repair had added 19,803 hold buffers.
     set setup_margin 5
-    set hold_margin 15
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
     legalise
     estimate_parasitics -global_routing
   }
