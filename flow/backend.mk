@@ -53,8 +53,13 @@ $(BACKEND)/5_1_grt.odb: $(BACKEND)/4_cts.odb $(BACKEND_ROOT)/flow/route.tcl $(BA
 	$(call backend_step,global_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=global ESF_ROUTE_ANYWAY=$(ROUTE_ANYWAY) ESF_GRT_REPAIR=$(GRT_REPAIR),flow/route.tcl)
 	@grep -h "^Total  " $(BACKEND)/logs/global_route.log | tail -1 | sed 's/^/esf: global route resources, usage, use, overflow (H \/ V \/ all): /'
 
+# The detailed router runs with jemalloc where the system has it. With glibc's allocator its memory grew to
+# 33 GB at 30% of the first pass (8 threads) and kept growing; with jemalloc it fell back to 8.3 GB there.
+DRT_ALLOCATOR ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
+DRT_ENV = $(if $(DRT_ALLOCATOR),LD_PRELOAD=$(DRT_ALLOCATOR),MALLOC_ARENA_MAX=2)
+
 $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
-	$(call backend_step,detail_route,ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail ESF_DRT_ITERATIONS=$(DRT_ITERATIONS),flow/route.tcl)
+	$(call backend_step,detail_route,$(DRT_ENV) ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail ESF_DRT_ITERATIONS=$(DRT_ITERATIONS),flow/route.tcl)
 
 # ECO on the routed database for what the extracted layout still misses
 eco: $(BACKEND)/5_3_eco.odb
