@@ -803,15 +803,51 @@ Clock tree
 ==========
 
 The ``clk`` root is the pin at the southwest corner, next to the clock generator of the memory controller.
-The tree is routed on M5 to M7 with SLVT BUFx12 buffers, because with LVT buffers the latest sink came 45 ps later at SS.
-Before the tree is built, each clock gate is split into local copies (ICGx5, at most 24 registers within 25 um a copy), so that every gate is a leaf of the tree and gated branches arrive with the free ones.
-The SRAM clock pins are sinks of the register tree.
-Insertion delay is at most 350 ps and skew at most 80 ps, over every sink including the macro clock pins, so that the block balances with the other blocks of its channel.
+The tree is built by ``flow/cts.tcl`` in these steps:
+
+1. The nine SRAM clock pins are taken off ``clk``, so that the tree builder does not give them a tree of their own.
+2. A clock gate that is clocked by another gate takes that gate's clock instead, with the two enables ANDed.
+   Both gates latch their enables while the clock is low, so the merged gate opens in the same cycles.
+   Every register then sits one gate below the tree, not two.
+3. Each clock gate is split into local copies (ICGx5 SLVT, at most 24 registers within 25 um a copy), so that every gate is a leaf of the tree.
+4. The tree is built over ``clk`` and ``pclk`` with SLVT BUFx12 buffers, routed on M6 and M7.
+   M6 and M7 have about 0.6 of the resistance of M5 per micron.
+5. Each SRAM clock pin gets a buffer of its own, driven from the input of the leaf buffer nearest to it, so that the macro is clocked with the registers around it.
+6. The constraints are read again, so that port delays count from the registers' mean clock arrival, and timing is repaired.
+
+Insertion delay is at most 350 ps and skew at most 80 ps, so that the block balances with the other blocks of its channel.
+``flow/checks/clock_tree.tcl`` measures both at SS, TT and FF in both modes.
+Insertion counts over every sink: flops, latches, clock gates and SRAM clock pins.
+Skew counts over the clocked elements: flops, latches and SRAM clock pins.
+A clock gate's clock pin comes one gate delay before its registers by design, so its arrival is reported, not skewed.
 The farthest sinks lie near the northeast corner, about 480 um of Manhattan distance from the root.
-The design review estimated 295 to 340 ps of insertion delay at SS with derate for a 240 x 160 um core.
-Tree trials on the placed database of run place-1 reach every sink between 304 and 442 ps at SS, with the placement estimate of the wires.
-That is 92 ps over the insertion limit and 138 ps of skew, so neither limit is met yet.
-A project script measures insertion and skew at every corner.
+
+Tree trials on the placed database of run ``route-2`` (SS, placement estimate of the wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latest sink
+     - Skew
+   * - Gates nested, LVT gate copies, clock on M5 to M7
+     - 433.4 ps
+     - 98.2 ps
+   * - Nested gates merged, SLVT gate copies, clock on M5 to M7
+     - 405.6 ps
+     - 78.3 ps
+   * - As above, clock on M6 and M7 (the tree of ``route-2``)
+     - 371.3 ps
+     - 70.3 ps
+   * - As above, 12 registers a leaf buffer
+     - 400.8 ps
+     - 99.8 ps
+   * - As above, 8 clock gates a leaf buffer
+     - 396.4 ps
+     - 73.3 ps
+
+The insertion limit is not met at SS with this tree.
+The leaf buffers that drive 16 clock gates take about 47 ps at SS, and the path from the root pin to the centre of the core takes about 107 ps.
 
 The ``pclk`` tree is small and is not balanced with ``clk``, because the two clocks are asynchronous.
 

@@ -68,7 +68,7 @@ $(BACKEND)/5_2_route.spef: $(BACKEND)/5_2_route.odb $(BACKEND_ROOT)/flow/eco.tcl
 	$(call backend_step,eco_extract,ESF_CORNERS=ss ESF_ECO_STEP=extract,flow/eco.tcl)
 
 $(BACKEND)/5_3_eco.odb: $(BACKEND)/5_2_route.spef
-	$(call backend_step,eco,ESF_CORNERS="ss ff" ESF_ECO_STEP=repair ESF_ECO_REPAIR=$(ECO_REPAIR),flow/eco.tcl)
+	$(call backend_step,eco,$(DRT_ENV) ESF_CORNERS="ss ff" ESF_ECO_STEP=repair ESF_ECO_REPAIR=$(ECO_REPAIR),flow/eco.tcl)
 
 # Fill, final database, DEF, netlist and GDS
 final: $(BACKEND)/6_final.gds

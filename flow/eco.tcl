@@ -77,21 +77,22 @@ foreach inst [$block getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold, then setup
-# Small margins (ps): these parasitics are the extracted ones.
-set hold_margin 5
+# Repair setup
+# No margin: these parasitics are the extracted ones.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -allow_setup_violations
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Mend the hold misses that repair_timing leaves
-# repair_timing -hold can stop with endpoints left (RSZ-0064), such as a chain's first scan input straight
-# from its port. A delay buffer goes in front of each such pin, in up to four rounds; BUFx2 RVT adds about
-# 12 ps at FF (the kit's FF Liberty, light load).
+# Mend hold misses
+# repair_timing -hold made no progress in 30 minutes on the globally routed block (run route-2) and leaves
+# endpoints such as a chain's first scan input straight from its port. A delay buffer goes in front of
+# each failing pin instead, in up to four rounds; BUFx2 RVT adds about 12 ps at FF (the kit's FF Liberty,
+# light load). The failing pins are scan inputs with setup slack to spare. The margin (ps) covers the
+# difference between this session's extraction and sign-off's.
+set hold_margin 3
 set mended 0
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_full_name [$path_end pin]]
   }
   set pins [lsort -unique $pins]
@@ -99,12 +100,12 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   foreach name $pins {
-    set pin [get_pins $name]
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    lassign [$inst getLocation] x y
-    set units [$block getDbUnitsPerMicron]
+    # Output ports are left to the port budget
+    if {[catch {get_pins $name} pin] || ![llength $pin]} {
+      continue
+    }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_$mended \
-      -net_name eco_hold_net_$mended -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+      -net_name eco_hold_net_$mended
     incr mended
   }
   puts "esf: 5_3_eco: hold round $round, [llength $pins] endpoints given a delay buffer"

@@ -73,6 +73,16 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - not run
      - 2,371 clock-gate copies added by the tree step
 
+   * - ``route-2``
+     - RTL ``570a062``; tree ``6eaafff``, routing ``d2f83ea`` and later; from the ``place-5`` database
+     - detailed route (see the record)
+     - +2.0 ps at global route
+     - 0.0 ps at global route
+     - -38.3 ps at global route
+     - none
+     - see the record
+     - 2,566 clock-gate copies, 19,803 hold buffers after the tree
+
 Records:
 
 - ``place-1.rst``: the first placement and the RTL paths that it showed.
@@ -80,3 +90,4 @@ Records:
 - ``place-4.rst``: the placement that meets the target, with its report excerpts in ``place-4/``.
   Run ``place-5`` repeated it from a clean clone with the same figures.
 - ``route-1.rst``: the trial clock tree and routing pass.
+- ``route-2.rst``: the first full back-end pass of the current RTL: tree, routing, final layout and sign-off.
