@@ -6,8 +6,9 @@ GHASH tag of AES-GCM, and verifies and decrypts them on their way back.
 The chip carries eight instances, one per LPDDR5X x16 channel.
 The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 100 C) with nine SRAM macros.
 
-The block is not signed off. The flow ends at placement with the timing target met; clock tree, routing,
-GDS and the whole sign-off run are open.
+The block is not signed off. The flow meets the timing target at placement and at global routing (run
+`route-2`); detailed routing, the final layout and the whole sign-off run of `route-2` are recorded in
+`runs/route-2.rst` as they complete.
 
 ![Placement of run place-4](runs/place-4/3_place.png)
 
@@ -34,7 +35,9 @@ stack in red, 289.8 x 192.8 um core.
 | SLVT share of cells | 35% or less | 3.7% | `place-4` |
 | Slice register displacement after the last repair | 2 um or less | 0.000 um | `place-4` |
 | Global-route overflow at placement | none | none (20.94% of resources) | `place-4` |
-| Clock insertion delay, skew | 350 ps, 80 ps | 441.6 ps and 120.3 ps at SS (trial tree, placement estimate): not met | `route-1` |
+| Setup slack at SS after global routing | -47 ps or better | +2.0 ps (hold -38.3 ps at FF, repaired in the ECO) | `route-2`, `d2f83ea` |
+| Global-route overflow after the tree | none | none (22.43% of resources) | `route-2`, `d2f83ea` |
+| Clock insertion delay, skew | 350 ps, 80 ps | 371.3 ps (not met) and 70.3 ps at SS, placement estimate | `route-2`, `6eaafff` |
 | Static IR drop per rail | 3% or less | not measured | open |
 | DRC, LVS, antennas | clean | not measured | open |
 
@@ -81,10 +84,11 @@ Closed:
 
 Open:
 
-- Clock tree, routing, ECO, GDS and hand-off views of the current RTL (scripts exist; a trial pass on the
-  first placement is recorded in `runs/route-1.rst`; detailed routing of the block needs about 40 GB)
-- Clock insertion and skew at SS (441.6 ps and 120.3 ps on the trial tree) and the clock-pin slew at TT
-  (about 130 ps against sign-off's 60 ps on ASAP7)
+- Detailed routing, ECO, GDS and hand-off views of the current RTL (run `route-2`). The detailed router
+  peaks at about 41 GB on this block with jemalloc (`flow/backend.mk` preloads it); with glibc's allocator
+  it ran out of memory.
+- Clock insertion at SS: 371.3 ps against 350 ps on the tree of `route-2` (placement estimate); skew
+  70.3 ps meets 80 ps
 - The whole `signoff` run, power and IR drop, DRC and LVS
 - Gate-level simulation, equivalence and crossings, which need the final netlist
 - Clock insertion and skew (own check `flow/checks/clock_tree.tcl`) and the scan flush (`tests/scan/`) on the final netlist
