@@ -86,7 +86,7 @@ Open:
 
 - Detailed routing, ECO, GDS and hand-off views of the current RTL (run `route-2`). The detailed router
   peaks at about 41 GB on this block with jemalloc (`flow/backend.mk` preloads it); with glibc's allocator
-  it ran out of memory.
+  it held 33 GB at 30% of its first pass and was stopped there.
 - Clock insertion at SS: 371.3 ps against 350 ps on the tree of `route-2` (placement estimate); skew
   70.3 ps meets 80 ps
 - The whole `signoff` run, power and IR drop, DRC and LVS
