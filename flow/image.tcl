@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+  } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   } elseif {[odb::dbStringProperty_find $inst esf_site] ne "NULL"} {
     set kind scripted
