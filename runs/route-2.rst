@@ -87,3 +87,153 @@ Clock tree
 - ``clk``: 2,749 clock gates, clock pins from 265.1 to 331.5 ps.
 - ``pclk``: 105 sinks, latest 110.4 ps, skew 6.8 ps.
 - Worst slew at a clock pin: 60.7 ps.
+
+Detailed routing
+================
+
+``5_2_route``: ``detailed_route`` on 8 threads with jemalloc (``flow/backend.mk``), on signal layers M2 to M7.
+Pin access took about 9 minutes and routing 1 hour 58 minutes; the router's peak memory was 41.6 GB.
+The machine had a 24 GB swap file for this run; the swap was not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - last
+   * - Violations after it
+     - 34,931
+     - 4,059
+     - 2,861
+     - 118
+     - 16
+     - 3
+     - 3
+     - 0
+   * - Time
+     - 39 min
+     - 40 min
+     - 24 min
+     - 13 min
+     - 1.3 min
+     - 0.4 min
+     - 0 min
+     - 1 min
+
+Most violations of the first iteration were end-of-line keep-out, shorts and spacing on M2 and M3.
+
+- Wire: 1,059,580 um (M2 194,572; M3 395,822; M4 230,145; M5 126,562; M6 99,827; M7 12,650 um).
+- Vias: 1,372,322.
+- Signal nets without wires: 0.
+- The ECO stage was not run in this pass: ``5_3_eco.odb`` is the routed database unchanged, so the hold misses
+  of global routing remain.
+- An attempt with glibc's allocator was stopped at 30% of the first iteration with 33 GB in use.
+
+Final layout
+============
+
+``6_final``: fill cells of each Vt in every gap, supplies connected, DEF, netlist and GDS
+(``flow/final.tcl``). The picture ``route-2/6_final.png`` shows the final database: macros in grey, the
+slice registers in red, flops in blue, clock gates in green, other logic in light grey; fill and taps are
+left out.
+
+Hand-off views (``make views``): ``esf.lef``, ``esf.spef``, ``esf_ss.lib`` and ``esf_ff.lib`` (one corner a
+session), ``esf_func.sdc`` and ``esf_shift.sdc``.
+
+Own checks on the final layout
+==============================
+
+Clock tree (``make check-clock``, parasitics from ``views/esf.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` latest sink (limit 350 ps)
+     - ``clk`` skew (limit 80 ps)
+     - ``pclk`` latest, skew
+     - Worst clock-pin slew
+   * - SS
+     - 356.6 ps at ``reset_axi``: not met
+     - 71.4 ps
+     - 97.5 ps, 4.5 ps
+     - 64.9 ps
+   * - TT
+     - 284.9 ps
+     - 58.8 ps
+     - 73.8 ps, 5.0 ps
+     - 55.3 ps
+   * - FF
+     - 246.5 ps
+     - 52.0 ps
+     - 61.6 ps, 5.5 ps
+     - 53.0 ps
+
+Both modes give the same figures. The earliest clocked element at every corner is
+``u_spill.stage_data_q[59]``.
+
+Scan (``make check-scan``): the flush passes on ``6_final.v`` in shift mode, 16 chains of 1,180 or 1,181
+flops, 256 bits through each chain, no bit wrong.
+
+Sign-off
+========
+
+The whole ``signoff run signoff/esf.toml -j 6 --record`` on the final layout, both modes, SS, TT and FF.
+Items that fail stand in ``signoff/pending`` with their reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures or worst item
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass
+     - 12 runs; gatesim on the synthesised and final netlists from three random starts and all ones
+   * - size, equiv, structure, crossings
+     - pass
+     - 6 of 6 equivalence items; 10 of 10 crossing items
+   * - placement, macros, grid
+     - pass
+     - taps within 12.42 um of every cell (limit 30 um)
+   * - power
+     - pass
+     - 120.3 mW on ``test=workload``, functional mode, TT
+   * - ir
+     - pass
+     - VDD 1.47% (10.3 mV), VSS 1.39% (9.75 mV), limit 3%
+   * - drc, lvs
+     - pass
+     - DRC on 131 of the die's 651 windows (signoff's sample)
+   * - corners, parasitics, clocks, sdc, constrained, exceptions
+     - pass
+     - clock-pin slew 35.5 ps at TT (limit 60 ps); port registers within 20.8 ps of the mean at SS (limit 46.9 ps)
+   * - slack
+     - fail, 29 of 36 items
+     - setup func SS -100.2 ps (215 endpoints); hold func -46.4 ps (SS), -48.5 ps (TT), -46.7 ps (FF), from ``scan_in[7]``; hold shift -217.1 ps (SS), from ``u_apb_bridge.hold_wdata[12]`` to ``taken_wdata[12]``
+   * - electrical
+     - fail, 6 of 13 items
+     - slew: 299 pins over 320 ps at SS (89 at TT, 107 at FF); port buffers: ``scan_in[0]`` to ``scan_in[5]``
+
+Report excerpts in ``route-2/``: ``worst_setup_func_ss.txt``, ``worst_hold_func_ff.txt``,
+``worst_hold_shift_ss.txt``, ``congestion_grt.txt``, ``detail_route.txt``, ``clock_check.txt``.
+
+What the figures call for
+=========================
+
+- Setup: the worst paths start at select registers (``u_refill.cipher_read``) whose fanout reaches the
+  whole slice stack through a chain of seven buffers and three 45-load buffers. Copies of such registers in
+  the RTL, one a group of slices, shorten these nets; the ECO's setup repair on the extracted layout comes first.
+- Hold, functional mode: ``scan_in`` ports feed their first flop's ``SI`` through at most one hold buffer.
+  The ECO's delay buffers (``flow/eco.tcl``) mend these pins.
+- Hold, shift mode: the ``pclk`` tree reaches its registers about 200 ps before ``clk`` reaches its own, and
+  shift mode times the two clocks together.
+- Slew: ``repair_design`` ran last on global-route parasitics; it runs again in the ECO.
+- Tree: the hold margin of 20 ps after the tree made 18,514 scan inputs miss and took 19,803 hold buffers;
+  a smaller margin and chains stitched within each clock gate's registers cut that.

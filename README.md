@@ -6,14 +6,15 @@ GHASH tag of AES-GCM, and verifies and decrypts them on their way back.
 The chip carries eight instances, one per LPDDR5X x16 channel.
 The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 100 C) with nine SRAM macros.
 
-The block is not signed off. The flow meets the timing target at placement and at global routing (run
-`route-2`); detailed routing, the final layout and the whole sign-off run of `route-2` are recorded in
-`runs/route-2.rst` as they complete.
+The block is not signed off. Run `route-2` took it from the placed database through clock tree, routing
+and fill to GDS and the hand-off views, and ran the whole `signoff` on it: the open items are setup and
+hold slack, slew and the scan-port buffers (`signoff/pending`), and clock insertion at SS.
 
-![Placement of run place-4](runs/place-4/3_place.png)
+![Final layout of run route-2](runs/route-2/6_final.png)
 
-Placement of run `place-4` (RTL `570a062`, flow `cf9f6aa`): SRAM macros in grey, the 128-slice register
-stack in red, 289.8 x 192.8 um core.
+Final database of run `route-2` (RTL `570a062`; tree `6eaafff`, routing `d2f83ea`): SRAM macros in grey,
+the 128-slice register stack in red, flops in blue, clock gates in green; fill and taps left out.
+Die 301.5 x 205.2 um, core 289.8 x 192.8 um.
 
 ## Targets and results
 
@@ -26,20 +27,25 @@ stack in red, 289.8 x 192.8 um core.
 | Coverage, lines and branches | 90% | 99.8% and 98.9% | `signoff run --only ...,coverage`, `570a062` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only ...,mutants`, `5c468e4` |
 | Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.7 ps | `place-4`, repeated by `place-5` (`08d31c6`) |
-| Setup and hold slack, every mode and corner, routed | 0 ps or more | not measured | open |
+| Setup slack, routed (signoff, extracted) | 0 ps or more | -100 ps at SS, func (215 endpoints): not met | `route-2`, whole `signoff` run |
+| Hold slack, routed (signoff, extracted) | 0 ps or more | -46.7 ps func (FF), -217 ps shift (SS): not met | `route-2`, whole `signoff` run |
 | Standard cells at synthesis | about 48,000 planned, 96,000 ceiling | 108,513 | `place-4` |
 | Starting utilization | 46% | 46.00% | `place-4` |
 | Aspect ratio | about 1.5:1 | 1.503 | `place-4` |
 | Pin edges, clock pin at the southwest corner | per interface | pass | `place-4`, `flow/checks/check_floorplan.tcl` |
 | Scan | 16 chains, every flop | 16 chains, 18,891 flops, 6 lockup latches | `place-4`, `flow/checks/check_place.tcl` |
-| SLVT share of cells | 35% or less | 3.7% | `place-4` |
-| Slice register displacement after the last repair | 2 um or less | 0.000 um | `place-4` |
+| SLVT share of cells | 35% or less | 5.9% (7,993 of 135,773 cells) | `route-2`, final database |
+| Slice register displacement after the last repair | 2 um or less | 0.000 um (2,432 registers) | `route-2`, final database |
 | Global-route overflow at placement | none | none (20.94% of resources) | `place-4` |
-| Setup slack at SS after global routing | -47 ps or better | +2.0 ps (hold -38.3 ps at FF, repaired in the ECO) | `route-2`, `d2f83ea` |
+| Setup slack at SS after global routing | -47 ps or better | +2.0 ps (hold -38.3 ps at FF) | `route-2`, `d2f83ea` |
 | Global-route overflow after the tree | none | none (22.43% of resources) | `route-2`, `d2f83ea` |
-| Clock insertion delay, skew | 350 ps, 80 ps | 371.3 ps (not met) and 70.3 ps at SS, placement estimate | `route-2`, `6eaafff` |
-| Static IR drop per rail | 3% or less | not measured | open |
-| DRC, LVS, antennas | clean | not measured | open |
+| Clock insertion delay, skew (own check, extracted) | 350 ps, 80 ps | SS 356.6 ps (not met) and 71.4 ps; TT 284.9 and 58.8 ps; FF 246.5 and 52.0 ps | `route-2`, `make check-clock` |
+| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 35.5 ps; 20.8 ps at SS | `route-2`, whole `signoff` run |
+| Scan flush, 16 chains, final netlist | no bit wrong | pass, 256 bits a chain | `route-2`, `make check-scan` |
+| Static IR drop per rail | 3% or less | VDD 1.47%, VSS 1.39% | `route-2`, whole `signoff` run |
+| Power at the workload (TT, func) | none set | 120.3 mW | `route-2`, whole `signoff` run |
+| DRC, LVS | clean | pass (DRC on 131 of 651 windows, as signoff samples) | `route-2`, whole `signoff` run |
+| Slew, capacitance, port buffers | Liberty's limits | 299 pins over 320 ps at SS; 6 `scan_in` ports without a buffer: not met | `route-2`, whole `signoff` run |
 
 The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
 (design review DR-10). At `DIGIT_W` = 64 the synthesis of RTL `570a062` gives 90,893 cells (`make synth DIGIT_W=64`;
@@ -52,6 +58,8 @@ The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps 
 | `make test` | Model tests, the bench with coverage and mutants, synthesis through placement with the own checks and the early sign-off run, and the own checks on their bad inputs (what CI runs) |
 | `make place` | Synthesis, floorplan, pins, macros, power grid, slices, global placement, scan, repair, reports |
 | `make signoff` | Every stage from a clean build to GDS and the views, the whole `signoff` run, and the own checks |
+| `make cts`, `make route`, `make final`, `make views` | Back end from the placed database: tree and repair, global and detailed routing, fill and GDS, hand-off views (`flow/backend.mk`) |
+| `make check-clock`, `make check-scan` | Clock insertion and skew at SS, TT and FF in both modes; scan flush of the final netlist |
 | `make model` | The Murphi models of the ordering protocol and the counter cache (Rumur, about 5 minutes; not in CI) |
 
 Outputs go to `build/` (make it a link to a folder outside the checkout). `runs/` records each run.
@@ -81,19 +89,28 @@ Closed:
 - Reference model, bench vectors, protocol models
 - Testbench: twelve runs, throughput 130 cycles mixed, spill-only and refill-only, verify 8 cycles
 - Constraints by mode, and the flow through placement with the timing target met at SS (`place-4`)
+- Clock tree, global and detailed routing (0 violations), fill, GDS and the hand-off views (run `route-2`)
+- In the whole `signoff` run of `route-2`: bench, coverage, mutants, gatesim, size, equiv, structure,
+  crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners, parasitics, clocks, sdc,
+  constrained and exceptions pass
+- Scan flush of the 16 chains on the final netlist; clock skew at every corner
 
-Open:
+Open (`signoff/pending` gives each failing item of `signoff` with its reason):
 
-- Detailed routing, ECO, GDS and hand-off views of the current RTL (run `route-2`). The detailed router
-  peaks at about 41 GB on this block with jemalloc (`flow/backend.mk` preloads it); with glibc's allocator
+- Setup at SS: -100 ps on the extracted layout. Select registers such as `u_refill.cipher_read` drive the
+  slice stack through chains of buffers. The RTL change is to register copies of each such select, one a
+  group of slices; the ECO on the extracted layout comes first.
+- Hold: -46.7 ps in functional mode (a chain's first scan input straight from its port) and -217 ps in
+  shift mode (D-pin paths from `pclk` to `clk` registers, timed together in shift mode). The ECO stage
+  (`flow/eco.tcl`) was not run in `route-2`.
+- Slew: 299 pins over Liberty's 320 ps at SS on the extracted layout; 6 `scan_in` ports with no buffer.
+- Clock insertion at SS: 356.6 ps against 350 ps (the latest register is `reset_axi`); TT and FF pass.
+- Detailed routing peaks at 41.6 GB with jemalloc (`flow/backend.mk` preloads it); with glibc's allocator
   it held 33 GB at 30% of its first pass and was stopped there.
-- Clock insertion at SS: 371.3 ps against 350 ps on the tree of `route-2` (placement estimate); skew
-  70.3 ps meets 80 ps
-- The whole `signoff` run, power and IR drop, DRC and LVS
-- Gate-level simulation, equivalence and crossings, which need the final netlist
-- Clock insertion and skew (own check `flow/checks/clock_tree.tcl`) and the scan flush (`tests/scan/`) on the final netlist
 - Two surviving mutants change only timing that the specification leaves open: the reset value of
   `u_spill.slots_used` (two of four staging slots usable, throughput still 130) and the end of a key load
   three cycles early (`u_regs.draining`)
 - A counter write (commit) that misses and whose fill fails is dropped while the spill still ends OK; the next
   refill of that segment is poisoned (spills stay blocked until the next key load, so no version repeats)
+- `apb_penable` is not read: the bridge starts an access in its setup phase and holds `apb_pready` low for
+  at least four `pclk` cycles, so it serves a master that keeps to the APB protocol
