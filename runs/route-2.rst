@@ -185,7 +185,9 @@ Sign-off
 ========
 
 The whole ``signoff run signoff/esf.toml -j 6 --record`` on the final layout, both modes, SS, TT and FF.
-Items that fail stand in ``signoff/pending`` with their reasons.
+It ran for 87 minutes and ended ``SIGNOFF FAIL esf: 25 passed; failed: rtl, slack, electrical``.
+``signoff/pending`` was written while the run went on, from its results; its rows cover every failed item.
+``--record`` wrote 18 figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,15 @@ Items that fail stand in ``signoff/pending`` with their reasons.
    * - corners, parasitics, clocks, sdc, constrained, exceptions
      - pass
      - clock-pin slew 35.5 ps at TT (limit 60 ps); port registers within 20.8 ps of the mean at SS (limit 46.9 ps)
+   * - routing
+     - pass
+     - 0 opens of 137,007 signal nets, 0 shorts, 0 rule violations, no signal net above M7
+   * - goals
+     - pass
+     - ``bench_seg_cycles`` 130, ``bench_verify_cycles`` 8
+   * - rtl
+     - fail, 5 of 6 items
+     - registers: 147 next states differ from the RTL (``u_mac.hash_key_q`` first), 381 undecided, 568 unmatched; ports, outputs, clocks, resets and macro inputs proved equal
    * - slack
      - fail, 29 of 36 items
      - setup func SS -100.2 ps (215 endpoints); hold func -46.4 ps (SS), -48.5 ps (TT), -46.7 ps (FF), from ``scan_in[7]``; hold shift -217.1 ps (SS), from ``u_apb_bridge.hold_wdata[12]`` to ``taken_wdata[12]``
@@ -235,5 +246,8 @@ What the figures call for
 - Hold, shift mode: the ``pclk`` tree reaches its registers about 200 ps before ``clk`` reaches its own, and
   shift mode times the two clocks together.
 - Slew: ``repair_design`` ran last on global-route parasitics; it runs again in the ECO.
+- rtl: the final netlist equals the synthesised one (equiv passes) and both pass the bench (gatesim), so
+  the 147 differing registers lie between the RTL and the synthesised netlist as the check reads them.
+  ``build/signoff/esf/rtl/points.txt`` lists them; the cause is not found yet.
 - Tree: the hold margin of 20 ps after the tree made 18,514 scan inputs miss and took 19,803 hold buffers;
   a smaller margin and chains stitched within each clock gate's registers cut that.

@@ -7,14 +7,15 @@ The chip carries eight instances, one per LPDDR5X x16 channel.
 The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 100 C) with nine SRAM macros.
 
 The block is not signed off. Run `route-2` took it from the placed database through clock tree, routing
-and fill to GDS and the hand-off views, and ran the whole `signoff` on it: the open items are setup and
-hold slack, slew and the scan-port buffers (`signoff/pending`), and clock insertion at SS.
+and fill to GDS and the hand-off views, and ran the whole `signoff` on it. That run ended SIGNOFF FAIL
+with 25 checks passed and three failed: rtl, slack (setup and hold) and electrical (slew, scan-port
+buffers). `signoff/pending` lists each failed item with its reason. Clock insertion at SS is open too.
 
 ![Final layout of run route-2](runs/route-2/6_final.png)
 
 Final database of run `route-2` (RTL `570a062`; tree `6eaafff`, routing `d2f83ea`): SRAM macros in grey,
 the 128-slice register stack in red, flops in blue, clock gates in green; fill and taps left out.
-Die 301.5 x 205.2 um, core 289.8 x 192.8 um.
+Die 302.8 x 205.7 um (62,293.5 um2), core 289.8 x 192.8 um (55,871.1 um2), as signoff measures them.
 
 ## Targets and results
 
@@ -44,7 +45,7 @@ Die 301.5 x 205.2 um, core 289.8 x 192.8 um.
 | Scan flush, 16 chains, final netlist | no bit wrong | pass, 256 bits a chain | `route-2`, `make check-scan` |
 | Static IR drop per rail | 3% or less | VDD 1.47%, VSS 1.39% | `route-2`, whole `signoff` run |
 | Power at the workload (TT, func) | none set | 120.3 mW | `route-2`, whole `signoff` run |
-| DRC, LVS | clean | pass (DRC on 131 of 651 windows, as signoff samples) | `route-2`, whole `signoff` run |
+| DRC, LVS, routing | clean | pass: DRC on 131 of 651 windows (signoff's sample); 0 opens, 0 shorts, 0 router violations | `route-2`, whole `signoff` run |
 | Slew, capacitance, port buffers | Liberty's limits | 299 pins over 320 ps at SS; 6 `scan_in` ports without a buffer: not met | `route-2`, whole `signoff` run |
 
 The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
@@ -91,8 +92,8 @@ Closed:
 - Constraints by mode, and the flow through placement with the timing target met at SS (`place-4`)
 - Clock tree, global and detailed routing (0 violations), fill, GDS and the hand-off views (run `route-2`)
 - In the whole `signoff` run of `route-2`: bench, coverage, mutants, gatesim, size, equiv, structure,
-  crossings, placement, macros, grid, power, IR drop, DRC, LVS, corners, parasitics, clocks, sdc,
-  constrained and exceptions pass
+  crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, clocks, sdc,
+  constrained, exceptions and goals pass
 - Scan flush of the 16 chains on the final netlist; clock skew at every corner
 
 Open (`signoff/pending` gives each failing item of `signoff` with its reason):
@@ -104,6 +105,8 @@ Open (`signoff/pending` gives each failing item of `signoff` with its reason):
   shift mode (D-pin paths from `pclk` to `clk` registers, timed together in shift mode). The ECO stage
   (`flow/eco.tcl`) was not run in `route-2`.
 - Slew: 299 pins over Liberty's 320 ps at SS on the extracted layout; 6 `scan_in` ports with no buffer.
+- rtl: 147 registers' next states differ from the RTL (`u_mac.hash_key_q` first), 381 are undecided; the
+  final netlist equals the synthesised one (equiv) and both pass the bench (gatesim). The cause is open.
 - Clock insertion at SS: 356.6 ps against 350 ps (the latest register is `reset_axi`); TT and FF pass.
 - Detailed routing peaks at 41.6 GB with jemalloc (`flow/backend.mk` preloads it); with glibc's allocator
   it held 33 GB at 30% of its first pass and was stopped there.
