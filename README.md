@@ -72,6 +72,7 @@ Outputs go to `build/` (make it a link to a folder outside the checkout). `runs/
 - Verilator and Icarus Verilog
 - Python 3 with `cryptography` and `pytest` (installed by `.ci/run`)
 - Rumur (Debian package `rumur`), for `make model` only
+- jemalloc (Debian package `libjemalloc2`), preloaded for detailed routing where present (`flow/backend.mk`)
 
 ## Documents
 
