@@ -100,3 +100,8 @@ max = 130
 [[goal]]
 figure = "bench_verify_cycles"
 max = 8
+
+# Outline at RTL freeze: the die of the block at 46% starting utilisation, 302.8 x 205.7 um.
+[[goal]]
+figure = "die_area_um2"
+max = 62300
