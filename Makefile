@@ -39,8 +39,8 @@ define stage
 	@grep -h "^esf:" $(BUILD)/logs/$(1).log | grep -v "pins on\|_mem " || true
 endef
 
-.PHONY: synth floorplan place placed timing-ss reports check-floorplan check-place check-ci checks check-fail ci-place \
-        signoff clean-flow
+.PHONY: synth floorplan place placed scanned legal timing-ss reports check-floorplan check-place check-ci checks check-fail \
+        ci-place signoff clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -73,6 +73,8 @@ $(BUILD)/2_6_slices.odb: $(BUILD)/2_5_pdn.odb $(ROOT)/flow/slices.tcl
 # Placement: global placement, scan stitching, repair
 place: $(BUILD)/3_place.odb reports
 placed: $(BUILD)/3_place.odb
+scanned: $(BUILD)/3_2_scan.odb
+legal: $(BUILD)/3_3_legal.odb
 timing-ss: $(BUILD)/reports/3_place_ss_summary.txt
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_6_slices.odb $(ROOT)/flow/global_place.tcl
@@ -81,6 +83,8 @@ $(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global_place.odb $(ROOT)/flow/scan.tcl
 	$(call stage,scan)
 $(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(ROOT)/flow/repair.tcl
 	$(call stage,repair)
+$(BUILD)/3_3_legal.odb: $(BUILD)/3_2_scan.odb $(ROOT)/flow/legalise.tcl
+	$(call stage,legalise)
 
 # Reports of the placed design: timing at SS and FF, congestion, picture
 reports: $(BUILD)/reports/3_place_ss_summary.txt $(BUILD)/reports/3_place_ff_summary.txt \
@@ -103,7 +107,10 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(ROOT)/flow/image.tcl $(ROOT
 	@$(PYTHON_EXE) $(ROOT)/flow/image.py $(BUILD)/reports/3_place_boxes.txt $@
 
 # Own checks
-# They judge the databases as built; make builds a database only when it is missing.
+# They judge the databases as built; make builds a database only when it is missing. The placement and CI
+# checks read the repaired database, or the one that PLACE_CHECK_DB names (CI: the legalised global placement
+# after scan stitching, before repair).
+PLACE_CHECK_DB ?= $(BUILD)/3_place.odb
 CHECK = cd $(ROOT) && ESF_CHECK_DB=$(1) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 check-floorplan: | $(BUILD)/2_6_slices.odb
@@ -111,24 +118,24 @@ check-floorplan: | $(BUILD)/2_6_slices.odb
 	@$(call CHECK,$(BUILD)/2_6_slices.odb) flow/checks/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^CHECK|^check_" $(BUILD)/logs/check_floorplan.log; exit $$status
 
-check-place: | $(BUILD)/3_place.odb
+check-place: | $(PLACE_CHECK_DB)
 	@mkdir -p $(BUILD)/logs
-	@$(call CHECK,$(BUILD)/3_place.odb) flow/checks/check_place.tcl > $(BUILD)/logs/check_place.log 2>&1; status=$$?; \
+	@$(call CHECK,$(PLACE_CHECK_DB)) flow/checks/check_place.tcl > $(BUILD)/logs/check_place.log 2>&1; status=$$?; \
 	  grep -E "^CHECK|^check_" $(BUILD)/logs/check_place.log; exit $$status
 
-check-ci: | $(BUILD)/3_place.odb
+check-ci: | $(PLACE_CHECK_DB)
 	@mkdir -p $(BUILD)/logs
-	@$(call CHECK,$(BUILD)/3_place.odb) flow/checks/check_ci.tcl > $(BUILD)/logs/check_ci.log 2>&1; status=$$?; \
+	@$(call CHECK,$(PLACE_CHECK_DB)) flow/checks/check_ci.tcl > $(BUILD)/logs/check_ci.log 2>&1; status=$$?; \
 	  grep -E "^CHECK|^check_|^  " $(BUILD)/logs/check_ci.log; exit $$status
 
 checks: check-floorplan check-place check-ci
 
 # Show that each own check fails on its bad input (tests/cases)
-check-fail: | $(BUILD)/2_6_slices.odb $(BUILD)/3_place.odb
-	@cd $(ROOT) && ESF_BUILD=$(BUILD) OPENROAD=$(OPENROAD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+check-fail: | $(BUILD)/2_6_slices.odb $(PLACE_CHECK_DB)
+	@cd $(ROOT) && ESF_BUILD=$(BUILD) ESF_PLACE_DB=$(PLACE_CHECK_DB) OPENROAD=$(OPENROAD) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  flow/checks/check_fail.sh
 
-# CI: synthesis through global placement and repair, with the gates and the own checks
+# CI: synthesis through global placement and scan stitching, with the gates and the own checks
 ci-place:
 	$(ROOT)/flow/ci_place.sh
 
@@ -139,13 +146,14 @@ clean-flow:
 include flow/backend.mk
 include model/model.mk
 
-# Tests that CI runs: the model, the bench with coverage and mutants, the flow through placement with
-# the own checks and the early sign-off run, and the bad inputs of the own checks
+# Tests that CI runs: the model, the bench with coverage and mutants, the flow through global placement and
+# scan stitching with the own checks and the early sign-off run, and the bad inputs of the own checks
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test test-function
 
-test: model-test test-function ci-place check-fail
+test: model-test test-function ci-place
+	$(MAKE) --no-print-directory check-fail PLACE_CHECK_DB=$(BUILD)/3_3_legal.odb
 	@echo "make test: done"
 
 test-function:

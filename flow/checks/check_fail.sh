@@ -5,6 +5,7 @@
 set -u -o pipefail
 
 build=${ESF_BUILD:-build/flow}
+placed=${ESF_PLACE_DB:-$build/3_place.odb}
 openroad=${OPENROAD:-openroad}
 threads=${THREADS:-4}
 mkdir -p "$build/cases"
@@ -19,10 +20,10 @@ for script in tests/cases/floorplan_*.tcl tests/cases/place_*.tcl tests/cases/ci
     base=$build/2_6_slices.odb
     check=flow/checks/check_floorplan.tcl
   elif [ "$stage" = place ]; then
-    base=$build/3_place.odb
+    base=$placed
     check=flow/checks/check_place.tcl
   else
-    base=$build/3_place.odb
+    base=$placed
     check=flow/checks/check_ci.tcl
   fi
   bad=$build/cases/$name.odb

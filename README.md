@@ -56,7 +56,7 @@ The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps 
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests, the bench with coverage and mutants, synthesis through placement with the own checks and the early sign-off run, and the own checks on their bad inputs (what CI runs) |
+| `make test` | Model tests, the bench with coverage and mutants, synthesis through global placement and scan stitching (legalised) with the own checks and the early sign-off run, and the own checks on their bad inputs (what CI runs) |
 | `make place` | Synthesis, floorplan, pins, macros, power grid, slices, global placement, scan, repair, reports |
 | `make signoff` | Every stage from a clean build to GDS and the views, the whole `signoff` run, and the own checks |
 | `make cts`, `make route`, `make final`, `make views` | Back end from the placed database: tree and repair, global and detailed routing, fill and GDS, hand-off views (`flow/backend.mk`) |
