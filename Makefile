@@ -138,6 +138,7 @@ clean-flow:
 # Back end, protocol models
 include flow/backend.mk
 include model/model.mk
+include tests/fourstate/fourstate.mk
 
 # Tests that CI runs: the model, the bench with coverage and mutants, the flow through placement with
 # the own checks and the early sign-off run, and the bad inputs of the own checks
@@ -145,7 +146,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test test-function
 
-test: model-test test-function ci-place check-fail
+test: model-test test-function ci-place check-fail check-fourstate-fail
 	@echo "make test: done"
 
 test-function:
@@ -155,4 +156,4 @@ test-function:
 # checks that signoff does not make
 signoff: place views
 	signoff run signoff/esf.toml
-	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail
+	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail check-fourstate check-fourstate-netlist check-fourstate-fail

@@ -1,7 +1,5 @@
 #!/bin/bash
 # Four-state reset test of esf
-#   run_fourstate.sh rtl WORK SOURCE_ROOT
-#   run_fourstate.sh netlist WORK NETLIST CHAIN_REPORT
 set -uo pipefail
 
 view=${1:-}
@@ -12,7 +10,7 @@ root=$(cd "$here/../.." && pwd)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 fail() { echo "fourstate: $*"; echo "FOURSTATE FAIL"; exit 1; }
 
-[ "$view" = rtl ] || [ "$view" = netlist ] || fail "usage: run_fourstate.sh rtl|netlist WORK ..."
+[ "$view" = rtl ] || [ "$view" = netlist ] || fail "usage: run_fourstate.sh rtl WORK SOURCE_ROOT, or run_fourstate.sh netlist WORK NETLIST CHAIN_REPORT"
 [ -n "$work" ] || fail "no work folder given"
 for tool in iverilog vvp python3 timeout stdbuf; do
   command -v $tool > /dev/null || fail "$tool not found"
