@@ -145,6 +145,7 @@ clean-flow:
 # Back end, protocol models
 include flow/backend.mk
 include model/model.mk
+include tests/fourstate/fourstate.mk
 
 # Tests that CI runs: the model, the bench with coverage and mutants, the flow through global placement and
 # scan stitching with the own checks and the early sign-off run, and the bad inputs of the own checks
@@ -152,7 +153,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test test-function
 
-test: model-test test-function ci-place
+test: model-test test-function ci-place check-fourstate-fail
 	$(MAKE) --no-print-directory check-fail PLACE_CHECK_DB=$(BUILD)/3_3_legal.odb
 	@echo "make test: done"
 
@@ -163,4 +164,4 @@ test-function:
 # checks that signoff does not make
 signoff: place views
 	signoff run signoff/esf.toml
-	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail
+	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail check-fourstate check-fourstate-netlist check-fourstate-fail
