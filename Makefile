@@ -153,7 +153,7 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test test-function
 
-test: model-test test-function ci-place check-fourstate-fail
+test: model-test test-function ci-place check-fourstate check-fourstate-fail
 	$(MAKE) --no-print-directory check-fail PLACE_CHECK_DB=$(BUILD)/3_3_legal.odb
 	@echo "make test: done"
 

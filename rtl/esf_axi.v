@@ -144,7 +144,8 @@ module esf_axi (
     );
 
     esf_slice #(
-        .WIDTH(129)
+        .WIDTH(129),
+        .RESET_MASK({1'b1, 128'd0})
     ) u_w_slice (
         .clk(clk),
         .rst(rst),

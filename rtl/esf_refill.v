@@ -896,7 +896,8 @@ module esf_refill (
     end
 
     esf_slice #(
-        .WIDTH(155)
+        .WIDTH(155),
+        .RESET_MASK({128'd0, 1'b1, 25'd0, 1'b1})
     ) u_out_slice (
         .clk(clk),
         .rst(rst),

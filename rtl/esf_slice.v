@@ -1,7 +1,8 @@
 // Two-entry register slice
 
 module esf_slice #(
-    parameter WIDTH = 8
+    parameter WIDTH = 8,
+    parameter [WIDTH-1:0] RESET_MASK = {WIDTH{1'b0}}
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -36,8 +37,12 @@ module esf_slice #(
         end
     end
 
+    // Clear the control bits of the output in reset
+    // They are ports that must not be unknown after a reset, although out_valid is low then.
     always @(posedge clk) begin
-        if (drain) begin
+        if (rst) begin
+            main_data <= main_data & ~RESET_MASK;
+        end else if (drain) begin
             if (skid_valid) begin
                 main_data <= skid_data;
             end else if (take) begin

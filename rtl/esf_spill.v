@@ -872,7 +872,8 @@ module esf_spill (
     wire [1:0] done_code = code[done_entry];
 
     esf_slice #(
-        .WIDTH(27)
+        .WIDTH(27),
+        .RESET_MASK({25'd0, 2'b11})
     ) u_done_slice (
         .clk(clk),
         .rst(rst),

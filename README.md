@@ -110,14 +110,10 @@ Open (`signoff/pending` gives each failing item of `signoff` with its reason):
 - rtl: 147 registers' next states differ from the RTL (`u_mac.hash_key_q` first), 381 are undecided; the
   final netlist equals the synthesised one (equiv) and both pass the bench (gatesim). The cause is open.
 - Clock insertion at SS: 356.6 ps against 350 ps (the latest register is `reset_axi`); TT and FF pass.
-- Four-state reset test: `m_axi_wlast`, `spill_done_err`, `refill_last` and `refill_poison` are unknown after
-  every reset, on the RTL and on the final netlist of `route-2`. They come from the data registers of the
-  output slices, which have no reset. Every other control output is known from the release of each reset on,
-  and `scan_out` is known after one chain length of shifting. `make check-fourstate` fails for this reason
-  and is not in `make test`. On the netlist, a core reset alone from power-up leaves the unreset APB half
-  free to send an access that it may hold, which can set `ERR_STATUS.CMD` and so `irq`. The RTL run does
-  not show this, because an unknown `if` condition takes the `else` branch there. The test leaves `irq`
-  out in that sequence until the next core reset.
+- Four-state reset test: on the netlist, a core reset alone from power-up leaves the unreset APB half of the
+  bridge free to send an access that it may hold, which can set `ERR_STATUS.CMD` and so `irq`. The RTL run does
+  not show this, because an unknown `if` condition takes the `else` branch there. The test leaves `irq` out in
+  that sequence until the next core reset; at power-up `apb_presetn` must be asserted with or before `rst_n`.
 - Detailed routing peaks at 41.6 GB with jemalloc (`flow/backend.mk` preloads it); with glibc's allocator
   it held 33 GB at 30% of its first pass and was stopped there.
 - Two surviving mutants change only timing that the specification leaves open: the reset value of
