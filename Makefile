@@ -153,7 +153,9 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test test-function
 
-test: model-test test-function ci-place check-fourstate check-fourstate-fail
+# The bench and the flow run side by side: each takes about half an hour, on other cores.
+test:
+	$(MAKE) --no-print-directory -j 3 model-test test-function ci-place check-fourstate check-fourstate-fail
 	$(MAKE) --no-print-directory check-fail PLACE_CHECK_DB=$(BUILD)/3_3_legal.odb
 	@echo "make test: done"
 
