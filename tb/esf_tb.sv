@@ -256,6 +256,12 @@ module esf_tb;
     .pslverr(apb_pslverr)
   );
 
+  // Cycles from the KEY response to the rise of the descriptor readies
+  localparam int unsigned KEY_READY_CYCLES = 396;
+
+  // Spill beats taken while AW and W are held not ready
+  localparam int unsigned STALL_SPILL_BEATS = 385;
+
   localparam int READS_UNKNOWN = -1;
   localparam int READS_PREDICT = -2;
 
@@ -367,6 +373,12 @@ module esf_tb;
   int unsigned key_end_cycle = 0;
   bit          key_end_seen = 1'b0;
   int unsigned fill_count [logic [39:0]];
+  int unsigned spill_beats_taken = 0;
+  int unsigned spill_aes_requests = 0;
+  int unsigned key_response_cycle = 0;
+  int unsigned key_ready_cycle = 0;
+  bit          key_ready_armed = 1'b0;
+  bit          key_ready_seen = 1'b0;
   logic [39:0] eviction_expected = 40'h0;
   bit          eviction_armed = 1'b0;
 
@@ -619,6 +631,8 @@ module esf_tb;
     reads_unknown.delete();
     counter_outstanding = 0;
     w_beats_open = 0;
+    key_ready_armed = 1'b0;
+    key_ready_seen = 1'b0;
     u_mem.quiet = 1'b0;
   endfunction
 
@@ -1061,6 +1075,12 @@ module esf_tb;
       key_end_cycle = cycle;
       key_end_seen = 1'b1;
     end
+    if (rst_n && key_ready_armed && spill_desc_ready === 1'b1) begin
+      key_ready_cycle = cycle;
+      key_ready_armed = 1'b0;
+      key_ready_seen = 1'b1;
+      if (refill_desc_ready !== 1'b1) fail("end of a key load: spill_desc_ready rose without refill_desc_ready");
+    end
     last_desc_ready = spill_desc_ready === 1'b1;
   end
 
@@ -1130,6 +1150,14 @@ module esf_tb;
       // AES
       if (aes_req_valid === 1'b1 && aes_req_ready) check_aes_request();
       if (aes_rsp_valid && aes_rsp_ready === 1'b1 && aes_rsp_id == AES_FENCE) fence_required = 1'b0;
+      if (aes_rsp_valid && aes_rsp_ready === 1'b1 && aes_rsp_id == AES_KEY) begin
+        key_response_cycle = cycle;
+        key_ready_armed = 1'b1;
+        key_ready_seen = 1'b0;
+      end
+      if (aes_req_valid === 1'b1 && aes_req_ready && (aes_req_id == AES_SPILL_KS || aes_req_id == AES_SPILL_MASK))
+        spill_aes_requests++;
+      if (spill_valid && spill_ready === 1'b1) spill_beats_taken++;
 
       // AXI
       if (m_axi_awvalid === 1'b1 && m_axi_awready) check_write_address();
@@ -1286,6 +1314,19 @@ module esf_tb;
     descriptors_refused = 1'b0;
   endtask
 
+  // Descriptor readies at the end of a key load, a fixed number of cycles after the KEY response
+  function automatic void check_key_end(input string where);
+    if (!key_ready_seen) begin
+      fail($sformatf("%s: no rise of the descriptor readies after the KEY response", where));
+      return;
+    end
+    key_ready_seen = 1'b0;
+    note($sformatf("%s: descriptor readies rose %0d cycles after the KEY response", where, key_ready_cycle - key_response_cycle));
+    if (key_ready_cycle - key_response_cycle != KEY_READY_CYCLES)
+      fail($sformatf("%s: descriptor readies rose %0d cycles after the KEY response, expected %0d", where,
+                     key_ready_cycle - key_response_cycle, KEY_READY_CYCLES));
+  endfunction
+
   // Key load; the block must be idle
   task automatic do_key_load();
     logic [31:0] status;
@@ -1301,6 +1342,7 @@ module esf_tb;
     if (status[ST_DRAINING] || status[ST_KEY_LOADING] || status[ST_SPILL_BLOCKED] || status[ST_FLUSHING])
       fail($sformatf("STATUS %h after key load", status));
     if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
+    check_key_end("key load");
   endtask
 
   // Read STATUS in seven consecutive cycles around the end of a key load, one key load a read.
@@ -1355,11 +1397,18 @@ module esf_tb;
       if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
       if (key_request_cycle != release_edge)
         fail($sformatf("key load sweep: KEY request taken in cycle %0d, planned for %0d", key_request_cycle, release_edge));
+      check_key_end("key load sweep");
       note($sformatf("key load sweep: STATUS %h, KEY request %0d cycles before the read", sample, sample_edge - key_request_cycle));
 
-      // KEY_VALID, KEY_LOADING and DRAINING change together at the end of the key load
-      if (sample[ST_KEY_LOADING] && !sample[ST_KEY_VALID] && sample[ST_DRAINING] && !sample[ST_IDLE]) loading_reads++;
-      else if (sample[ST_KEY_VALID] && !sample[ST_KEY_LOADING] && !sample[ST_DRAINING]) valid_reads++;
+      // KEY_VALID, KEY_LOADING and DRAINING change together at the end of the key load, and never back.
+      // The reads go from the latest sample to the earliest.
+      if (sample[ST_KEY_LOADING] && !sample[ST_KEY_VALID] && sample[ST_DRAINING] && !sample[ST_IDLE]) begin
+        loading_reads++;
+      end
+      else if (sample[ST_KEY_VALID] && !sample[ST_KEY_LOADING] && !sample[ST_DRAINING]) begin
+        valid_reads++;
+        if (loading_reads > 0) fail("key load sweep: STATUS read after the key load earlier than a read during it");
+      end
       else fail($sformatf("STATUS %h at the end of a key load: KEY_VALID, KEY_LOADING and DRAINING not changed together", sample));
     end
     if (loading_reads == 0 || valid_reads == 0)
@@ -2165,6 +2214,38 @@ module esf_tb;
     finish_checks();
   endtask
 
+  // Key load with a spill and a refill of one segment waiting: both are taken at the first edge that the readies allow
+  task automatic key_load_with_waiting(input logic [24:0] seg, input logic [31:0] epoch, input logic [2:0] channel);
+    logic [31:0] status;
+    sw_shadows(epoch, channel, SEG_BASE, TAG_BASE, CTR_BASE);
+    sw_drain();
+    load_working_copies();
+    key_loading = 1'b1;
+    u_mem.quiet = 1'b1;
+    aes_key_requests = 0;
+    reg_write(REG_CTRL, CMD_KEY_LOAD);
+    descriptors_refused = 1'b0;
+    spill(seg);
+    refill(seg);
+    wait_status(ST_KEY_VALID, 1'b1, 20000, status);
+    key_loading = 1'b0;
+    u_mem.quiet = 1'b0;
+    if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
+    check_key_end("key load with descriptors waiting");
+    if (spill_flight.size() != 1 || refill_flight.size() != 1) begin
+      fail($sformatf("end of a key load: %0d spills and %0d refills taken, expected one each", spill_flight.size(), refill_flight.size()));
+    end
+    else begin
+      note($sformatf("end of a key load: spill taken %0d and refill %0d cycles after the KEY response",
+                     spill_flight[0].accept_cycle - key_response_cycle, refill_flight[0].accept_cycle - key_response_cycle));
+      if (spill_flight[0].accept_cycle != key_ready_cycle || refill_flight[0].accept_cycle != key_ready_cycle)
+        fail($sformatf("end of a key load: descriptors taken %0d and %0d cycles after the KEY response, expected %0d",
+                       spill_flight[0].accept_cycle - key_response_cycle, refill_flight[0].accept_cycle - key_response_cycle,
+                       KEY_READY_CYCLES));
+    end
+    wait_quiet("first spill and refill after a key load");
+  endtask
+
   // Run 6: key change with a held refill, DRAIN, RESUME, FLUSH before a key load
   task automatic test_key_change();
     logic [127:0] key_1;
@@ -2257,6 +2338,9 @@ module esf_tb;
     spill(segs[3]);
     refill(segs[3]);
     wait_quiet("after the key load sweep");
+
+    // The first spill after a key load uses the new working copies and key powers
+    key_load_with_waiting(segs[4], 32'h0000_6005, 3'd6);
     finish_checks();
   endtask
 
@@ -2593,6 +2677,46 @@ module esf_tb;
     finish_checks();
   endtask
 
+  // Offer spills with AW and W held not ready, and count what the spill path takes before they are released
+  task automatic staging_under_write_stall(input int unsigned set_first);
+    int unsigned beats_before;
+    int unsigned requests_before;
+    int unsigned beats;
+    int unsigned requests;
+    int unsigned last_change;
+    int unsigned start;
+    int unsigned whole;
+    u_mem.aw_ready_percent = 0;
+    u_mem.w_ready_percent = 0;
+    beats_before = spill_beats_taken;
+    requests_before = spill_aes_requests;
+    for (int i = 0; i < 6; i++) spill(seg_of(76, set_first + i, i % 4));
+
+    // Wait until the spill port has taken nothing for 1000 cycles
+    start = cycle;
+    last_change = cycle;
+    beats = 0;
+    while (cycle - last_change < 1000 && cycle - start < 10000) begin
+      @(posedge clk);
+      if (spill_beats_taken - beats_before != beats) begin
+        beats = spill_beats_taken - beats_before;
+        last_change = cycle;
+      end
+    end
+    requests = spill_aes_requests - requests_before;
+    whole = 0;
+    for (int i = 0; i < 6; i++) if (u_compute.packet_consumed(next_serial - 6 + i)) whole++;
+    note($sformatf("write channel stalled: %0d spill beats taken (%0d packets whole), %0d spill AES requests, %0d m_axi_awvalid",
+                   beats, whole, requests, m_axi_awvalid));
+    if (beats != STALL_SPILL_BEATS)
+      fail($sformatf("write channel stalled: spill port took %0d beats, expected %0d (%0d packets and %0d beats of the next)",
+                     beats, STALL_SPILL_BEATS, STALL_SPILL_BEATS / 128, STALL_SPILL_BEATS % 128));
+    if (spill_done_valid === 1'b1) fail("write channel stalled: spill_done_valid before any write was taken");
+    u_mem.aw_ready_percent = 100;
+    u_mem.w_ready_percent = 100;
+    wait_quiet("spills after the write stall");
+  endtask
+
   // Run 10: stream backpressure in both directions
   task automatic test_backpressure();
     logic [127:0] key;
@@ -2605,6 +2729,9 @@ module esf_tb;
     for (int i = 0; i < 8; i++) segs[i] = seg_of(70 + i, 190 + i, i % 4);
     for (int i = 0; i < 4; i++) spill(segs[i]);
     wait_quiet("spills");
+
+    // Write channel stalled: what the staging banks hold
+    staging_under_write_stall(200);
 
     // Refill output held for 300 cycles while spills run and complete
     refill(segs[0]);
