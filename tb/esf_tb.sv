@@ -636,8 +636,9 @@ module esf_tb;
     u_mem.quiet = 1'b0;
   endfunction
 
+  // A spill whose commit fails may or may not have written its data when it learns of the failure
   function automatic bit writes_memory(input spill_expect_t outcome);
-    return outcome == SPILL_OK || outcome == SPILL_WRITE_ERROR || outcome == SPILL_OK_OR_REFUSED;
+    return outcome == SPILL_OK || outcome == SPILL_WRITE_ERROR || outcome == SPILL_OK_OR_REFUSED || outcome == SPILL_COMMIT_ERROR;
   endfunction
 
   // A descriptor taken after KEY_LOAD shows that the key load has ended
@@ -676,6 +677,11 @@ module esf_tb;
       end
       SPILL_WRITE_ERROR: begin
         ctr_pred[item.seg] = stored_value + 1;
+        stored.delete(item.seg);
+      end
+      SPILL_COMMIT_ERROR: begin
+        ctr_pred[item.seg] = stored_value + 1;
+        ctr_uncertain[item.seg] = 1'b1;
         stored.delete(item.seg);
       end
       SPILL_OK_OR_REFUSED: begin
@@ -975,10 +981,24 @@ module esf_tb;
       SPILL_OK_OR_REFUSED: code_ok = spill_done_err == DONE_OK || spill_done_err == DONE_AXI;
       default: code_ok = spill_done_err == DONE_AXI;
     endcase
-    if (!code_ok) fail($sformatf("spill_done_err %0d for seg %h, expected %s", spill_done_err, record.seg, spill_expect_name(record.outcome)));
+    if (!code_ok && record.outcome != SPILL_COMMIT_ERROR)
+      fail($sformatf("spill_done_err %0d for seg %h, expected %s", spill_done_err, record.seg, spill_expect_name(record.outcome)));
     written = record.outcome == SPILL_OK || record.outcome == SPILL_WRITE_ERROR ||
-              (record.outcome == SPILL_OK_OR_REFUSED && spill_done_err == DONE_OK);
-    if (written) begin
+              (record.outcome == SPILL_OK_OR_REFUSED && spill_done_err == DONE_OK) ||
+              (record.outcome == SPILL_COMMIT_ERROR && record.data_bursts + record.tag_writes > 0);
+    if (record.outcome == SPILL_COMMIT_ERROR) begin
+      if (!code_ok)
+        fail($sformatf("seg %h: its counter commit missed and the refetch fill failed, and it ended with spill_done_err %0d, expected 3 (AXI)",
+                       record.seg, spill_done_err));
+      err_model[ERR_SPILL_AXI] = 1'b1;
+      err_seg_model = record.seg;
+    end
+    if (written && record.outcome == SPILL_COMMIT_ERROR) begin
+      if (record.data_bursts != 8 || record.tag_writes != 1)
+        fail($sformatf("seg %h completed after %0d bursts and %0d tags", record.seg, record.data_bursts, record.tag_writes));
+      iv_written[{work_epoch, 4'h0, work_channel, record.seg, record.version}] = 1'b1;
+    end
+    else if (written) begin
       if (record.data_bursts != 8 || record.tag_writes != 1)
         fail($sformatf("seg %h completed after %0d bursts and %0d tags", record.seg, record.data_bursts, record.tag_writes));
       ctr_done[record.seg] = record.version;
@@ -1011,7 +1031,7 @@ module esf_tb;
           err_model[ERR_SPILL_AXI] = 1'b1;
           err_seg_model = record.seg;
         end
-        else err_loose[ERR_SPILL_AXI] = 1'b1;
+        else if (record.outcome != SPILL_COMMIT_ERROR) err_loose[ERR_SPILL_AXI] = 1'b1;
       end
       default: ;
     endcase
@@ -2062,6 +2082,58 @@ module esf_tb;
     sw_key_load();
   endtask
 
+  // A spill's counter line is evicted by two other lines of its set before its commit, and the refetch fill fails
+  task automatic commit_failure(input logic [31:0] recovery_epoch);
+    logic [24:0] target;
+    logic [24:0] first_other;
+    logic [24:0] second_other;
+    logic [31:0] status;
+    int unsigned start;
+    int unsigned fills;
+    target = seg_of(8, 130, 1);
+    first_other = seg_of(9, 130, 0);
+    second_other = seg_of(10, 130, 2);
+    preload_segment(first_other, 32'd5, next_serial++);
+    preload_segment(second_other, 32'd9, next_serial++);
+    fill_count.delete();
+
+    // Hold the packet, so that the spill has read its counter and waits for its data
+    u_compute.data_gap_percent = 100;
+    spill(target, 128, -1, SPILL_COMMIT_ERROR);
+    start = cycle;
+    while (!(fill_count.exists(ctr_address(target)) && counter_outstanding == 0) && cycle - start < 3000) @(posedge clk);
+    if (!fill_count.exists(ctr_address(target))) fail("commit failure: no counter fill for the waiting spill");
+
+    // Two refills allocate the other tags of the set; the second evicts the spill's line, now least recently used
+    refill(first_other);
+    refill(second_other);
+    start = cycle;
+    while ((refill_waiting.size() > 0 || refill_flight.size() > 0) && cycle - start < 5000) @(posedge clk);
+    if (refill_flight.size() > 0) fail("commit failure: refills of the set not done");
+    if (u_compute.beat_index != 0 || spill_flight.size() != 1) fail("commit failure: the held packet moved");
+
+    // Release the packet: the commit misses, and the fill that refetches the line is answered with SLVERR
+    u_mem.fail_read(ctr_address(target), 2'b10, 1);
+    u_compute.data_gap_percent = 0;
+    wait_quiet("commit whose refetch fill fails");
+    fills = fill_count.exists(ctr_address(target)) ? fill_count[ctr_address(target)] : 0;
+    note($sformatf("commit failure: line of seg %h filled %0d times", target, fills));
+    if (fills != 2)
+      fail($sformatf("commit failure: line of seg %h filled %0d times, expected 2 (lookup, then refetch for the commit)", target, fills));
+    wait_status(ST_SPILL_BLOCKED, 1'b1, 5000, status);
+    blocked_state = 2;
+
+    // No other spill was in flight, so SPILL_AXI comes from this spill alone
+    err_loose[ERR_SPILL_AXI] = 1'b0;
+    check_errors("commit failure");
+    check_err_seg("commit failure");
+    u_mem.clear_faults();
+    recover(recovery_epoch);
+    check_errors("commit failure, after KEY_LOAD");
+    clear_errors(7'h7F);
+    check_errors("commit failure, cleared");
+  endtask
+
   // Run 4: AXI error responses on segment writes, evictions and fills
   task automatic test_axi_errors();
     logic [127:0] key;
@@ -2144,6 +2216,9 @@ module esf_tb;
     u_mem.clear_faults();
     recover(32'h0000_4007);
     clear_errors(7'h7F);
+
+    // Commit-failure rule: the spill ends with AXI
+    commit_failure(32'h0000_4008);
     spill(seg_of(7, 110, 0));
     refill(kept);
     finish_checks();

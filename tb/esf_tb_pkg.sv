@@ -291,7 +291,8 @@ package esf_tb_pkg;
     SPILL_FRAME,
     SPILL_REFUSED,
     SPILL_WRITE_ERROR,
-    SPILL_OK_OR_REFUSED
+    SPILL_OK_OR_REFUSED,
+    SPILL_COMMIT_ERROR
   } spill_expect_t;
 
   // Expected outcome of a refill
@@ -311,6 +312,7 @@ package esf_tb_pkg;
       SPILL_REFUSED: return "AXI (refused)";
       SPILL_WRITE_ERROR: return "AXI (write error)";
       SPILL_OK_OR_REFUSED: return "OK or AXI";
+      SPILL_COMMIT_ERROR: return "AXI (counter commit failed)";
       default: return "?";
     endcase
   endfunction
