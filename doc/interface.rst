@@ -605,6 +605,19 @@ Segments leave in descriptor order.
 
 The decision (release or replay) becomes visible at the ports within the verify latency that *Balingen-ESF block specification* gives and derives in section Verify latency.
 
+Stalled write channel
+=====================
+
+The spill path stages ciphertext in four slots of 128 blocks, two in each staging bank.
+A spill takes its slot when its segment opens, before its first beat is taken, and frees it once its last block has been read out for W.
+Each of the two spill MAC contexts keeps the finished tag of its segment until the tag is queued for W.
+The last beat of a packet is taken only when the tag register of its context is free.
+
+While ``m_axi_awready`` and ``m_axi_wready`` are held at 0, the spill path therefore takes the packets of two spills in whole and the first 127 beats of a third.
+The fourth slot is taken by the next spill, which opens but takes no beat.
+With the two entries of its input slice, the spill data port accepts 385 beats in all when at least four spills are offered: three whole packets and the first beat of a fourth.
+``spill_ready`` then stays 0, and no ``spill_done`` is issued, until the write channel moves again.
+
 AXI manager
 ===========
 
@@ -798,6 +811,31 @@ You start the block with this sequence:
 3. Wait for ``STATUS.IDLE`` = 1, which follows once the counter cache has cleared its tag array, 256 cycles after the core reset.
 4. Write ``CTRL.KEY_LOAD``.
 5. Wait for ``STATUS.KEY_VALID`` = 1.
+
+End of a key load
+-----------------
+
+No descriptor, counter access or AXI transaction runs during a key load, so it ends at a fixed edge.
+The table counts ``clk`` edges from E0, the edge at which the block takes the KEY response (``aes_rsp_id`` = 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - What you see
+   * - E0
+     - The KEY response is taken, and the key powers H^2 to H^130 are computed from it
+   * - E0 + 394
+     - ``STATUS`` changes in one step: ``KEY_VALID`` = 1, ``KEY_LOADING`` = 0 and ``DRAINING`` = 0
+   * - E0 + 395
+     - ``spill_desc_ready`` and ``refill_desc_ready`` rise together
+   * - E0 + 396
+     - First edge that takes a descriptor. A spill and a refill that wait with valid = 1 are both taken here, the spill as the older
+
+The first spill taken after the key load uses the new working copies (``KEY_EPOCH``, ``CHANNEL`` and the bases) and the new key powers, so its ciphertext and tag are exactly those that section Data format of *Balingen-ESF block specification* gives.
+Reads of ``STATUS`` see the three bits change together, and never see them change back before the next ``KEY_LOAD``.
+Because an APB access takes at least four ``pclk`` cycles, the descriptor ports are ready by the time a read that returns ``KEY_VALID`` = 1 completes.
 
 Ordering and shared resources
 =============================
