@@ -75,7 +75,7 @@
       "+test=wrap_frame",
       "+test=key_change",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset +verilator+rand+reset+2",
       "+test=ordering",
       "+test=backpressure",
       "+test=channel",

@@ -1692,11 +1692,11 @@ module esf_tb;
     peers_fast();
   endtask
 
-  // Power-on: both resets for the minimum length
+  // Power-on: both resets for exactly the minimum length
   task automatic power_on_reset();
     rst_n = 1'b0;
     apb_presetn = 1'b0;
-    #(reset_min_ns + 3.7);
+    #(reset_min_ns);
     rst_n = 1'b1;
     apb_presetn = 1'b1;
     repeat (2) @(posedge pclk);
@@ -2667,6 +2667,50 @@ module esf_tb;
       refill(segs[i]);
       spill(segs[i]);
       refill(segs[i]);
+    end
+
+    // Both resets together at exactly the minimum length, at a random clk phase in mid-traffic
+    wait_cycles($urandom_range(100, 900));
+    #(real'($urandom_range(900)) / 1000.0);
+    note("both resets at the minimum length in mid-traffic");
+    fork
+      pulse_core_reset(reset_min_ns);
+      pulse_apb_reset(reset_min_ns);
+    join
+    u_apb.call(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, data, error, aborted);
+    if (aborted || error || data !== ID_VALUE) fail($sformatf("first APB access after both minimum resets read %h", data));
+    check_reset_values("after both minimum resets");
+
+    // Both resets together at the minimum length, from each quarter pclk cycle of an APB access
+    for (int step = 0; step < int'(steps); step++) begin
+      @(posedge pclk);
+      #1.1;
+      fork
+        begin
+          u_apb.call(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, data, error, aborted);
+          if (!aborted && (error || data !== ID_VALUE))
+            fail($sformatf("APB read of ID across both resets at %.1f ns: error %0d data %h", 2.5 * step, error, data));
+        end
+        begin
+          #(2.5 * step);
+          rst_n = 1'b0;
+          apb_presetn = 1'b0;
+          #(reset_min_ns);
+          rst_n = 1'b1;
+          apb_presetn = 1'b1;
+        end
+      join
+      u_apb.call(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, data, error, aborted);
+      if (aborted || error || data !== ID_VALUE)
+        fail($sformatf("first APB access after both resets from %.1f ns into an access read %h error %0d", 2.5 * step, data, error));
+      reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after both resets across an access");
+      reg_expect(REG_REPLAY_MAX, 32'h3, 32'hFFFF_FFFF, "REPLAY_MAX after both resets across an access");
+    end
+    check_reset_values("after both resets across an access");
+    sw_start(key, 32'h0000_8003, 3'd7, SEG_BASE, TAG_BASE, CTR_BASE);
+    for (int i = 0; i < 4; i++) begin
+      spill(segs[i + 4]);
+      refill(segs[i + 4]);
     end
     finish_checks();
   endtask
