@@ -2805,10 +2805,12 @@ module esf_tb;
     int unsigned last_change;
     int unsigned start;
     int unsigned whole;
+    int unsigned dones;
     u_mem.aw_ready_percent = 0;
     u_mem.w_ready_percent = 0;
     beats_before = spill_beats_taken;
     requests_before = spill_aes_requests;
+    dones = spill_done_count;
     for (int i = 0; i < 6; i++) spill(seg_of(76, set_first + i, i % 4));
 
     // Wait until the spill port has taken nothing for 1000 cycles
@@ -2830,7 +2832,7 @@ module esf_tb;
     if (beats != STALL_SPILL_BEATS)
       fail($sformatf("write channel stalled: spill port took %0d beats, expected %0d (%0d packets and %0d beats of the next)",
                      beats, STALL_SPILL_BEATS, STALL_SPILL_BEATS / 128, STALL_SPILL_BEATS % 128));
-    if (spill_done_valid === 1'b1) fail("write channel stalled: spill_done_valid before any write was taken");
+    if (spill_done_count != dones || spill_done_valid === 1'b1) fail("write channel stalled: spill_done before any write was taken");
     u_mem.aw_ready_percent = 100;
     u_mem.w_ready_percent = 100;
     wait_quiet("spills after the write stall");
