@@ -256,6 +256,12 @@ module esf_tb;
     .pslverr(apb_pslverr)
   );
 
+  // Cycles from the KEY response to the rise of the descriptor readies
+  localparam int unsigned KEY_READY_CYCLES = 396;
+
+  // Spill beats taken while AW and W are held not ready
+  localparam int unsigned STALL_SPILL_BEATS = 385;
+
   localparam int READS_UNKNOWN = -1;
   localparam int READS_PREDICT = -2;
 
@@ -367,6 +373,12 @@ module esf_tb;
   int unsigned key_end_cycle = 0;
   bit          key_end_seen = 1'b0;
   int unsigned fill_count [logic [39:0]];
+  int unsigned spill_beats_taken = 0;
+  int unsigned spill_aes_requests = 0;
+  int unsigned key_response_cycle = 0;
+  int unsigned key_ready_cycle = 0;
+  bit          key_ready_armed = 1'b0;
+  bit          key_ready_seen = 1'b0;
   logic [39:0] eviction_expected = 40'h0;
   bit          eviction_armed = 1'b0;
 
@@ -619,11 +631,14 @@ module esf_tb;
     reads_unknown.delete();
     counter_outstanding = 0;
     w_beats_open = 0;
+    key_ready_armed = 1'b0;
+    key_ready_seen = 1'b0;
     u_mem.quiet = 1'b0;
   endfunction
 
+  // A spill whose commit fails may or may not have written its data when it learns of the failure
   function automatic bit writes_memory(input spill_expect_t outcome);
-    return outcome == SPILL_OK || outcome == SPILL_WRITE_ERROR || outcome == SPILL_OK_OR_REFUSED;
+    return outcome == SPILL_OK || outcome == SPILL_WRITE_ERROR || outcome == SPILL_OK_OR_REFUSED || outcome == SPILL_COMMIT_ERROR;
   endfunction
 
   // A descriptor taken after KEY_LOAD shows that the key load has ended
@@ -662,6 +677,11 @@ module esf_tb;
       end
       SPILL_WRITE_ERROR: begin
         ctr_pred[item.seg] = stored_value + 1;
+        stored.delete(item.seg);
+      end
+      SPILL_COMMIT_ERROR: begin
+        ctr_pred[item.seg] = stored_value + 1;
+        ctr_uncertain[item.seg] = 1'b1;
         stored.delete(item.seg);
       end
       SPILL_OK_OR_REFUSED: begin
@@ -961,10 +981,24 @@ module esf_tb;
       SPILL_OK_OR_REFUSED: code_ok = spill_done_err == DONE_OK || spill_done_err == DONE_AXI;
       default: code_ok = spill_done_err == DONE_AXI;
     endcase
-    if (!code_ok) fail($sformatf("spill_done_err %0d for seg %h, expected %s", spill_done_err, record.seg, spill_expect_name(record.outcome)));
+    if (!code_ok && record.outcome != SPILL_COMMIT_ERROR)
+      fail($sformatf("spill_done_err %0d for seg %h, expected %s", spill_done_err, record.seg, spill_expect_name(record.outcome)));
     written = record.outcome == SPILL_OK || record.outcome == SPILL_WRITE_ERROR ||
-              (record.outcome == SPILL_OK_OR_REFUSED && spill_done_err == DONE_OK);
-    if (written) begin
+              (record.outcome == SPILL_OK_OR_REFUSED && spill_done_err == DONE_OK) ||
+              (record.outcome == SPILL_COMMIT_ERROR && record.data_bursts + record.tag_writes > 0);
+    if (record.outcome == SPILL_COMMIT_ERROR) begin
+      if (!code_ok)
+        fail($sformatf("seg %h: its counter commit missed and the refetch fill failed, and it ended with spill_done_err %0d, expected 3 (AXI)",
+                       record.seg, spill_done_err));
+      err_model[ERR_SPILL_AXI] = 1'b1;
+      err_seg_model = record.seg;
+    end
+    if (written && record.outcome == SPILL_COMMIT_ERROR) begin
+      if (record.data_bursts != 8 || record.tag_writes != 1)
+        fail($sformatf("seg %h completed after %0d bursts and %0d tags", record.seg, record.data_bursts, record.tag_writes));
+      iv_written[{work_epoch, 4'h0, work_channel, record.seg, record.version}] = 1'b1;
+    end
+    else if (written) begin
       if (record.data_bursts != 8 || record.tag_writes != 1)
         fail($sformatf("seg %h completed after %0d bursts and %0d tags", record.seg, record.data_bursts, record.tag_writes));
       ctr_done[record.seg] = record.version;
@@ -997,7 +1031,7 @@ module esf_tb;
           err_model[ERR_SPILL_AXI] = 1'b1;
           err_seg_model = record.seg;
         end
-        else err_loose[ERR_SPILL_AXI] = 1'b1;
+        else if (record.outcome != SPILL_COMMIT_ERROR) err_loose[ERR_SPILL_AXI] = 1'b1;
       end
       default: ;
     endcase
@@ -1060,6 +1094,12 @@ module esf_tb;
     if (spill_desc_ready === 1'b1 && !last_desc_ready && !key_end_seen) begin
       key_end_cycle = cycle;
       key_end_seen = 1'b1;
+    end
+    if (rst_n && key_ready_armed && spill_desc_ready === 1'b1) begin
+      key_ready_cycle = cycle;
+      key_ready_armed = 1'b0;
+      key_ready_seen = 1'b1;
+      if (refill_desc_ready !== 1'b1) fail("end of a key load: spill_desc_ready rose without refill_desc_ready");
     end
     last_desc_ready = spill_desc_ready === 1'b1;
   end
@@ -1130,6 +1170,14 @@ module esf_tb;
       // AES
       if (aes_req_valid === 1'b1 && aes_req_ready) check_aes_request();
       if (aes_rsp_valid && aes_rsp_ready === 1'b1 && aes_rsp_id == AES_FENCE) fence_required = 1'b0;
+      if (aes_rsp_valid && aes_rsp_ready === 1'b1 && aes_rsp_id == AES_KEY) begin
+        key_response_cycle = cycle;
+        key_ready_armed = 1'b1;
+        key_ready_seen = 1'b0;
+      end
+      if (aes_req_valid === 1'b1 && aes_req_ready && (aes_req_id == AES_SPILL_KS || aes_req_id == AES_SPILL_MASK))
+        spill_aes_requests++;
+      if (spill_valid && spill_ready === 1'b1) spill_beats_taken++;
 
       // AXI
       if (m_axi_awvalid === 1'b1 && m_axi_awready) check_write_address();
@@ -1286,6 +1334,19 @@ module esf_tb;
     descriptors_refused = 1'b0;
   endtask
 
+  // Descriptor readies at the end of a key load, a fixed number of cycles after the KEY response
+  function automatic void check_key_end(input string where);
+    if (!key_ready_seen) begin
+      fail($sformatf("%s: no rise of the descriptor readies after the KEY response", where));
+      return;
+    end
+    key_ready_seen = 1'b0;
+    note($sformatf("%s: descriptor readies rose %0d cycles after the KEY response", where, key_ready_cycle - key_response_cycle));
+    if (key_ready_cycle - key_response_cycle != KEY_READY_CYCLES)
+      fail($sformatf("%s: descriptor readies rose %0d cycles after the KEY response, expected %0d", where,
+                     key_ready_cycle - key_response_cycle, KEY_READY_CYCLES));
+  endfunction
+
   // Key load; the block must be idle
   task automatic do_key_load();
     logic [31:0] status;
@@ -1301,6 +1362,7 @@ module esf_tb;
     if (status[ST_DRAINING] || status[ST_KEY_LOADING] || status[ST_SPILL_BLOCKED] || status[ST_FLUSHING])
       fail($sformatf("STATUS %h after key load", status));
     if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
+    check_key_end("key load");
   endtask
 
   // Read STATUS in seven consecutive cycles around the end of a key load, one key load a read.
@@ -1355,11 +1417,18 @@ module esf_tb;
       if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
       if (key_request_cycle != release_edge)
         fail($sformatf("key load sweep: KEY request taken in cycle %0d, planned for %0d", key_request_cycle, release_edge));
+      check_key_end("key load sweep");
       note($sformatf("key load sweep: STATUS %h, KEY request %0d cycles before the read", sample, sample_edge - key_request_cycle));
 
-      // KEY_VALID, KEY_LOADING and DRAINING change together at the end of the key load
-      if (sample[ST_KEY_LOADING] && !sample[ST_KEY_VALID] && sample[ST_DRAINING] && !sample[ST_IDLE]) loading_reads++;
-      else if (sample[ST_KEY_VALID] && !sample[ST_KEY_LOADING] && !sample[ST_DRAINING]) valid_reads++;
+      // KEY_VALID, KEY_LOADING and DRAINING change together at the end of the key load, and never back.
+      // The reads go from the latest sample to the earliest.
+      if (sample[ST_KEY_LOADING] && !sample[ST_KEY_VALID] && sample[ST_DRAINING] && !sample[ST_IDLE]) begin
+        loading_reads++;
+      end
+      else if (sample[ST_KEY_VALID] && !sample[ST_KEY_LOADING] && !sample[ST_DRAINING]) begin
+        valid_reads++;
+        if (loading_reads > 0) fail("key load sweep: STATUS read after the key load earlier than a read during it");
+      end
       else fail($sformatf("STATUS %h at the end of a key load: KEY_VALID, KEY_LOADING and DRAINING not changed together", sample));
     end
     if (loading_reads == 0 || valid_reads == 0)
@@ -1623,11 +1692,11 @@ module esf_tb;
     peers_fast();
   endtask
 
-  // Power-on: both resets for the minimum length
+  // Power-on: both resets for exactly the minimum length
   task automatic power_on_reset();
     rst_n = 1'b0;
     apb_presetn = 1'b0;
-    #(reset_min_ns + 3.7);
+    #(reset_min_ns);
     rst_n = 1'b1;
     apb_presetn = 1'b1;
     repeat (2) @(posedge pclk);
@@ -2013,6 +2082,58 @@ module esf_tb;
     sw_key_load();
   endtask
 
+  // A spill's counter line is evicted by two other lines of its set before its commit, and the refetch fill fails
+  task automatic commit_failure(input logic [31:0] recovery_epoch);
+    logic [24:0] target;
+    logic [24:0] first_other;
+    logic [24:0] second_other;
+    logic [31:0] status;
+    int unsigned start;
+    int unsigned fills;
+    target = seg_of(8, 130, 1);
+    first_other = seg_of(9, 130, 0);
+    second_other = seg_of(10, 130, 2);
+    preload_segment(first_other, 32'd5, next_serial++);
+    preload_segment(second_other, 32'd9, next_serial++);
+    fill_count.delete();
+
+    // Hold the packet, so that the spill has read its counter and waits for its data
+    u_compute.data_gap_percent = 100;
+    spill(target, 128, -1, SPILL_COMMIT_ERROR);
+    start = cycle;
+    while (!(fill_count.exists(ctr_address(target)) && counter_outstanding == 0) && cycle - start < 3000) @(posedge clk);
+    if (!fill_count.exists(ctr_address(target))) fail("commit failure: no counter fill for the waiting spill");
+
+    // Two refills allocate the other tags of the set; the second evicts the spill's line, now least recently used
+    refill(first_other);
+    refill(second_other);
+    start = cycle;
+    while ((refill_waiting.size() > 0 || refill_flight.size() > 0) && cycle - start < 5000) @(posedge clk);
+    if (refill_flight.size() > 0) fail("commit failure: refills of the set not done");
+    if (u_compute.beat_index != 0 || spill_flight.size() != 1) fail("commit failure: the held packet moved");
+
+    // Release the packet: the commit misses, and the fill that refetches the line is answered with SLVERR
+    u_mem.fail_read(ctr_address(target), 2'b10, 1);
+    u_compute.data_gap_percent = 0;
+    wait_quiet("commit whose refetch fill fails");
+    fills = fill_count.exists(ctr_address(target)) ? fill_count[ctr_address(target)] : 0;
+    note($sformatf("commit failure: line of seg %h filled %0d times", target, fills));
+    if (fills != 2)
+      fail($sformatf("commit failure: line of seg %h filled %0d times, expected 2 (lookup, then refetch for the commit)", target, fills));
+    wait_status(ST_SPILL_BLOCKED, 1'b1, 5000, status);
+    blocked_state = 2;
+
+    // No other spill was in flight, so SPILL_AXI comes from this spill alone
+    err_loose[ERR_SPILL_AXI] = 1'b0;
+    check_errors("commit failure");
+    check_err_seg("commit failure");
+    u_mem.clear_faults();
+    recover(recovery_epoch);
+    check_errors("commit failure, after KEY_LOAD");
+    clear_errors(7'h7F);
+    check_errors("commit failure, cleared");
+  endtask
+
   // Run 4: AXI error responses on segment writes, evictions and fills
   task automatic test_axi_errors();
     logic [127:0] key;
@@ -2095,6 +2216,9 @@ module esf_tb;
     u_mem.clear_faults();
     recover(32'h0000_4007);
     clear_errors(7'h7F);
+
+    // Commit-failure rule: the spill ends with AXI
+    commit_failure(32'h0000_4008);
     spill(seg_of(7, 110, 0));
     refill(kept);
     finish_checks();
@@ -2163,6 +2287,38 @@ module esf_tb;
     check_errors("FRAME again");
     clear_errors(7'h7F);
     finish_checks();
+  endtask
+
+  // Key load with a spill and a refill of one segment waiting: both are taken at the first edge that the readies allow
+  task automatic key_load_with_waiting(input logic [24:0] seg, input logic [31:0] epoch, input logic [2:0] channel);
+    logic [31:0] status;
+    sw_shadows(epoch, channel, SEG_BASE, TAG_BASE, CTR_BASE);
+    sw_drain();
+    load_working_copies();
+    key_loading = 1'b1;
+    u_mem.quiet = 1'b1;
+    aes_key_requests = 0;
+    reg_write(REG_CTRL, CMD_KEY_LOAD);
+    descriptors_refused = 1'b0;
+    spill(seg);
+    refill(seg);
+    wait_status(ST_KEY_VALID, 1'b1, 20000, status);
+    key_loading = 1'b0;
+    u_mem.quiet = 1'b0;
+    if (aes_key_requests != 1) fail($sformatf("%0d KEY requests in one key load", aes_key_requests));
+    check_key_end("key load with descriptors waiting");
+    if (spill_flight.size() != 1 || refill_flight.size() != 1) begin
+      fail($sformatf("end of a key load: %0d spills and %0d refills taken, expected one each", spill_flight.size(), refill_flight.size()));
+    end
+    else begin
+      note($sformatf("end of a key load: spill taken %0d and refill %0d cycles after the KEY response",
+                     spill_flight[0].accept_cycle - key_response_cycle, refill_flight[0].accept_cycle - key_response_cycle));
+      if (spill_flight[0].accept_cycle != key_ready_cycle || refill_flight[0].accept_cycle != key_ready_cycle)
+        fail($sformatf("end of a key load: descriptors taken %0d and %0d cycles after the KEY response, expected %0d",
+                       spill_flight[0].accept_cycle - key_response_cycle, refill_flight[0].accept_cycle - key_response_cycle,
+                       KEY_READY_CYCLES));
+    end
+    wait_quiet("first spill and refill after a key load");
   endtask
 
   // Run 6: key change with a held refill, DRAIN, RESUME, FLUSH before a key load
@@ -2257,6 +2413,9 @@ module esf_tb;
     spill(segs[3]);
     refill(segs[3]);
     wait_quiet("after the key load sweep");
+
+    // The first spill after a key load uses the new working copies and key powers
+    key_load_with_waiting(segs[4], 32'h0000_6005, 3'd6);
     finish_checks();
   endtask
 
@@ -2509,6 +2668,50 @@ module esf_tb;
       spill(segs[i]);
       refill(segs[i]);
     end
+
+    // Both resets together at exactly the minimum length, at a random clk phase in mid-traffic
+    wait_cycles($urandom_range(100, 900));
+    #(real'($urandom_range(900)) / 1000.0);
+    note("both resets at the minimum length in mid-traffic");
+    fork
+      pulse_core_reset(reset_min_ns);
+      pulse_apb_reset(reset_min_ns);
+    join
+    u_apb.call(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, data, error, aborted);
+    if (aborted || error || data !== ID_VALUE) fail($sformatf("first APB access after both minimum resets read %h", data));
+    check_reset_values("after both minimum resets");
+
+    // Both resets together at the minimum length, from each quarter pclk cycle of an APB access
+    for (int step = 0; step < int'(steps); step++) begin
+      @(posedge pclk);
+      #1.1;
+      fork
+        begin
+          u_apb.call(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, data, error, aborted);
+          if (!aborted && (error || data !== ID_VALUE))
+            fail($sformatf("APB read of ID across both resets at %.1f ns: error %0d data %h", 2.5 * step, error, data));
+        end
+        begin
+          #(2.5 * step);
+          rst_n = 1'b0;
+          apb_presetn = 1'b0;
+          #(reset_min_ns);
+          rst_n = 1'b1;
+          apb_presetn = 1'b1;
+        end
+      join
+      u_apb.call(1'b0, REG_ID, 32'h0, 4'h0, 1'b1, data, error, aborted);
+      if (aborted || error || data !== ID_VALUE)
+        fail($sformatf("first APB access after both resets from %.1f ns into an access read %h error %0d", 2.5 * step, data, error));
+      reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after both resets across an access");
+      reg_expect(REG_REPLAY_MAX, 32'h3, 32'hFFFF_FFFF, "REPLAY_MAX after both resets across an access");
+    end
+    check_reset_values("after both resets across an access");
+    sw_start(key, 32'h0000_8003, 3'd7, SEG_BASE, TAG_BASE, CTR_BASE);
+    for (int i = 0; i < 4; i++) begin
+      spill(segs[i + 4]);
+      refill(segs[i + 4]);
+    end
     finish_checks();
   endtask
 
@@ -2593,6 +2796,48 @@ module esf_tb;
     finish_checks();
   endtask
 
+  // Offer spills with AW and W held not ready, and count what the spill path takes before they are released
+  task automatic staging_under_write_stall(input int unsigned set_first);
+    int unsigned beats_before;
+    int unsigned requests_before;
+    int unsigned beats;
+    int unsigned requests;
+    int unsigned last_change;
+    int unsigned start;
+    int unsigned whole;
+    int unsigned dones;
+    u_mem.aw_ready_percent = 0;
+    u_mem.w_ready_percent = 0;
+    beats_before = spill_beats_taken;
+    requests_before = spill_aes_requests;
+    dones = spill_done_count;
+    for (int i = 0; i < 6; i++) spill(seg_of(76, set_first + i, i % 4));
+
+    // Wait until the spill port has taken nothing for 1000 cycles
+    start = cycle;
+    last_change = cycle;
+    beats = 0;
+    while (cycle - last_change < 1000 && cycle - start < 10000) begin
+      @(posedge clk);
+      if (spill_beats_taken - beats_before != beats) begin
+        beats = spill_beats_taken - beats_before;
+        last_change = cycle;
+      end
+    end
+    requests = spill_aes_requests - requests_before;
+    whole = 0;
+    for (int i = 0; i < 6; i++) if (u_compute.packet_consumed(next_serial - 6 + i)) whole++;
+    note($sformatf("write channel stalled: %0d spill beats taken (%0d packets whole), %0d spill AES requests, %0d m_axi_awvalid",
+                   beats, whole, requests, m_axi_awvalid));
+    if (beats != STALL_SPILL_BEATS)
+      fail($sformatf("write channel stalled: spill port took %0d beats, expected %0d (%0d packets and %0d beats of the next)",
+                     beats, STALL_SPILL_BEATS, STALL_SPILL_BEATS / 128, STALL_SPILL_BEATS % 128));
+    if (spill_done_count != dones || spill_done_valid === 1'b1) fail("write channel stalled: spill_done before any write was taken");
+    u_mem.aw_ready_percent = 100;
+    u_mem.w_ready_percent = 100;
+    wait_quiet("spills after the write stall");
+  endtask
+
   // Run 10: stream backpressure in both directions
   task automatic test_backpressure();
     logic [127:0] key;
@@ -2605,6 +2850,9 @@ module esf_tb;
     for (int i = 0; i < 8; i++) segs[i] = seg_of(70 + i, 190 + i, i % 4);
     for (int i = 0; i < 4; i++) spill(segs[i]);
     wait_quiet("spills");
+
+    // Write channel stalled: what the staging banks hold
+    staging_under_write_stall(200);
 
     // Refill output held for 300 cycles while spills run and complete
     refill(segs[0]);
