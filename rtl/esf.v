@@ -395,7 +395,9 @@ module esf #(
     wire [3:0]   ctr_rsp_tag;
     wire [31:0]  ctr_rsp_data;
     wire         ctr_rsp_err;
+    wire         ctr_rsp_write;
     wire         sp_ctr_rsp_valid;
+    wire         sp_ctr_commit_valid;
     wire         rf_ctr_rsp_valid;
     wire         fill_valid;
     wire         fill_ready;
@@ -431,7 +433,9 @@ module esf #(
         .req_tag(ctr_req_tag),
         .rsp_valid(ctr_rsp_valid),
         .rsp_tag(ctr_rsp_tag),
+        .rsp_write(ctr_rsp_write),
         .sp_rsp_valid(sp_ctr_rsp_valid),
+        .sp_commit_valid(sp_ctr_commit_valid),
         .rf_rsp_valid(rf_ctr_rsp_valid)
     );
 
@@ -450,6 +454,7 @@ module esf #(
         .rsp_tag(ctr_rsp_tag),
         .rsp_data(ctr_rsp_data),
         .rsp_err(ctr_rsp_err),
+        .rsp_write(ctr_rsp_write),
         .fill_valid(fill_valid),
         .fill_ready(fill_ready),
         .fill_addr(fill_addr),
@@ -626,6 +631,7 @@ module esf #(
         .ctr_rsp_tag(ctr_rsp_tag[2:0]),
         .ctr_rsp_data(ctr_rsp_data),
         .ctr_rsp_err(ctr_rsp_err),
+        .ctr_commit_valid(sp_ctr_commit_valid),
         .keystream_req_valid(sp_keystream_valid),
         .keystream_req_ready(sp_keystream_ready),
         .keystream_req_data(sp_keystream_data),

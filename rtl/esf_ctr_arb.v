@@ -24,7 +24,9 @@ module esf_ctr_arb (
 
     input  wire        rsp_valid,
     input  wire [3:0]  rsp_tag,
+    input  wire        rsp_write,
     output wire        sp_rsp_valid,
+    output wire        sp_commit_valid,
     output wire        rf_rsp_valid
 );
 
@@ -48,8 +50,9 @@ module esf_ctr_arb (
         end
     end
 
-    // Route read responses by the refill bit of the tag
-    assign sp_rsp_valid = rsp_valid & ~rsp_tag[3];
+    // Route read responses by the refill bit of the tag, commit answers to the spill path
+    assign sp_rsp_valid = rsp_valid & ~rsp_tag[3] & ~rsp_write;
+    assign sp_commit_valid = rsp_valid & rsp_write;
     assign rf_rsp_valid = rsp_valid & rsp_tag[3];
 
 endmodule

@@ -15,6 +15,7 @@ module esf_ctrcache (
     output reg  [3:0]   rsp_tag,
     output reg  [31:0]  rsp_data,
     output reg          rsp_err,
+    output reg          rsp_write,
 
     output wire         fill_valid,
     input  wire         fill_ready,
@@ -525,12 +526,15 @@ module esf_ctrcache (
         end
     end
 
-    // read response
+    // Answer reads and commits. A commit is answered once its word is in the line, or with rsp_err when its fill
+    // failed and the word was dropped.
+    wire         answer_hit = ((state == STATE_RESPOND) | (state == STATE_WRITE)) & !hold;
+
     always @(posedge clk) begin
         if (rst) begin
             rsp_valid <= 1'b0;
         end else begin
-            rsp_valid <= (install_valid & !install_write) | ((state == STATE_RESPOND) & !hold);
+            rsp_valid <= install_valid | answer_hit;
         end
     end
 
@@ -539,10 +543,12 @@ module esf_ctrcache (
             rsp_tag <= install_rtag;
             rsp_data <= install_read_word;
             rsp_err <= install_err;
-        end else if (state == STATE_RESPOND) begin
+            rsp_write <= install_write;
+        end else if (answer_hit) begin
             rsp_tag <= request_tag;
             rsp_data <= line_word;
             rsp_err <= 1'b0;
+            rsp_write <= request_write;
         end
     end
 

@@ -26,6 +26,7 @@ module esf_spill (
     input  wire [2:0]   ctr_rsp_tag,
     input  wire [31:0]  ctr_rsp_data,
     input  wire         ctr_rsp_err,
+    input  wire         ctr_commit_valid,
 
     output wire         keystream_req_valid,
     input  wire         keystream_req_ready,
@@ -128,6 +129,8 @@ module esf_spill (
     reg         commit_pending;
     reg  [24:0] commit_seg;
     reg  [31:0] commit_version;
+    reg  [2:0]  commit_entry;
+    reg  [7:0]  commit_open;
     reg         counter_pending;
     reg  [24:0] counter_seg;
     reg  [2:0]  counter_tag;
@@ -144,7 +147,7 @@ module esf_spill (
     assign ctr_req_write = commit_pending;
     assign ctr_req_seg = commit_pending ? commit_seg : counter_seg;
     assign ctr_req_wdata = commit_version;
-    assign ctr_req_tag = counter_tag;
+    assign ctr_req_tag = commit_pending ? commit_entry : counter_tag;
     assign prep_take = counter_load;
 
     always @(posedge clk) begin
@@ -553,6 +556,21 @@ module esf_spill (
         if (good_end) begin
             commit_seg <= stream_seg;
             commit_version <= version[stream_entry];
+            commit_entry <= stream_entry;
+        end
+    end
+
+    // Hold each entry's completion until the counter cache answers its commit
+    always @(posedge clk) begin
+        if (rst) begin
+            commit_open <= 8'd0;
+        end else begin
+            if (good_end) begin
+                commit_open[stream_entry] <= 1'b1;
+            end
+            if (ctr_commit_valid) begin
+                commit_open[ctr_rsp_tag] <= 1'b0;
+            end
         end
     end
 
@@ -862,13 +880,16 @@ module esf_spill (
         if (response_last & (b_error | bqueue_err)) begin
             code[response_entry] <= CODE_AXI;
         end
+        if (ctr_commit_valid & ctr_rsp_err) begin
+            code[ctr_rsp_tag] <= CODE_AXI;
+        end
     end
 
     // Complete in order
     wire       done_ready;
     // Retire an entry only after every stage has passed it
     wire       done_active = (done_pointer != response_pointer) & (done_pointer != write_pointer) & (done_pointer != aw_pointer) & (done_pointer != gen_pointer) & (done_pointer != mask_pointer);
-    wire       done_go = done_active & done_ready & ~commit_pending;
+    wire       done_go = done_active & done_ready & ~commit_open[done_entry];
     wire [1:0] done_code = code[done_entry];
 
     esf_slice #(
