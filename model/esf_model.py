@@ -545,11 +545,12 @@ class EsfModel:
 
     # spill
 
-    def spill(self, seg, packet, write_error=False):
+    def spill(self, seg, packet, write_error=False, meanwhile=None):
         """Spill one segment; packet is the list of blocks of its packet.
 
         Return (spill_done_err, version used), or None when the descriptor is not accepted.
-        write_error gives an error B response to one of the segment's writes."""
+        write_error gives an error B response to one of the segment's writes. meanwhile() runs
+        between the counter read and the commit, for accesses of other segments."""
         if not self.accepts_descriptors():
             return None
         seg &= SEG_MASK
@@ -574,6 +575,9 @@ class EsfModel:
             self.set_error(ERR_STATUS_FRAME, seg)
             return ERR_FRAME, None
 
+        if meanwhile is not None:
+            meanwhile()
+
         # encrypt and write
         version = stored + 1
         result = encrypt_segment(self.engine_key, self.epoch, self.channel, seg, version, packet)
@@ -581,10 +585,10 @@ class EsfModel:
             self.memory.write(segment_address(self.seg_base, seg, index), block)
         self.memory.write(tag_address(self.tag_base, seg), result.tag)
 
-        # commit version
-        self.cache.write(seg, version, self.ctr_base)
+        # commit version; a commit whose fill fails is dropped and ends the spill with AXI
+        committed = self.cache.write(seg, version, self.ctr_base)
         self.collect_cache_errors()
-        if write_error:
+        if write_error or not committed:
             self.set_error(ERR_STATUS_SPILL_AXI, seg)
             return ERR_AXI, version
         return ERR_OK, version

@@ -298,6 +298,26 @@ def test_counter_errors_block_spills():
     assert m.line_counters(model.memory.read(model.ctr_base))[0] == 0
 
 
+def test_commit_fill_error_ends_spill_with_axi():
+    model = started()
+    packet = [bytes(16)] * m.SEGMENT_BLOCKS
+    assert model.spill(0, packet) == (m.ERR_OK, 1)
+
+    # two other lines of set 0 evict line 0 between the counter read and the commit
+    def evict():
+        model.refill(1024)
+        model.refill(2048)
+
+    model.cache.fill_errors.add(0)
+    assert model.spill(0, packet, meanwhile=evict) == (m.ERR_AXI, 2)
+    assert model.err_status & m.ERR_STATUS_CTR_FILL
+    assert model.err_status & m.ERR_STATUS_SPILL_AXI
+    assert model.spill_blocked
+    assert model.stored_version(0) == 1
+    assert model.refill(0).poison
+    assert model.spill(4, packet) == (m.ERR_AXI, None)
+
+
 def test_registers():
     model = m.EsfModel()
     assert model.apb_read(m.REG_ID) == (0x4553_4601, False)
