@@ -81,6 +81,7 @@ type
     install_data: LineData;
     install_err: boolean;
     rsp_valid: boolean;
+    rsp_write: boolean;
     rsp_owner: Requester;
     rsp_data: Version;
     rsp_err: boolean;
@@ -132,6 +133,7 @@ var
   spill: array [0..SPILL_TOKENS-1] of SpillToken;
   spill_count: 0..SPILL_TOKENS;
   commit_valid: boolean;
+  commit_waiting: boolean;
   commit_counter: CounterIndex;
   commit_version: Version;
   refill_valid: boolean;
@@ -199,7 +201,7 @@ end;
 
 function spill_holds(i: CounterIndex): boolean;
 begin
-  if commit_valid & commit_counter = i then return true; endif;
+  if (commit_valid | commit_waiting) & commit_counter = i then return true; endif;
   for k := 0 to SPILL_TOKENS - 1 do
     if k < spill_count then
       if spill[k].counter = i then return true; endif;
@@ -210,7 +212,7 @@ end;
 
 function requesters_quiet(): boolean;
 begin
-  return spill_count = 0 & !commit_valid & !refill_valid;
+  return spill_count = 0 & !commit_valid & !commit_waiting & !refill_valid;
 end;
 
 procedure clear_entry(var e: MshrEntry);
@@ -544,25 +546,32 @@ begin
     undefine n.install_data;
   endif;
 
-  -- read response
-  n.rsp_valid := cache.phase = RESPOND & !hold;
+  -- read and commit answers
+  n.rsp_valid := (cache.phase = RESPOND | cache.phase = WRITE) & !hold;
   if cache.install_valid then
-    n.rsp_valid := !cache.mshr[install_index].write;
+    n.rsp_valid := true;
   endif;
   if cache.install_valid then
+    n.rsp_write := cache.mshr[install_index].write;
     n.rsp_owner := cache.mshr[install_index].owner;
     n.rsp_err := cache.install_err;
-    if cache.install_err then
+    if cache.install_err | cache.mshr[install_index].write then
       undefine n.rsp_data;
     else
       n.rsp_data := cache.install_data[cache.mshr[install_index].word];
     endif;
-  elsif cache.phase = RESPOND then
+  elsif cache.phase = RESPOND | cache.phase = WRITE then
+    n.rsp_write := cache.request_write;
     n.rsp_owner := cache.request_owner;
-    n.rsp_data := cache.line[cache.request_word];
+    if cache.request_write then
+      undefine n.rsp_data;
+    else
+      n.rsp_data := cache.line[cache.request_word];
+    endif;
     n.rsp_err := false;
   endif;
   if !n.rsp_valid then
+    undefine n.rsp_write;
     undefine n.rsp_owner;
     undefine n.rsp_data;
     undefine n.rsp_err;
@@ -717,15 +726,25 @@ begin
     elsif commit_valid then
       logical[commit_counter] := commit_version;
       commit_valid := false;
-      undefine commit_counter;
-      undefine commit_version;
+      commit_waiting := true;
     else
       spill[spill_count - 1].sent := true;
     endif;
   endif;
 
   -- requesters: read response of the previous edge
-  if cache.rsp_valid then
+  if cache.rsp_valid & cache.rsp_write then
+    -- a commit answer: the word is in its line, or with an error it was dropped after a failed fill
+    if cache.rsp_owner != SPILL_UNIT | !commit_waiting then
+      error "commit answer that the spill unit does not expect";
+    endif;
+    if cache.rsp_err & !error_seen then
+      error "commit answered with an error without an AXI error";
+    endif;
+    commit_waiting := false;
+    undefine commit_counter;
+    undefine commit_version;
+  elsif cache.rsp_valid then
     if cache.rsp_owner = REFILL_UNIT then
       if !refill_valid | !refill_sent then
         error "counter response to a refill unit that does not expect one";
@@ -832,6 +851,7 @@ startstate "reset"
   endfor;
   spill_count := 0;
   commit_valid := false;
+  commit_waiting := false;
   refill_valid := false;
   refill_sent := false;
   prefer_refill := false;
@@ -881,7 +901,7 @@ endruleset;
 
 ruleset good: boolean do
   rule "spill packet ends"
-    spill_count > 0 & !commit_valid & spill[0].answered
+    spill_count > 0 & !commit_valid & !commit_waiting & spill[0].answered
   ==>
   begin
     -- a good packet commits, a FRAME packet leaves the counter as it was

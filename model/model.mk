@@ -16,6 +16,7 @@ model:
 model-bad-inputs:
 	$(MODEL_RUN) --expect-fail order_tie model/order.m FIX_TIE=false
 	$(MODEL_RUN) --expect-fail order_completion_race model/order.m FIX_COMPLETION_RACE=false
+	$(MODEL_RUN) --expect-fail order_commit_wait model/order.m FIX_COMMIT_WAIT=false
 	$(MODEL_RUN) --expect-fail ctrcache_no_set_lock model/ctrcache.m SET_LOCK=false ERRORS=0
 
 # check the reference model

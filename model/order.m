@@ -6,11 +6,13 @@ const
   VERSION_MAX: 3;
   REPLAY_MAX: 1;
   FIFO_DEPTH: 4;
+  COMMIT_ERRORS: 1;
 
   -- Each FIX constant set to false replaces one rule of the specification by the
   -- obvious shortcut, so that the model can show the failing sequence.
   FIX_TIE: true;
   FIX_COMPLETION_RACE: true;
+  FIX_COMMIT_WAIT: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -30,6 +32,8 @@ type
     reads: 0..REPLAY_MAX + 1;
     result: Result;
     expected: Version;
+    written: boolean;
+    commit_open: boolean;
   end;
 
   Ring: record
@@ -44,6 +48,7 @@ type
     segment: Segment;
     write: boolean;
     value: Version;
+    reported: boolean;
   end;
 
   CounterResponse: record
@@ -57,6 +62,11 @@ type
   end;
 
   WriteResponse: record
+    slot: Slot;
+    failed: boolean;
+  end;
+
+  CommitAnswer: record
     slot: Slot;
     failed: boolean;
   end;
@@ -76,6 +86,7 @@ type
   CounterResponseFifo: record count: Count; entry: array [0..FIFO_DEPTH-1] of CounterResponse; end;
   WriteFifo: record count: Count; entry: array [0..FIFO_DEPTH-1] of WriteRequest; end;
   WriteResponseFifo: record count: Count; entry: array [0..FIFO_DEPTH-1] of WriteResponse; end;
+  CommitAnswerFifo: record count: Count; entry: array [0..FIFO_DEPTH-1] of CommitAnswer; end;
   ReadFifo: record count: Count; entry: array [0..FIFO_DEPTH-1] of Slot; end;
   ReadResponseFifo: record count: Count; entry: array [0..FIFO_DEPTH-1] of ReadResponse; end;
   PacketFifo: record count: Count; entry: array [0..FIFO_DEPTH-1] of boolean; end;
@@ -84,6 +95,7 @@ var
   ring: array [Direction] of Ring;
   counter_requests: CounterFifo;
   counter_responses: array [Direction] of CounterResponseFifo;
+  commit_answers: CommitAnswerFifo;
   write_requests: WriteFifo;
   write_responses: WriteResponseFifo;
   read_requests: ReadFifo;
@@ -92,11 +104,14 @@ var
   packets_owed: 0..SLOTS;
   counter: array [Segment] of Version;
   memory: array [Segment] of Content;
+  blocked: boolean;
+  errors_left: 0..COMMIT_ERRORS;
 
   -- ghost state for the checks
   older: array [Direction] of array [Slot] of array [Direction] of array [Slot] of boolean;
   last_committed: array [Segment] of Version;
   last_written: array [Segment] of Version;
+  lost: array [Segment] of boolean;
 
 
 -- ring functions
@@ -185,6 +200,7 @@ begin
   counter_requests.entry[counter_requests.count].segment := ring[d].slot[s].segment;
   counter_requests.entry[counter_requests.count].write := w;
   counter_requests.entry[counter_requests.count].value := v;
+  counter_requests.entry[counter_requests.count].reported := false;
   counter_requests.count := counter_requests.count + 1;
 end;
 
@@ -216,6 +232,25 @@ begin
   endfor;
   counter_responses[d].count := counter_responses[d].count - 1;
   undefine counter_responses[d].entry[counter_responses[d].count];
+end;
+
+procedure push_commit_answer(s: Slot; e: boolean);
+begin
+  assert commit_answers.count < FIFO_DEPTH "commit answer fifo overflow";
+  commit_answers.entry[commit_answers.count].slot := s;
+  commit_answers.entry[commit_answers.count].failed := e;
+  commit_answers.count := commit_answers.count + 1;
+end;
+
+procedure pop_commit_answer();
+begin
+  for k := 0 to FIFO_DEPTH - 2 do
+    if k + 1 < commit_answers.count then
+      commit_answers.entry[k] := commit_answers.entry[k + 1];
+    endif;
+  endfor;
+  commit_answers.count := commit_answers.count - 1;
+  undefine commit_answers.entry[commit_answers.count];
 end;
 
 procedure push_write(s: Slot; v: Version);
@@ -333,6 +368,17 @@ procedure complete(d: Direction);
 var s: Slot;
 begin
   s := ring[d].head;
+  -- ghost: a commit still unperformed when its spill reports OK
+  if d = SPILL & ring[d].slot[s].result = DONE_OK then
+    for k := 0 to FIFO_DEPTH - 1 do
+      if k < counter_requests.count then
+        if counter_requests.entry[k].write & counter_requests.entry[k].direction = SPILL
+           & counter_requests.entry[k].slot = s then
+          counter_requests.entry[k].reported := true;
+        endif;
+      endif;
+    endfor;
+  endif;
   for od: Direction do
     for x: Slot do
       if od = d then
@@ -350,6 +396,8 @@ begin
   undefine ring[d].slot[s].reads;
   undefine ring[d].slot[s].result;
   undefine ring[d].slot[s].expected;
+  undefine ring[d].slot[s].written;
+  undefine ring[d].slot[s].commit_open;
   clear_waits(d, s);
   ring[d].head := (s + 1) % SLOTS;
   ring[d].count := ring[d].count - 1;
@@ -384,6 +432,9 @@ startstate "empty"
     counter_responses[d].count := 0;
   endfor;
   counter_requests.count := 0;
+  commit_answers.count := 0;
+  blocked := false;
+  errors_left := COMMIT_ERRORS;
   write_requests.count := 0;
   write_responses.count := 0;
   read_requests.count := 0;
@@ -396,6 +447,7 @@ startstate "empty"
     memory[g].bad := true;
     last_committed[g] := 0;
     last_written[g] := 0;
+    lost[g] := false;
   endfor;
 endstartstate;
 
@@ -480,20 +532,41 @@ ruleset d: Direction; s: Slot do
   endrule;
 endruleset;
 
-rule "counter cache takes a request"
-  counter_requests.count > 0
-==>
-var r: CounterRequest; g: Segment;
-begin
-  r := counter_requests.entry[0];
-  g := r.segment;
-  if r.write then
-    counter[g] := r.value;
-  else
-    push_counter_response(r.direction, r.slot, counter[g]);
-  endif;
-  pop_counter();
-endrule;
+ruleset fail: boolean do
+  rule "counter cache takes a request"
+    counter_requests.count > 0 & commit_answers.count < FIFO_DEPTH
+    & (!fail | (counter_requests.entry[0].write & errors_left > 0))
+  ==>
+  var r: CounterRequest; g: Segment;
+  begin
+    r := counter_requests.entry[0];
+    g := r.segment;
+    if r.write & fail then
+      -- the commit missed and its fill failed: the word is dropped and spills are blocked
+      if r.reported then
+        error "a spill ended OK and its commit was dropped";
+      endif;
+      errors_left := errors_left - 1;
+      blocked := true;
+      lost[g] := true;
+      last_committed[g] := counter[g];
+      for x: Slot do
+        if in_flight(REFILL, x) then
+          if older[REFILL][x][SPILL][r.slot] & ring[REFILL].slot[x].segment = g then
+            ring[REFILL].slot[x].expected := counter[g];
+          endif;
+        endif;
+      endfor;
+      push_commit_answer(r.slot, true);
+    elsif r.write then
+      counter[g] := r.value;
+      push_commit_answer(r.slot, false);
+    else
+      push_counter_response(r.direction, r.slot, counter[g]);
+    endif;
+    pop_counter();
+  endrule;
+endruleset;
 
 
 -- spill path
@@ -509,6 +582,10 @@ begin
   endif;
   ring[SPILL].slot[r.slot].version := r.value;
   ring[SPILL].slot[r.slot].phase := PACKET;
+  -- the refusal is decided here, when the counter read returns
+  if blocked then
+    ring[SPILL].slot[r.slot].result := DONE_AXI;
+  endif;
   pop_counter_response(SPILL);
 endrule;
 
@@ -523,7 +600,10 @@ ruleset s: Slot do
     good := packets.entry[0];
     pop_packet();
     g := ring[SPILL].slot[s].segment;
-    if ring[SPILL].slot[s].version = VERSION_MAX then
+    if !isundefined(ring[SPILL].slot[s].result) then
+      -- refused with AXI when its counter read returned: the packet is taken and discarded
+      ring[SPILL].slot[s].phase := FINISHED;
+    elsif ring[SPILL].slot[s].version = VERSION_MAX then
       ring[SPILL].slot[s].result := DONE_WRAP;
       ring[SPILL].slot[s].phase := FINISHED;
     elsif !good then
@@ -541,6 +621,9 @@ ruleset s: Slot do
           endif;
         endif;
       endfor;
+      ring[SPILL].slot[s].result := DONE_OK;
+      ring[SPILL].slot[s].written := false;
+      ring[SPILL].slot[s].commit_open := true;
       ring[SPILL].slot[s].phase := WRITING;
     endif;
   endrule;
@@ -565,6 +648,13 @@ ruleset e: boolean do
   endrule;
 endruleset;
 
+procedure finish_spill(s: Slot);
+begin
+  if ring[SPILL].slot[s].written & (!ring[SPILL].slot[s].commit_open | !FIX_COMMIT_WAIT) then
+    ring[SPILL].slot[s].phase := FINISHED;
+  endif;
+end;
+
 rule "spill takes write response"
   write_responses.count > 0
 ==>
@@ -576,11 +666,29 @@ begin
   endif;
   if r.failed then
     ring[SPILL].slot[r.slot].result := DONE_AXI;
-  else
-    ring[SPILL].slot[r.slot].result := DONE_OK;
   endif;
-  ring[SPILL].slot[r.slot].phase := FINISHED;
+  ring[SPILL].slot[r.slot].written := true;
+  finish_spill(r.slot);
   pop_write_response();
+endrule;
+
+rule "spill takes commit answer"
+  commit_answers.count > 0
+==>
+var r: CommitAnswer;
+begin
+  r := commit_answers.entry[0];
+  pop_commit_answer();
+  if FIX_COMMIT_WAIT | ring[SPILL].slot[r.slot].phase = WRITING then
+    if ring[SPILL].slot[r.slot].phase != WRITING | !ring[SPILL].slot[r.slot].commit_open then
+      error "commit answer to a spill that does not expect one";
+    endif;
+    if r.failed then
+      ring[SPILL].slot[r.slot].result := DONE_AXI;
+    endif;
+    ring[SPILL].slot[r.slot].commit_open := false;
+    finish_spill(r.slot);
+  endif;
 endrule;
 
 rule "spill completes"
@@ -634,10 +742,11 @@ ruleset corrupt: boolean do
       error "read data for a refill that does not expect it";
     endif;
     ring[REFILL].slot[r.slot].reads := ring[REFILL].slot[r.slot].reads + 1;
-    if !corrupt & r.version != ring[REFILL].slot[r.slot].version then
+    if !corrupt & r.version != ring[REFILL].slot[r.slot].version & !lost[ring[REFILL].slot[r.slot].segment] then
       error "refill reads data of another version than its counter";
     endif;
-    if !corrupt & !r.bad then
+    -- after a dropped commit, memory can hold a version that the counter does not: the tag does not match
+    if !corrupt & !r.bad & r.version = ring[REFILL].slot[r.slot].version then
       ring[REFILL].slot[r.slot].phase := HELD;
     elsif ring[REFILL].slot[r.slot].reads <= REPLAY_MAX then
       push_read(r.slot);
@@ -674,7 +783,7 @@ invariant "a spill owns its segment from counter access to completion"
 
 invariant "a committed version is never above the written one"
   forall g: Segment do
-    last_written[g] <= last_committed[g] & counter[g] <= last_committed[g]
+    (last_written[g] <= last_committed[g] | lost[g]) & counter[g] <= last_committed[g]
   endforall;
 
 liveness "every descriptor can complete"
