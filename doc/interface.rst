@@ -550,6 +550,7 @@ You spill a segment with one descriptor on ``spill_desc_`` and one packet on the
 
 A good spill of ``seg`` with stored counter *v* writes eight 16-beat bursts of ciphertext on ID 0 in address order and then the one-beat tag on ID 0.
 It uses version *v* + 1 and commits it to the counter at the end of the packet.
+Its ``spill_done`` is issued only after the counter cache has performed or dropped that commit.
 
 Every accepted descriptor returns exactly one ``spill_done``, in acceptance order.
 
@@ -560,20 +561,20 @@ Every accepted descriptor returns exactly one ``spill_done``, in acceptance orde
    * - ``spill_done_err``
      - Outcome
    * - 0 OK
-     - Every write response of the segment (eight bursts and the tag) was OKAY
+     - Every write response of the segment (eight bursts and the tag) was OKAY, and the commit of *v* + 1 was performed
    * - 1 WRAP
      - The stored counter was 0xFFFF_FFFF. Nothing is written, the counter is unchanged, and ``ERR_STATUS.WRAP`` is set
    * - 2 FRAME
      - The packet was not 128 beats long. Nothing is written, the counter is unchanged, and ``ERR_STATUS.FRAME`` is set
    * - 3 AXI
-     - A write response of the segment was an error, and the counter stays committed. Or the spill was refused because ``STATUS.SPILL_BLOCKED`` = 1 or its counter fill failed, and nothing is written. ``ERR_STATUS.SPILL_AXI`` is set
+     - A write response of the segment was an error, and the counter stays committed. Or the commit missed and its counter fill failed, and the counter stays at *v*. Or the spill was refused because ``STATUS.SPILL_BLOCKED`` = 1 or its counter fill failed, and nothing is written. ``ERR_STATUS.SPILL_AXI`` is set
 
 A refused spill (WRAP, or AXI because it was blocked or its counter fill failed) still takes and discards its packet, and only then returns its ``spill_done``.
 It issues no AES request and no AXI write.
 When both refusals apply, the spill ends with AXI.
 The ``ERR_STATUS`` bits WRAP, FRAME and SPILL_AXI, and ``ERR_SEG``, are set when the ``spill_done`` is issued.
 SPILL_AXI is set for every ``spill_done`` with AXI, refusals included.
-A spill that ends with AXI after its commit leaves a counter that no stored tag matches, so a later refill of that segment is poisoned.
+A spill that ends with AXI after it wrote to memory leaves a counter that no stored tag matches, so a later refill of that segment is poisoned.
 
 Refill
 ======
@@ -621,7 +622,8 @@ AXI manager
 
 An eviction error (B error on ID 1) sets ``ERR_STATUS.CTR_WB`` and ``STATUS.SPILL_BLOCKED``.
 The line has left the cache, and memory keeps its older counters, so a later refill of a segment whose newer version was lost is poisoned.
-A fill error (R error on ID 1) sets ``ERR_STATUS.CTR_FILL`` and ``STATUS.SPILL_BLOCKED``, the line is not installed, and the refill that waited on it is poisoned without reading.
+A fill error (R error on ID 1) sets ``ERR_STATUS.CTR_FILL`` and ``STATUS.SPILL_BLOCKED``, and the line is not installed.
+The refill that waited on the fill is poisoned without reading, and the spill whose commit waited on it ends with AXI.
 While ``SPILL_BLOCKED`` = 1 every spill is refused with AXI.
 The refusal is decided when the spill's counter read returns, so a spill that had its counter before the error goes on.
 Only ``KEY_LOAD`` clears ``SPILL_BLOCKED``.
@@ -813,11 +815,11 @@ When a spill and a refill descriptor are accepted in one cycle, the spill is old
    * - Case
      - Outcome
    * - Spill, then refill of one segment
-     - The refill waits until the spill's ``spill_done`` has been issued. It then reads the counter, so it returns the spilled plaintext after OK, the earlier contents after WRAP or FRAME, and a poisoned segment after AXI with the counter committed
+     - The refill waits until the spill's ``spill_done`` has been issued. It then reads the counter, so it returns the spilled plaintext after OK, the earlier contents after WRAP or FRAME, and a poisoned segment after AXI from a write or a failed commit
    * - Refill, then spill of one segment
      - The spill waits for the refill's completion (the last beat of its release or poison accepted) before its counter access. The refill returns the contents from before the spill
    * - Two spills of one segment
-     - The younger waits for the older's ``spill_done`` before its counter read. After an older OK or AXI it uses version *v* + 2, and after an older WRAP or FRAME it uses *v* + 1. Completions follow acceptance order
+     - The younger waits for the older's ``spill_done`` before its counter read. After an older OK, or AXI from a write response, it uses version *v* + 2, and after an older WRAP or FRAME it uses *v* + 1. After an older AXI from a failed commit it is refused with AXI, because ``SPILL_BLOCKED`` is already set. Completions follow acceptance order
    * - Two refills of one segment
      - Both proceed in queue order and return the same contents
    * - Descriptors of different segments
@@ -827,7 +829,7 @@ When a spill and a refill descriptor are accepted in one cycle, the spill is old
    * - Two accesses to one counter line or set
      - A request to a set with a miss in progress (fill not yet sent or answered, or eviction without its B) waits, and the requests behind it wait too. So one fill a line is outstanding, and a second miss to a line looks the line up again after the fill. Every counter read returns the newest committed value, so no increment is lost. Between accesses of different segments the order is free
    * - Commit whose fill fails
-     - A commit that misses and whose fill is answered with an error is dropped, and the spill still ends with OK. ``ERR_STATUS.CTR_FILL`` and ``SPILL_BLOCKED`` are set, so spills are refused until the next ``KEY_LOAD`` and no version repeats. The next refill of the segment is poisoned
+     - A commit misses when other segments of its set have evicted its line since the counter read. When its fill is answered with an error, the commit is dropped and the spill ends with AXI, after its write responses. ``ERR_STATUS.CTR_FILL``, ``ERR_STATUS.SPILL_AXI`` and ``SPILL_BLOCKED`` are set, so spills are refused until the next ``KEY_LOAD`` and no version repeats. The next refill of the segment is poisoned
    * - Writer against reader of one staging or hold bank
      - The reader goes first. The spill writer waits one cycle, and the refill writer waits in its two-entry write queue. A block is read only after it is written, and a slot is rewritten only after its last read. The wait can show only as timing (``spill_ready``, or ``m_axi_rready`` when the write queue is full), within the throughput target
    * - AXI read or write by segments against counter traffic

@@ -71,7 +71,7 @@ A spill runs through these steps:
    C_128 goes to the MAC only when the tag mask of the segment has arrived.
 6. After beat 128 closes the packet, the new version *v* + 1 is committed to the counter cache.
 7. The staging bank is written to memory in eight 16-beat bursts, followed by the one-beat tag.
-8. The completion is returned after the ninth write response.
+8. The completion is returned after the ninth write response, once the counter cache has answered the commit.
 
 A and L of the next segment enter the MAC while the current segment streams, so consecutive segments follow without a gap.
 The next segment opens at most one segment ahead, because the spill has two MAC contexts.
@@ -156,6 +156,8 @@ A line is mapped by set ``seg``\ [9:2] and tag ``seg``\ [24:10].
 The victim of a miss is an invalid way, else the way that the LRU flop of the set names.
 The cache writes back and allocates on a write.
 A commit is a read-modify-write of one word of the line.
+The cache answers every commit, on a hit when the word is written and on a miss when the fill is installed.
+A commit whose fill is answered with an error is dropped, and its answer carries the error.
 
 The cache serves one request or one command step at a time.
 A read hit answers 6 cycles after its request, and the cache takes one request every 6 cycles.
@@ -525,7 +527,7 @@ Ordering
 ========
 
 A descriptor is in flight from its acceptance until its completion.
-A spill completes when its ``spill_done`` is issued, after its last write response, or after its packet when it was refused (WRAP, AXI) or ended with FRAME.
+A spill completes when its ``spill_done`` is issued, after its last write response and the answer to its commit, or after its packet when it was refused (WRAP, AXI) or ended with FRAME.
 A refill completes when the last beat of its release or its poison is accepted on the port.
 
 These rules order the accesses to one segment:
@@ -547,8 +549,27 @@ Two cases need care:
 - A descriptor that enters the table in the cycle in which an older match completes does not record it.
   Otherwise the completion would never clear its bit, and the descriptor would wait on a freed entry.
 
-A spill commits its version at its packet end, and its ``spill_done`` can come before the counter cache has performed the commit.
-This is safe because the counter cache has one in-order request port with backpressure, and a read accepted after a write of the same counter returns the written value.
+Commit and completion
+---------------------
+
+A spill commits *v* + 1 at its packet end, and its ``spill_done`` waits until the counter cache has answered that commit.
+So every spill that ends with OK has its version in the counter cache, and a descriptor that waits for the spill reads that version.
+
+The spill read its counter line before its packet, but the line can be evicted before the commit.
+Other segments of the same set take both ways during the 128 or more cycles of the packet, and the commit then misses and needs a fill.
+When that fill is answered with an error, the commit is dropped.
+The spill then ends with AXI, and the error sets ``ERR_STATUS.CTR_FILL`` and ``SPILL_BLOCKED``.
+The stored tag belongs to *v* + 1 while the counter stays at *v*, so the next refill of the segment is poisoned, and no spill can use *v* + 1 again before the next ``KEY_LOAD``.
+
+The wait costs no throughput.
+A commit that hits is answered 6 cycles after the cache takes it.
+The staging bank is read to W only after the packet end, and a segment takes 129 W beats, so the ninth write response comes more than 129 cycles after the commit is issued.
+The testbench measures 130 cycles a segment with the wait, for spill alone and mixed, in its run ``test=workload``.
+
+A commit could instead be kept from missing, with a lock on its line from the counter read to the commit.
+That design was not chosen.
+With eight spills in flight, both ways of a set can be locked, and every other miss to that set, also a refill's, must then wait for a spill to complete.
+That wait couples the two directions, which the ordering rules keep apart, and it needs a lock bit a way and a victim rule that skips locked ways.
 
 Key change
 ==========
@@ -867,23 +888,25 @@ You run them with ``make model``, which uses Rumur and fails on a counterexample
      - Result (Rumur, 4 threads)
    * - ``order``
      - Messages
-     - 2 in-flight entries a direction, 1 segment, versions 0 to 3, ``REPLAY_MAX`` = 1
-     - 35,608 states, no error, every descriptor can complete
+     - 2 in-flight entries a direction, 1 segment, versions 0 to 3, ``REPLAY_MAX`` = 1, one failed commit a run
+     - 56,116 states, no error, every descriptor can complete
    * - ``ctrcache``
      - Cycles
      - 1 set, 3 lines, 1 MSHR, one AXI error a run
-     - 5,712,862 states, no error
+     - 4,997,253 states, no error
    * - ``ctrcache_sets``
      - Cycles
      - 2 sets, 4 lines, 2 MSHRs, one word a line, versions 0 to 1, no AXI error
-     - 5,022,568 states, no error
+     - 3,995,947 states, no error
 
-The ``order`` model takes descriptors of both directions at any time, also both in one cycle, with good and bad packets, write errors and corrupted reads.
+The results are from one ``make model`` run of the models with commit answers, which took 4 minutes 59 seconds for the three runs.
+
+The ``order`` model takes descriptors of both directions at any time, also both in one cycle, with good and bad packets, write errors, corrupted reads and a commit that the counter cache drops after a failed fill.
 Every message that reaches a descriptor in a state that does not expect it is an error.
-It checks that a spill is the only active descriptor of its segment from its counter access to its completion, that a refill returns the data of the last version committed by older spills, that no version is written twice, and that nothing deadlocks.
+It checks that a spill is the only active descriptor of its segment from its counter access to its completion, that a refill returns the data of the last version committed by older spills, that no version is written twice, that no spill ends with OK when its commit is dropped, and that nothing deadlocks.
 
 The ``ctrcache`` model follows ``esf_ctrcache`` cycle by cycle: the request register, the control states, the SRAMs with read data that is undefined unless read in the cycle before, the install priority, the set lock, the MSHRs, the eviction and fill registers and their order queues, the sweep after reset and the flush.
-It checks that every counter read returns the last committed value, that memory holds every committed value after a flush and never runs ahead of it, that at most one MSHR is busy a set, that no undefined SRAM word, LRU bit or register is read, and that nothing deadlocks.
+It checks that every counter read returns the last committed value, that every commit is answered once and with an error only after an AXI error, that memory holds every committed value after a flush and never runs ahead of it, that at most one MSHR is busy a set, that no undefined SRAM word, LRU bit or register is read, and that nothing deadlocks.
 
 The models leave out:
 
@@ -892,7 +915,8 @@ The models leave out:
 - The keystream and the MAC, since the data of a segment is its version number.
 - ``DRAIN``, ``KEY_LOAD`` and the resets.
 - 256 sets, four words a line and eight MSHRs in ``ctrcache``.
-- AXI errors in the two-set layout, and more than one held counter in the spill unit.
+- AXI errors in the two-set layout, more than one held counter in the spill unit, and more than one commit waiting for its answer.
+- Counter read errors in ``order``, where a failed commit is the only counter error.
 - A write that lands in memory before its B response, and a core reset in mid-traffic.
 - The liveness of every read, since the stuttering check covers deadlock only.
 
@@ -907,6 +931,8 @@ Each then gives a counterexample, and each counterexample is a test of the testb
      - Counterexample
    * - Same-cycle tie
      - A spill and a refill of one segment are accepted in one cycle. The refill records no wait, reads the counter while the spill is in flight and returns the data from before the spill
+   * - Commit answer wait
+     - A spill and a refill of one segment are accepted in one cycle, and a second spill of the segment follows. The first spill ends with OK on its write responses alone. Its commit, still queued in the counter cache, then misses and its fill fails, so the segment keeps the old counter although its spill reported OK
    * - Completion-cycle exclusion
      - A spill enters the table in the cycle in which a refill of its segment completes and records it. The completion does not clear the new bit, so the spill waits on a freed entry, and a later refill of the segment in that entry waits for the spill
    * - Set lock

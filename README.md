@@ -114,7 +114,5 @@ Open (`signoff/pending` gives each failing item of `signoff` with its reason):
 - Two surviving mutants change only timing that the specification leaves open: the reset value of
   `u_spill.slots_used` (two of four staging slots usable, throughput still 130) and the end of a key load
   three cycles early (`u_regs.draining`)
-- A counter write (commit) that misses and whose fill fails is dropped while the spill still ends OK; the next
-  refill of that segment is poisoned (spills stay blocked until the next key load, so no version repeats)
 - `apb_penable` is not read: the bridge starts an access in its setup phase and holds `apb_pready` low for
   at least four `pclk` cycles, so it serves a master that keeps to the APB protocol
