@@ -136,6 +136,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Back end, protocol models
+include flow/handoff.mk
 include flow/backend.mk
 include model/model.mk
 

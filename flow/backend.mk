@@ -76,22 +76,6 @@ final: $(BACKEND)/6_final.gds
 $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v: $(BACKEND)/5_3_eco.odb $(BACKEND_ROOT)/flow/final.tcl
 	$(call backend_step,final,ESF_CORNERS=ss,flow/final.tcl)
 
-# Hand-off views: SPEF, LEF abstract, SS and FF Liberty, SDC of each mode
-VIEWS := $(BACKEND)/views
-views: $(VIEWS)/esf.spef $(VIEWS)/esf.lef $(VIEWS)/esf_ss.lib $(VIEWS)/esf_ff.lib $(VIEWS)/esf_func.sdc $(VIEWS)/esf_shift.sdc
-
-$(VIEWS)/esf.spef: $(BACKEND)/6_final.odb $(BACKEND_ROOT)/flow/views.tcl
-	$(call backend_step,views_spef,ESF_CORNERS=ss ESF_VIEW=spef,flow/views.tcl)
-
-$(VIEWS)/esf.lef: $(BACKEND)/6_final.odb $(BACKEND_ROOT)/flow/views.tcl
-	$(call backend_step,views_lef,ESF_CORNERS=ss ESF_VIEW=lef,flow/views.tcl)
-
-$(VIEWS)/esf_%.lib: $(VIEWS)/esf.spef
-	$(call backend_step,views_lib_$*,ESF_CORNERS=$* ESF_VIEW=lib,flow/views.tcl)
-
-$(VIEWS)/esf_%.sdc: $(VIEWS)/esf.spef
-	$(call backend_step,views_sdc_$*,ESF_CORNERS=ss ESF_VIEW=sdc ESF_MODE=$*,flow/views.tcl)
-
 # Sign-off of the final layout
 signoff-run: $(BACKEND)/6_final.gds
 	cd $(BACKEND_ROOT) && signoff run signoff/esf.toml
