@@ -156,4 +156,5 @@ test-function:
 # checks that signoff does not make
 signoff: place views
 	signoff run signoff/esf.toml
-	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail
+	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail \
+	  placement-report placement-report-fail check-handoff check-handoff-fail
