@@ -83,6 +83,9 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - see the record
      - 2,566 clock-gate copies, 19,803 hold buffers after the tree
 
+The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
+limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``.
+
 Records:
 
 - ``place-1.rst``: the first placement and the RTL paths that it showed.

@@ -146,6 +146,21 @@ left out.
 Hand-off views (``make views``): ``esf.lef``, ``esf.spef``, ``esf_ss.lib`` and ``esf_ff.lib`` (one corner a
 session), ``esf_func.sdc`` and ``esf_shift.sdc``.
 
+Hand-off and read-back
+======================
+
+Later, on a copy of the final database, ``make handoff RUN=route-2`` rebuilt the views with ``flow/views.tcl`` (the same
+LEF and SS Liberty as the pass wrote) and ``make check-handoff`` read them back.
+``doc/integration.rst`` gives the figures; in short:
+
+- Placement report: 2,432 scripted registers, largest displacement 0.000 um (limit 2 um).
+- Netlist, SPEF, LEF, GDS and both SDC views read back. ``esf_func.sdc`` on the netlist and SPEF gives -100.2 ps of
+  setup and -46.4 ps of hold at SS, as signoff did; ``esf_shift.sdc`` gives -161.7 ps of hold at SS against
+  signoff's -217.1 ps, for a reason not found.
+- The Liberty models are optimistic against the flat block at every port group but the APB, by up to 54.1 ps at SS
+  (``refill_desc_ready``, early clock-to-output) and 44.4 ps at FF, against a tolerance of 10 ps:
+  ``write_timing_model`` left out the 5% derates and wrote one clock-to-output table an edge. ``make check-handoff`` fails.
+
 Own checks on the final layout
 ==============================
 

@@ -59,7 +59,9 @@ The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps 
 | `make test` | Model tests, the bench with coverage and mutants, synthesis through placement with the own checks and the early sign-off run, and the own checks on their bad inputs (what CI runs) |
 | `make place` | Synthesis, floorplan, pins, macros, power grid, slices, global placement, scan, repair, reports |
 | `make signoff` | Every stage from a clean build to GDS and the views, the whole `signoff` run, and the own checks |
-| `make cts`, `make route`, `make final`, `make views` | Back end from the placed database: tree and repair, global and detailed routing, fill and GDS, hand-off views (`flow/backend.mk`) |
+| `make cts`, `make route`, `make final` | Back end from the placed database: tree and repair, global and detailed routing, fill and GDS (`flow/backend.mk`) |
+| `make views`, `make handoff RUN=NAME` | Hand-off views, and the folder of views, GDS, netlist and placement report with its manifest (`flow/handoff.mk`) |
+| `make placement-report`, `make check-handoff` | Slice register placement report (fails above 2 um); read-back of every hand-off view |
 | `make check-clock`, `make check-scan` | Clock insertion and skew at SS, TT and FF in both modes; scan flush of the final netlist |
 | `make model` | The Murphi models of the ordering protocol and the counter cache (Rumur, about 5 minutes; not in CI) |
 
@@ -81,6 +83,7 @@ Outputs go to `build/` (make it a link to a folder outside the checkout). `runs/
 | `doc/spec.rst` | Specification: units, memories, clocks, resets, data format, budgets, floorplan, clock tree |
 | `doc/interface.rst` | Ports, registers and what is seen at them |
 | `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
+| `doc/integration.rst` | Integration notes: views, pins, power, clocks, port budgets, resets, key change, AES engine, scan, read-back |
 | `runs/index.rst` | Table of the runs and their records |
 
 ## Closed and open
@@ -109,6 +112,9 @@ Open (`signoff/pending` gives each failing item of `signoff` with its reason):
 - rtl: 147 registers' next states differ from the RTL (`u_mac.hash_key_q` first), 381 are undecided; the
   final netlist equals the synthesised one (equiv) and both pass the bench (gatesim). The cause is open.
 - Clock insertion at SS: 356.6 ps against 350 ps (the latest register is `reset_axi`); TT and FF pass.
+- Hand-off models: `esf_ss.lib` and `esf_ff.lib` are optimistic against the flat block by up to 54.1 ps at SS
+  (`make check-handoff`, tolerance 10 ps), because `write_timing_model` left out the derates and wrote one
+  clock-to-output table an edge; `doc/integration.rst` tells integration how to time the block meanwhile
 - Detailed routing peaks at 41.6 GB with jemalloc (`flow/backend.mk` preloads it); with glibc's allocator
   it held 33 GB at 30% of its first pass and was stopped there.
 - Two surviving mutants change only timing that the specification leaves open: the reset value of
