@@ -143,6 +143,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Back end, protocol models
+include flow/handoff.mk
 include flow/backend.mk
 include model/model.mk
 include tests/fourstate/fourstate.mk
@@ -166,4 +167,6 @@ test-function:
 # checks that signoff does not make
 signoff: place views
 	signoff run signoff/esf.toml
-	$(MAKE) --no-print-directory checks check-fail check-clock check-clock-fail check-scan check-scan-fail check-fourstate check-fourstate-netlist check-fourstate-fail
+	$(MAKE) --no-print-directory -k checks check-fail check-clock check-clock-fail check-scan check-scan-fail \
+	  check-fourstate check-fourstate-netlist check-fourstate-fail placement-report placement-report-fail \
+	  check-handoff check-handoff-fail
