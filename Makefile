@@ -165,8 +165,10 @@ test-function:
 
 # Sign-off: every stage from a clean build to GDS and the views, the whole signoff run, and the own
 # checks that signoff does not make
+# Every own check runs whatever signoff said, and the target fails if either failed.
 signoff: place views
-	signoff run signoff/esf.toml
+	@status=0; signoff run signoff/esf.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks check-fail check-clock check-clock-fail check-scan check-scan-fail \
 	  check-fourstate check-fourstate-netlist check-fourstate-fail placement-report placement-report-fail \
-	  check-handoff check-handoff-fail
+	  check-handoff check-handoff-fail || status=1; \
+	exit $$status
