@@ -382,6 +382,21 @@ module esf_tb;
   logic [39:0] eviction_expected = 40'h0;
   bit          eviction_armed = 1'b0;
 
+  // Completions and counter-line traffic as seen at the ports
+  typedef struct {
+    logic [24:0] seg;
+    logic [1:0]  code;
+    int unsigned cycle;
+  } done_entry_t;
+  done_entry_t done_log [$];
+  logic [39:0] fill_order [$];
+  int unsigned fill_request_cycle [logic [39:0]];
+  int unsigned fill_answer_cycle [logic [39:0]];
+  int unsigned fill_answers = 0;
+
+  // Segments whose counter line failed its write-back while a spill of theirs was in flight
+  bit          commit_lost [int unsigned];
+
   // Addresses of a segment under the working copies
   function automatic logic [39:0] seg_address(input logic [24:0] seg, input int unsigned block);
     return work_seg_base + {4'h0, seg, 11'h0} + 40'(16 * block);
@@ -411,6 +426,7 @@ module esf_tb;
     ctr_done.delete();
     ctr_uncertain.delete();
     stored_uncertain.delete();
+    commit_lost.delete();
   endfunction
 
   // Load the working copies as KEY_LOAD does
@@ -630,6 +646,7 @@ module esf_tb;
     read_step.delete();
     reads_unknown.delete();
     counter_outstanding = 0;
+    fill_order.delete();
     w_beats_open = 0;
     key_ready_armed = 1'b0;
     key_ready_seen = 1'b0;
@@ -861,6 +878,8 @@ module esf_tb;
       if (offset[39:27] != 0 || m_axi_arlen != 8'd0)
         fail($sformatf("fill at %h length %0d outside the counter lines", m_axi_araddr, m_axi_arlen + 1));
       fill_count[m_axi_araddr] = (fill_count.exists(m_axi_araddr) ? fill_count[m_axi_araddr] : 0) + 1;
+      fill_request_cycle[m_axi_araddr] = cycle;
+      fill_order.push_back(m_axi_araddr);
       counter_outstanding++;
       if (counter_outstanding > counter_outstanding_max) counter_outstanding_max = counter_outstanding;
       return;
@@ -950,11 +969,15 @@ module esf_tb;
         fail($sformatf("eviction of line %h: counter of seg %h is %h, expected %h", line, seg, seen, ctr_done[seg]));
     end
 
-    // A failed eviction leaves the old line in memory, and the cache has dropped it
+    // A failed eviction leaves the old line in memory, and the cache has dropped it.
+    // A spill in flight may have had its commit answered already, so its OK no longer proves its version.
     if (record.response != 2'b00) begin
       for (int w = 0; w < 4; w++) begin
         seg = {line, w[1:0]};
-        if (oldest_spill(seg) >= 0) ctr_uncertain[seg] = 1'b1;
+        if (oldest_spill(seg) >= 0) begin
+          ctr_uncertain[seg] = 1'b1;
+          commit_lost[seg] = 1'b1;
+        end
         ctr_pred[seg] = record.old_first[32 * w +: 32];
         ctr_done[seg] = record.old_first[32 * w +: 32];
       end
@@ -1012,7 +1035,7 @@ module esf_tb;
     end
     if (record.outcome == SPILL_OK || (record.outcome == SPILL_OK_OR_REFUSED && spill_done_err == DONE_OK)) begin
       check_spill_memory(record);
-      if (record.outcome == SPILL_OK_OR_REFUSED && oldest_spill(record.seg) < 0) begin
+      if (record.outcome == SPILL_OK_OR_REFUSED && oldest_spill(record.seg) < 0 && !commit_lost.exists(record.seg)) begin
         ctr_uncertain.delete(record.seg);
         stored_uncertain.delete(record.seg);
       end
@@ -1035,6 +1058,7 @@ module esf_tb;
       end
       default: ;
     endcase
+    done_log.push_back('{record.seg, spill_done_err, cycle});
     completion_cycle.push_back(cycle);
     completion_spill.push_back(1'b1);
     spill_done_count++;
@@ -1192,6 +1216,8 @@ module esf_tb;
       end
       if (m_axi_rvalid && m_axi_rready === 1'b1 && m_axi_rid == 4'd1) begin
         if (counter_outstanding > 0) counter_outstanding--;
+        fill_answers++;
+        if (fill_order.size() > 0) fill_answer_cycle[fill_order.pop_front()] = cycle;
         if (m_axi_rresp != 2'b00) begin
           err_model[ERR_CTR_FILL] = 1'b1;
           counter_error(1'b1);
@@ -1819,6 +1845,63 @@ module esf_tb;
   endtask
 
   // Run 2: counter misses, evictions, same-line and same-set cases, FLUSH
+  // A commit misses while all eight MSHRs wait for slow fills. It is looked up, waits until a fill is installed
+  // and frees an MSHR, and only then issues its own fill.
+  task automatic commit_mshrs_full();
+    logic [24:0] target;
+    logic [24:0] first_other;
+    logic [24:0] second_other;
+    logic [24:0] slow [8];
+    int unsigned first_answer;
+    int unsigned answers;
+    int unsigned start;
+    int          log_start;
+    int          index;
+    target = seg_of(20, 60, 0);
+    first_other = seg_of(21, 60, 1);
+    second_other = seg_of(22, 60, 2);
+    preload_segment(first_other, 32'd3, next_serial++);
+    preload_segment(second_other, 32'd4, next_serial++);
+    for (int i = 0; i < 8; i++) begin
+      slow[i] = seg_of(23, 61 + i, 0);
+      preload_segment(slow[i], 32'd5, next_serial++);
+    end
+    fill_count.delete();
+    log_start = done_log.size();
+
+    // Evict the held spill's line, then start eight slow fills in eight other sets
+    u_compute.data_gap_percent = 100;
+    spill(target);
+    evict_before_commit(target, first_other, second_other, target, "MSHRs full");
+    u_mem.r_latency[1] = 500;
+    for (int i = 0; i < 8; i++) refill(slow[i]);
+    start = cycle;
+    while (counter_outstanding < 8 && cycle - start < 2000) @(posedge clk);
+    if (counter_outstanding != 8) fail($sformatf("MSHRs full: %0d fills outstanding, expected 8", counter_outstanding));
+    u_mem.r_latency[1] = 8;
+    answers = fill_answers;
+
+    // Release the packet; its commit misses while no MSHR is free
+    u_compute.data_gap_percent = 0;
+    start = cycle;
+    while (u_compute.packets.size() > 0 && cycle - start < 2000) @(posedge clk);
+    if (fill_answers != answers || counter_outstanding != 8)
+      fail("MSHRs full: a slow fill was answered before the commit was issued");
+    while (fill_answers == answers && cycle - start < 4000) @(posedge clk);
+    first_answer = cycle;
+    wait_quiet("commit with every MSHR busy");
+    if (fill_count[ctr_address(target)] != 2)
+      fail($sformatf("MSHRs full: line of the spill filled %0d times, expected 2", fill_count[ctr_address(target)]));
+    else if (fill_request_cycle[ctr_address(target)] < first_answer)
+      fail("MSHRs full: the commit's fill was issued before an MSHR was freed");
+    else note($sformatf("MSHRs full: first slow fill answered at cycle %0d, commit fill issued at cycle %0d", first_answer,
+                        fill_request_cycle[ctr_address(target)]));
+    index = done_index(target, log_start);
+    if (index < 0 || done_log[index].code != DONE_OK) fail("MSHRs full: the spill did not end with OK");
+    refill(target);
+    wait_quiet("refill after the commit");
+  endtask
+
   task automatic test_misses();
     logic [127:0] key;
     logic [24:0]  line_x;
@@ -1851,6 +1934,9 @@ module esf_tb;
       refill(seg_of(2, 16 + set, 0));
     end
     wait_quiet("refills of the evicted lines");
+
+    // A commit misses with every MSHR busy
+    commit_mshrs_full();
 
     // Four lines in one set of two ways: every allocation after the second evicts a dirty line
     peers_stalling(10);
@@ -2134,6 +2220,201 @@ module esf_tb;
     check_errors("commit failure, cleared");
   endtask
 
+  // Hold a spill's packet after its counter read, and evict the spill's clean counter line with refills of two
+  // other lines of its set, so that the spill's commit misses
+  task automatic evict_before_commit(input logic [24:0] target, input logic [24:0] first_other, input logic [24:0] second_other,
+                                     input logic [24:0] also_read, input string where);
+    int unsigned start;
+    start = cycle;
+    while (!(fill_count.exists(ctr_address(target)) && (also_read === target || fill_count.exists(ctr_address(also_read))) &&
+             counter_outstanding == 0) && cycle - start < 3000) @(posedge clk);
+    if (!fill_count.exists(ctr_address(target))) fail($sformatf("%s: no counter fill for the held spill", where));
+    if (!fill_count.exists(ctr_address(also_read))) fail($sformatf("%s: no counter fill for seg %h", where, also_read));
+    refill(first_other);
+    refill(second_other);
+    start = cycle;
+    while ((refill_waiting.size() > 0 || refill_flight.size() > 0) && cycle - start < 5000) @(posedge clk);
+    if (refill_flight.size() > 0) fail($sformatf("%s: refills of the set not done", where));
+    if (u_compute.beat_index != 0) fail($sformatf("%s: the held packet moved", where));
+  endtask
+
+  // Find the completion of a segment in the log
+  function automatic int done_index(input logic [24:0] seg, input int from);
+    for (int i = from; i < done_log.size(); i++) if (done_log[i].seg == seg) return i;
+    return -1;
+  endfunction
+
+  // The commit of S1 misses and its fill is slow; the commit of S2 hits and is answered first; then S1's fill fails.
+  // Each answer carries its spill's in-flight entry, so S1 ends with AXI and S2 with OK, in acceptance order.
+  task automatic commit_answer_order(input logic [31:0] recovery_epoch);
+    logic [24:0] first;
+    logic [24:0] second;
+    logic [24:0] first_other;
+    logic [24:0] second_other;
+    logic [31:0] status;
+    int unsigned second_serial;
+    int unsigned second_end;
+    int unsigned start;
+    int          log_start;
+    int          first_done;
+    int          second_done;
+    first = seg_of(11, 140, 1);
+    second = seg_of(11, 150, 2);
+    first_other = seg_of(12, 140, 0);
+    second_other = seg_of(13, 140, 3);
+    preload_segment(first_other, 32'd5, next_serial++);
+    preload_segment(second_other, 32'd7, next_serial++);
+    fill_count.delete();
+    log_start = done_log.size();
+
+    // Hold both packets until both counters are read, then evict the line of S1
+    u_compute.data_gap_percent = 100;
+    spill(first, 128, -1, SPILL_COMMIT_ERROR);
+    second_serial = next_serial;
+    spill(second);
+    evict_before_commit(first, first_other, second_other, second, "answer order");
+
+    // Slow fills from here on, and the refetch of S1's line fails
+    u_mem.r_latency[1] = 400;
+    u_mem.fail_read(ctr_address(first), 2'b10, 1);
+    u_compute.data_gap_percent = 0;
+    start = cycle;
+    second_end = 0;
+    while (!traffic_done() && cycle - start < 8000) begin
+      @(posedge clk);
+      if (second_end == 0 && u_compute.packet_consumed(second_serial)) second_end = cycle;
+    end
+    wait_quiet("answer order");
+    u_mem.r_latency[1] = 8;
+
+    // S2's commit was taken and answered while S1's refetch was still out
+    if (!fill_answer_cycle.exists(ctr_address(first)) || second_end == 0)
+      fail("answer order: no refetch answer for S1, or S2's packet never ended");
+    else begin
+      note($sformatf("answer order: S2's packet ended at cycle %0d, S1's refetch answered at cycle %0d", second_end,
+                     fill_answer_cycle[ctr_address(first)]));
+      if (fill_answer_cycle[ctr_address(first)] < second_end + 100)
+        fail("answer order: S1's refetch was answered too early to come after S2's commit");
+    end
+    if (fill_count[ctr_address(first)] != 2)
+      fail($sformatf("answer order: line of S1 filled %0d times, expected 2", fill_count[ctr_address(first)]));
+    if (fill_count[ctr_address(second)] != 1)
+      fail($sformatf("answer order: line of S2 filled %0d times, expected 1 (its commit hits)", fill_count[ctr_address(second)]));
+
+    // S1 ends with AXI, S2 with OK, and in acceptance order
+    first_done = done_index(first, log_start);
+    second_done = done_index(second, log_start);
+    if (first_done < 0 || second_done < 0) fail("answer order: a spill_done is missing");
+    else begin
+      if (done_log[first_done].code != DONE_AXI)
+        fail($sformatf("answer order: S1 ended with %0d, expected 3 (AXI)", done_log[first_done].code));
+      if (done_log[second_done].code != DONE_OK)
+        fail($sformatf("answer order: S2 ended with %0d, expected 0 (OK)", done_log[second_done].code));
+      if (second_done != first_done + 1)
+        fail("answer order: spill_done order is not acceptance order");
+    end
+    wait_status(ST_SPILL_BLOCKED, 1'b1, 5000, status);
+    blocked_state = 2;
+    err_loose[ERR_SPILL_AXI] = 1'b0;
+    check_errors("answer order");
+    check_err_seg("answer order");
+
+    // S2's version is in the counter, S1's is not
+    refill(second, REFILL_DATA, 1);
+    refill(first, REFILL_POISON, 1 + replay_max);
+    wait_quiet("refills after the answer order");
+    u_mem.clear_faults();
+    recover(recovery_epoch);
+    clear_errors(7'h7F);
+  endtask
+
+  // A commit answered on a hit does not survive a later failed write-back of its line. The spill ends with OK,
+  // CTR_WB is set without ERR_SEG, spills are refused, and a refill of the segment reads the old counter and is
+  // poisoned after every read.
+  task automatic writeback_after_ok(input logic [31:0] recovery_epoch);
+    logic [24:0] target;
+    logic [24:0] first_other;
+    logic [24:0] second_other;
+    logic [127:0] line;
+    logic [31:0] status;
+    int unsigned start;
+    int          index;
+    int          log_start;
+    target = seg_of(14, 160, 0);
+    first_other = seg_of(15, 160, 1);
+    second_other = seg_of(16, 160, 2);
+    preload_counter(target, 32'd6);
+    preload_segment(first_other, 32'd3, next_serial++);
+    preload_segment(second_other, 32'd4, next_serial++);
+    log_start = done_log.size();
+
+    // The spill's write responses come late; its commit hits at the packet end
+    u_mem.b_latency = 600;
+    u_mem.fail_write(ctr_address(target), 2'b10, 1);
+    spill(target);
+    start = cycle;
+    while (spill_waiting.size() > 0 && cycle - start < 5000) @(posedge clk);
+    start = cycle;
+    index = 0;
+    while (cycle - start < 3000) begin
+      @(posedge clk);
+      index = oldest_spill(target);
+      if (index < 0 || spill_flight[index].tag_writes == 1) break;
+    end
+    if (index < 0 || spill_flight[index].tag_writes != 1) fail("write-back after OK: no tag write of the spill");
+
+    // Two refills of the set evict the dirty line, and its write-back fails while the spill waits for its B
+    refill(first_other);
+    refill(second_other);
+    start = cycle;
+    while (!err_model[ERR_CTR_WB] && cycle - start < 3000) @(posedge clk);
+    if (!err_model[ERR_CTR_WB]) fail("write-back after OK: no eviction error");
+    if (oldest_spill(target) < 0) fail("write-back after OK: the spill completed before the eviction error");
+    u_mem.b_latency = 3;
+    wait_quiet("write-back error after a commit answer");
+    index = done_index(target, log_start);
+    if (index < 0) fail("write-back after OK: no spill_done");
+    else if (done_log[index].code != DONE_OK)
+      fail($sformatf("write-back after OK: spill ended with %0d, expected 0 (OK)", done_log[index].code));
+    line = u_mem.peek(ctr_address(target));
+    if (line[31:0] != 32'd6) fail($sformatf("write-back after OK: memory counter %0d, expected 6", line[31:0]));
+
+    // CTR_WB and irq, SPILL_BLOCKED, and ERR_SEG left as it was
+    wait_status(ST_SPILL_BLOCKED, 1'b1, 5000, status);
+    blocked_state = 2;
+    err_loose[ERR_SPILL_AXI] = 1'b0;
+    check_errors("write-back after OK");
+    check_err_seg("write-back after OK");
+
+    // The segment falls back to version 6 and is poisoned after 1 + REPLAY_MAX reads; spills are refused
+    ctr_pred[target] = 6;
+    ctr_done[target] = 6;
+    ctr_uncertain.delete(target);
+    stored_uncertain.delete(target);
+    commit_lost.delete(target);
+    stored.delete(target);
+    refill(target, REFILL_POISON, 1 + replay_max);
+    wait_quiet("refill after a lost commit");
+    check_errors("refill after a lost commit");
+    check_err_seg("refill after a lost commit");
+    spill(seg_of(14, 161, 0));
+    wait_quiet("spill while blocked");
+    err_model[ERR_SPILL_AXI] = 1'b1;
+    err_loose[ERR_SPILL_AXI] = 1'b0;
+    err_seg_model = seg_of(14, 161, 0);
+    check_errors("spill while blocked");
+    check_err_seg("spill while blocked");
+
+    // Recovery: a key load with a new epoch, then the segment is spilled again
+    u_mem.clear_faults();
+    recover(recovery_epoch);
+    clear_errors(7'h7F);
+    spill(target);
+    wait_quiet("spill after recovery");
+    refill(target);
+    wait_quiet("refill after recovery");
+  endtask
+
   // Run 4: AXI error responses on segment writes, evictions and fills
   task automatic test_axi_errors();
     logic [127:0] key;
@@ -2219,6 +2500,10 @@ module esf_tb;
 
     // Commit-failure rule: the spill ends with AXI
     commit_failure(32'h0000_4008);
+
+    // Answers matched to their spills, and a failed write-back after an OK
+    commit_answer_order(32'h0000_4009);
+    writeback_after_ok(32'h0000_400A);
     spill(seg_of(7, 110, 0));
     refill(kept);
     finish_checks();
@@ -2839,6 +3124,65 @@ module esf_tb;
   endtask
 
   // Run 10: stream backpressure in both directions
+  // Four refills hold every hold slot while refill_ready stays low until a spill completes. That spill's commit
+  // misses and is filled through R. A fifth refill issues no read before a slot is released.
+  task automatic commit_fill_slots_held();
+    logic [24:0] target;
+    logic [24:0] holders [4];
+    logic [24:0] fifth;
+    int unsigned start;
+    int unsigned dones;
+    bit          all_read;
+    target = seg_of(80, 210, 0);
+    holders[0] = seg_of(81, 210, 1);
+    holders[1] = seg_of(82, 210, 2);
+    holders[2] = seg_of(83, 211, 0);
+    holders[3] = seg_of(84, 212, 0);
+    fifth = seg_of(85, 213, 0);
+    for (int i = 0; i < 4; i++) preload_segment(holders[i], 32'd2 + i, next_serial++);
+    preload_segment(fifth, 32'd9, next_serial++);
+    fill_count.delete();
+
+    // The spill reads its counter and waits for its packet
+    u_compute.data_gap_percent = 100;
+    spill(target);
+    start = cycle;
+    while (!(fill_count.exists(ctr_address(target)) && counter_outstanding == 0) && cycle - start < 3000) @(posedge clk);
+    if (!fill_count.exists(ctr_address(target))) fail("slots held: no counter fill for the held spill");
+
+    // Four refills verify and stay in the hold slots; the first two evict the spill's line
+    u_compute.refill_hold = 1'b1;
+    for (int i = 0; i < 4; i++) refill(holders[i]);
+    start = cycle;
+    all_read = 1'b0;
+    while (!all_read && cycle - start < 5000) begin
+      @(posedge clk);
+      all_read = 1'b1;
+      for (int i = 0; i < 4; i++) if (!tag_reads.exists(holders[i])) all_read = 1'b0;
+    end
+    if (!all_read) fail("slots held: four refills not read");
+    wait_cycles(100);
+    refill(fifth);
+    wait_cycles(300);
+    if (data_reads.exists(fifth)) fail("slots held: the fifth refill read while four slots were held");
+
+    // Release the packet; the compute side takes refill beats only after the spill_done
+    dones = spill_done_count;
+    u_compute.data_gap_percent = 0;
+    start = cycle;
+    while (spill_done_count == dones && cycle - start < 4000) @(posedge clk);
+    if (spill_done_count == dones) fail("slots held: the spill did not complete while the hold slots were held");
+    else note($sformatf("slots held: spill done %0d cycles after its packet was released", cycle - start));
+    if (fill_count[ctr_address(target)] != 2)
+      fail($sformatf("slots held: line of the spill filled %0d times, expected 2 (lookup, then the commit)",
+                     fill_count[ctr_address(target)]));
+    if (data_reads.exists(fifth)) fail("slots held: the fifth refill read before a slot was released");
+    u_compute.refill_hold = 1'b0;
+    wait_quiet("refills after the spill");
+    refill(target);
+    wait_quiet("refill of the spilled segment");
+  endtask
+
   task automatic test_backpressure();
     logic [127:0] key;
     logic [24:0]  segs [8];
@@ -2868,6 +3212,9 @@ module esf_tb;
     if (spill_done_count < dones + 3) fail("spills did not complete while refill output was held");
     u_compute.refill_hold = 1'b0;
     wait_quiet("release after the hold");
+
+    // Commit filled through R while every hold slot waits for refill_ready
+    commit_fill_slots_held();
 
     // Stalls on every channel, both directions
     peers_stalling(30);
