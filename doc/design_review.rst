@@ -115,3 +115,39 @@ Each case below failed in the earlier specification and is fixed in the present 
      - fixed
      - 24 entries a direction. The bench measures spill-only and refill-only throughput as well as mixed
      - Figures ``spill_seg_cycles`` and ``refill_seg_cycles`` of bench run ``test=workload``
+
+Completion review
+=================
+
+The change by which a spill's ``spill_done`` waits for the counter cache to answer its commit was reviewed against the requirements and the plan.
+Each case below was worked through the plan and the RTL, then given a rule in *Balingen-ESF block specification* and *Balingen-ESF interface* and a directed testbench case written from that rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - Spill Sx commits *v* + 1 on a hit, and the answer lets it end with OK. While its write responses are outstanding, refills of two other lines of its set evict the dirty line, and the write-back is answered with SLVERR. Memory keeps *v*, the next refill of the segment fills *v* and is poisoned after 1 + ``REPLAY_MAX`` reads, and ``ERR_SEG`` is not set by ``CTR_WB``. The plan promised more for an OK than the block gives, and it said that the counter cache model checks the counters after an eviction error, which it does not
+     - medium
+     - None in the RTL, because a write-back cache cannot keep an answered commit against a failed write-back. The interface states that an OK does not survive a later failed write-back of its line, what you see (``CTR_WB``, ``irq``, spills refused until ``KEY_LOAD``, the poisoned refill) and the recovery. The specification states which checks the model turns off after an AXI error
+     - Bench run ``test=axi_errors``: OK ending, ``ERR_STATUS`` and ``irq``, ``ERR_SEG`` unchanged, refill of version *v* poisoned with zeros, refused spill, recovery
+   * - CR-2
+     - The commit of S1 misses and its fill is slow. About 130 cycles later the commit of S2 hits and is answered first, and then the fill of S1 fails. Answers taken in order would give S1's error to S2. The plan did not say how an answer finds its spill
+     - medium
+     - None in the RTL, which tags each answer with the spill's in-flight entry. The specification states the tag and the open-commit bit of each entry, and the interface states that answers come in any order, each to its own spill
+     - Bench run ``test=axi_errors``: S1 ends with AXI, S2 with OK, ``spill_done`` in acceptance order, S1's fill answered more than 100 cycles after S2's packet end
+   * - CR-3
+     - If a refill could issue its reads into a hold slot whose segment is not yet released, ``m_axi_rready`` would wait for ``refill_ready``. A compute side that takes refill beats only after a spill completes would then stop that spill's commit fill on R, and both would hang
+     - medium
+     - None in the RTL, where a refill issues its first read only while fewer than four slots are used. The specification and the interface state the rule and that ``refill_ready`` = 0 never stops R
+     - Bench run ``test=backpressure``: four held refills, ``refill_ready`` low until the ``spill_done``, the spill's line filled twice, no read of a fifth refill until a slot is released
+   * - CR-4
+     - A commit misses while all eight MSHRs are busy. The plan did not say whether the request waits before its lookup, or whether fills can still be installed while it waits
+     - low
+     - None in the RTL, where the request is looked up, waits after the lookup and holds the requests behind it, while fills are installed and free an MSHR. The specification and the interface state this
+     - Bench run ``test=misses``: eight slow fills outstanding at the commit, the commit's fill issued after the first fill answer, the spill ends with OK and its refill verifies

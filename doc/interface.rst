@@ -551,6 +551,8 @@ You spill a segment with one descriptor on ``spill_desc_`` and one packet on the
 A good spill of ``seg`` with stored counter *v* writes eight 16-beat bursts of ciphertext on ID 0 in address order and then the one-beat tag on ID 0.
 It uses version *v* + 1 and commits it to the counter at the end of the packet.
 Its ``spill_done`` is issued only after the counter cache has performed or dropped that commit.
+The counter cache answers commits in any order, and each answer belongs to the spill that issued the commit.
+So a commit that hits can be answered before an older commit that waits for a fill, and each spill's outcome depends only on its own commit.
 
 Every accepted descriptor returns exactly one ``spill_done``, in acceptance order.
 
@@ -604,6 +606,11 @@ Segments leave in descriptor order.
    * - Poisoned without reading
      - The counter fill for the refill returned an error: the segment is poisoned without a read when its turn for a first read comes, and its 128 keystream blocks are still requested
 
+The hold banks keep four segments.
+A refill issues the first read of its segment only while fewer than four segments are held, and a segment stops being held when the last beat of its release or poison is accepted.
+While ``refill_ready`` is 0 with four segments held, no segment read is outstanding, so ``m_axi_rready`` does not wait for ``refill_ready`` and counter fills return.
+You can therefore hold ``refill_ready`` at 0 until a spill's ``spill_done`` arrives.
+
 The decision (release or replay) becomes visible at the ports within the verify latency that *Balingen-ESF block specification* gives and derives in section Verify latency.
 
 Stalled write channel
@@ -635,11 +642,36 @@ AXI manager
 
 An eviction error (B error on ID 1) sets ``ERR_STATUS.CTR_WB`` and ``STATUS.SPILL_BLOCKED``.
 The line has left the cache, and memory keeps its older counters, so a later refill of a segment whose newer version was lost is poisoned.
+Section Counter write-back errors gives what you see and how you recover.
 A fill error (R error on ID 1) sets ``ERR_STATUS.CTR_FILL`` and ``STATUS.SPILL_BLOCKED``, and the line is not installed.
 The refill that waited on the fill is poisoned without reading, and the spill whose commit waited on it ends with AXI.
 While ``SPILL_BLOCKED`` = 1 every spill is refused with AXI.
 The refusal is decided when the spill's counter read returns, so a spill that had its counter before the error goes on.
 Only ``KEY_LOAD`` clears ``SPILL_BLOCKED``.
+
+Counter write-back errors
+=========================
+
+A spill that ends with OK has its version in the counter cache, but the version reaches memory only when its dirty line is written back.
+When that write-back is answered with an error, the version is lost, also for a spill that has already ended with OK.
+You see:
+
+- ``ERR_STATUS.CTR_WB`` = 1, and so ``irq`` = 1
+- ``STATUS.SPILL_BLOCKED`` = 1, so every spill is refused with AXI until the next ``KEY_LOAD``
+- ``ERR_SEG`` unchanged, because the error belongs to a counter line and not to one segment
+- for each segment of the lost line whose version was not yet in memory, a poisoned refill after 1 + ``REPLAY_MAX`` reads, with ``ERR_STATUS.POISON`` and ``ERR_SEG`` set by the poison
+
+No plaintext is released from a segment whose counter was lost.
+Refills are served normally while spills are blocked.
+To recover, you:
+
+1. Refill the segments that you still need. Each one either verifies or is poisoned, and a poisoned one must be produced again.
+2. Write a new ``KEY_EPOCH`` shadow, write ``CTRL.DRAIN`` and wait for ``STATUS.IDLE``.
+3. Write ``CTRL.KEY_LOAD``. It clears ``SPILL_BLOCKED`` and invalidates the counter cache.
+4. Write 1 to ``ERR_STATUS.CTR_WB`` and the other set bits to clear them.
+5. Spill the segments that came back poisoned.
+
+Do step 1 before the key load, because a refill after it uses the new epoch and cannot verify a segment spilled under the old one.
 
 AES requests
 ============
@@ -866,6 +898,14 @@ When a spill and a refill descriptor are accepted in one cycle, the spill is old
      - The fill (AR on ID 1) of a line is issued only after the B response of an eviction of that line still in flight, so the fill reads the evicted value. After an eviction error the fill still goes ahead, and every spill is refused until ``KEY_LOAD``
    * - Two accesses to one counter line or set
      - A request to a set with a miss in progress (fill not yet sent or answered, or eviction without its B) waits, and the requests behind it wait too. So one fill a line is outstanding, and a second miss to a line looks the line up again after the fill. Every counter read returns the newest committed value, so no increment is lost. Between accesses of different segments the order is free
+   * - Commit answers of two spills
+     - Answered in any order, each to its own spill. When an older spill's commit waits for a fill and a younger spill's commit hits, the younger one is answered first. If the fill then fails, the older spill ends with AXI and the younger with OK, and the two ``spill_done`` follow acceptance order
+   * - Commit miss with every MSHR busy
+     - The commit is looked up and then waits until a fill is installed and frees an MSHR. Counter requests behind it wait too, and fills are installed and answered meanwhile. Its own fill (AR on ID 1) is issued only after such an install
+   * - Failed write-back after an OK spill
+     - The spill keeps its OK, and memory keeps the older counter of its segment. ``ERR_STATUS.CTR_WB`` and ``SPILL_BLOCKED`` are set, ``ERR_SEG`` is not. The next refill of the segment is poisoned after 1 + ``REPLAY_MAX`` reads (section Counter write-back errors)
+   * - Counter fill against held refills
+     - A refill reads only into a free hold slot, so ``refill_ready`` = 0 never stops R. A counter fill, also one for a spill's commit, completes while four verified segments are held
    * - Commit whose fill fails
      - A commit misses when other segments of its set have evicted its line since the counter read. When its fill is answered with an error, the commit is dropped and the spill ends with AXI, after its write responses. ``ERR_STATUS.CTR_FILL``, ``ERR_STATUS.SPILL_AXI`` and ``SPILL_BLOCKED`` are set, so spills are refused until the next ``KEY_LOAD`` and no version repeats. The next refill of the segment is poisoned
    * - Writer against reader of one staging or hold bank

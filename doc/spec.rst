@@ -93,6 +93,13 @@ A refill runs through these steps:
 8. A mismatch, or an error response on any read of the segment, starts a replay of the whole segment and tag.
    After the last allowed replay the segment is poisoned.
 
+The hold banks have four segment slots.
+A refill takes a slot when it issues the first read of its segment, and only when a slot is free.
+It keeps the slot through its replays and frees it when the last beat of its release or poison is accepted at the port.
+So every ciphertext beat on R has a slot to go to, and ``m_axi_rready`` never waits for ``refill_ready``.
+While four verified segments wait for ``refill_ready``, the next refill issues no read, and counter fills still return on R.
+A compute side that takes refill beats only after a spill completes therefore cannot stop that spill's commit fill.
+
 At most two attempts are in flight, in the MAC contexts 2 and 3 by turns.
 A ciphertext beat is taken from R only in a cycle in which the MAC takes it, so no ciphertext block waits in front of the MAC.
 The beat goes to its hold bank through a two-entry write queue, and the decision of an attempt waits until its last beat is in the bank.
@@ -173,6 +180,14 @@ These rules keep the counters coherent:
 - A fill of a line never overtakes an eviction of it, because the eviction keeps its MSHR, and so the set, until its B response.
 - A fill answered with an error is not installed, and the victim leaves the cache in either case.
 - An eviction frees its MSHR on any B response, OKAY or error.
+
+A miss that finds all eight MSHRs busy has already been looked up.
+It waits after the lookup in the request register until an MSHR frees, and the requests behind it wait too, also hits to other sets.
+Fill responses are installed and answered in the meantime, because an install takes the SRAMs ahead of the waiting request.
+The first install that frees an MSHR lets the waiting miss allocate it, so the wait always ends.
+
+Every answer carries the tag of its request, which is a direction bit and the requester's in-flight entry.
+The answer of a commit also carries a write bit, which routes it to the spill path.
 
 After a core reset, and at ``KEY_LOAD``, the cache writes every tag word to 0, one set a cycle.
 A flush reads every tag word and writes back each dirty line, at least 3 cycles a set and 3 more a dirty line.
@@ -555,11 +570,23 @@ Commit and completion
 A spill commits *v* + 1 at its packet end, and its ``spill_done`` waits until the counter cache has answered that commit.
 So every spill that ends with OK has its version in the counter cache, and a descriptor that waits for the spill reads that version.
 
+The spill path keeps an open-commit bit for each of its eight entries.
+The bit is set at the packet end and cleared by the answer that carries the entry, and an answer with its error bit set also makes the entry's code AXI.
+Answers are matched by entry, not by order.
+A commit that hits can be answered before an older commit whose fill is still outstanding, and the younger spill still completes after the older one, because spills complete in acceptance order.
+
 The spill read its counter line before its packet, but the line can be evicted before the commit.
 Other segments of the same set take both ways during the 128 or more cycles of the packet, and the commit then misses and needs a fill.
 When that fill is answered with an error, the commit is dropped.
 The spill then ends with AXI, and the error sets ``ERR_STATUS.CTR_FILL`` and ``SPILL_BLOCKED``.
 The stored tag belongs to *v* + 1 while the counter stays at *v*, so the next refill of the segment is poisoned, and no spill can use *v* + 1 again before the next ``KEY_LOAD``.
+
+An OK completion does not survive a later failed write-back of its counter line.
+After the answer, the dirty line can be evicted by misses of other lines in its set, and when that write-back is answered with an error, memory keeps the older counter.
+The segment's stored tag belongs to the newer version, so the next refill of the segment is poisoned after 1 + ``REPLAY_MAX`` reads.
+This is inherent in a write-back counter cache and is not changed in the RTL.
+The block does not record which segments the lost line held.
+The error sets ``ERR_STATUS.CTR_WB`` and ``SPILL_BLOCKED``, and *Balingen-ESF interface*, section Counter write-back errors, gives what software does.
 
 The wait costs no throughput.
 A commit that hits is answered 6 cycles after the cache takes it.
@@ -906,7 +933,11 @@ Every message that reaches a descriptor in a state that does not expect it is an
 It checks that a spill is the only active descriptor of its segment from its counter access to its completion, that a refill returns the data of the last version committed by older spills, that no version is written twice, that no spill ends with OK when its commit is dropped, and that nothing deadlocks.
 
 The ``ctrcache`` model follows ``esf_ctrcache`` cycle by cycle: the request register, the control states, the SRAMs with read data that is undefined unless read in the cycle before, the install priority, the set lock, the MSHRs, the eviction and fill registers and their order queues, the sweep after reset and the flush.
-It checks that every counter read returns the last committed value, that every commit is answered once and with an error only after an AXI error, that memory holds every committed value after a flush and never runs ahead of it, that at most one MSHR is busy a set, that no undefined SRAM word, LRU bit or register is read, and that nothing deadlocks.
+Until the first AXI error of a run, it checks that every counter read returns the last committed value, that memory never runs ahead of a committed value and that a flush leaves every committed value in memory.
+After an AXI error, of an eviction or of a fill, these three checks are off until the next key load, because a failed write-back loses committed values.
+Through the whole run it checks that a spill read that is not refused returns the last committed value, that every answer is expected by its requester, that a commit is answered with an error only after an AXI error, that at most one MSHR is busy a set, that no undefined SRAM word, LRU bit or register is read, and that nothing deadlocks.
+So the model does not show what a refill reads after a failed write-back.
+The testbench covers that case in its run ``test=axi_errors``.
 
 The models leave out:
 
