@@ -6,7 +6,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # Coarse synthesis, flat
 # -nordff keeps read-address registers out of memory read ports, so that they keep their RTL names.
-synth -flatten -nordff -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
+# -nofsm keeps each state register in its RTL encoding. A one-hot recoding keeps the register's name but
+# changes what its bits mean, and the RTL check pairs registers by name.
+synth -flatten -nordff -nofsm -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 
 # Drop what no cell implements
