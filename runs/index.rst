@@ -91,3 +91,5 @@ Records:
   Run ``place-5`` repeated it from a clean clone with the same figures.
 - ``route-1.rst``: the trial clock tree and routing pass.
 - ``route-2.rst``: the first full back-end pass of the current RTL: tree, routing, final layout and sign-off.
+- ``rtl-check.rst``: why the ``rtl`` check of ``route-2`` failed (a state register recoded one-hot under its
+  own name), the synthesis fix, and three registers that the RTL loads only with a constant 1.
