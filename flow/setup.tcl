@@ -42,11 +42,26 @@ proc esf_read_lefs {} {
 set esf_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Set wire parasitics
-# Clock wires are estimated on M5, where the tree runs, in place of the platform's 51 ohm/um average.
+# Layer RC fitted to the extracted layout of run route-2 (flow/fit_layer_rc.py on its routed DEF and sign-off's
+# SPEF, 25,817 signal nets over 5 um): the kit's setRC.tcl gives M2 to M4 11 to 36% more resistance and M7 22%
+# less capacitance. Cuts and M1 keep the kit's values. Placement estimates take the averages over the layers
+# as routed: the clock tree's leaf nets, which hold most of its wire, lie on M2 and M3, so its wires have
+# twice the resistance of M6.
 proc esf_set_rc {} {
   global esf_platform
   source $esf_platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  foreach {layer resistance capacitance} {
+    M2 0.02970 0.18107
+    M3 0.03129 0.16159
+    M4 0.01802 0.18401
+    M5 0.01899 0.17044
+    M6 0.01187 0.16777
+    M7 0.01251 0.17882
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance 0.02380 -capacitance 0.17203
+  set_wire_rc -clock -resistance 0.02593 -capacitance 0.16292
 }
 
 # Open a stage's database with its constraints
