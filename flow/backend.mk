@@ -12,7 +12,7 @@ ROUTE_ANYWAY   ?= 0
 # GRT_REPAIR=0 skips repair after global routing and DRT_ITERATIONS caps the detailed router (trial passes)
 GRT_REPAIR     ?= 1
 DRT_ITERATIONS ?=
-# ECO_REPAIR=0 keeps the routed database after the extracted report (trial passes)
+# ECO_REPAIR=0 keeps the routed database unchanged (trial passes)
 ECO_REPAIR     ?= 1
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -62,13 +62,59 @@ $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
 	$(call backend_step,detail_route,$(DRT_ENV) ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail ESF_DRT_ITERATIONS=$(DRT_ITERATIONS),flow/route.tcl)
 
 # ECO on the routed database for what the extracted layout still misses
+# Rounds of extraction, repair at SS, hold per mode and corner, legalisation and routing of the changed nets
+# (flow/eco_rounds.sh), at most ECO_ROUNDS. eco-trial stops its first round before detailed routing and writes
+# 5_3_eco_trial.odb. The hold margins (ps) are the optimism of the flow's own extraction against sign-off's,
+# measured by make correlation on run route-2 (runs/correlation.rst).
+ECO_ROUNDS         ?= 2
+ECO_THREADS        ?= 4
+ECO_HOLD_MARGIN_FF ?= 3
+ECO_HOLD_MARGIN_SS ?= 3
+ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ECO_THREADS) \
+  ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS)
+
+.PHONY: eco-trial
 eco: $(BACKEND)/5_3_eco.odb
+eco-trial: $(BACKEND)/5_2_route.spef
+	@cd $(BACKEND_ROOT) && $(ECO_ENV) ECO_ROUTE=0 ECO_ROUNDS=1 sh flow/eco_rounds.sh $(BACKEND)/5_2_route.odb $< \
+	  $(BACKEND)/5_3_eco_trial.odb
 
 $(BACKEND)/5_2_route.spef: $(BACKEND)/5_2_route.odb $(BACKEND_ROOT)/flow/eco.tcl
-	$(call backend_step,eco_extract,ESF_CORNERS=ss ESF_ECO_STEP=extract,flow/eco.tcl)
+	$(call backend_step,eco_extract,ESF_CORNERS=ss ESF_ECO_STEP=extract ESF_ECO_IN=$< ESF_ECO_SPEF=$@,flow/eco.tcl)
 
-$(BACKEND)/5_3_eco.odb: $(BACKEND)/5_2_route.spef
-	$(call backend_step,eco,$(DRT_ENV) ESF_CORNERS="ss ff" ESF_ECO_STEP=repair ESF_ECO_REPAIR=$(ECO_REPAIR),flow/eco.tcl)
+$(BACKEND)/5_3_eco.odb: $(BACKEND)/5_2_route.spef $(BACKEND_ROOT)/flow/eco_rounds.sh
+ifeq ($(ECO_REPAIR),0)
+	cp $(BACKEND)/5_2_route.odb $@
+else
+	@cd $(BACKEND_ROOT) && $(DRT_ENV) $(ECO_ENV) sh flow/eco_rounds.sh $(BACKEND)/5_2_route.odb $< $@
+endif
+
+# Correlation of the estimates with the extracted layout (flow/correlation.tcl)
+# Each corner in a session of its own: sign-off's SPEF first, as the reference whose worst paths the other views
+# time again, then the flow's own SPEF, then the placement and global-route estimates.
+CORR_OUT     ?= $(BACKEND)/correlation
+CORR_GRT     ?= $(BACKEND)/5_1_grt.odb
+CORR_ROUTED  ?= $(BACKEND)/5_2_route.odb
+CORR_SPEF    ?= $(BACKEND)/5_2_route.spef
+CORR_SIGNOFF ?= $(BACKEND_ROOT)/build/signoff/esf/parasitics
+CORR_RUN = $(BACKEND_OR) -no_init -exit -threads $(ECO_THREADS) flow/correlation.tcl
+
+.PHONY: correlation
+correlation: $(CORR_GRT) $(CORR_ROUTED) $(CORR_SPEF)
+	@mkdir -p $(CORR_OUT)
+	@cd $(BACKEND_ROOT) && rm -f $(CORR_OUT)/paths_*.txt && for corner in ss ff; do \
+	  spef=$(CORR_SIGNOFF)/$$(echo $$corner | tr a-z A-Z).spef; \
+	  for view in signoff:$$spef flow:$(CORR_SPEF); do \
+	    echo "esf: correlation $$corner $${view%%:*}"; \
+	    ESF_BUILD=$(CORR_OUT) ESF_CORNERS=$$corner ESF_CORR_VIEW=extracted ESF_CORR_LABEL=$${view%%:*} \
+	      ESF_CORR_SPEF=$${view#*:} ESF_CORR_DB=$(CORR_ROUTED) ESF_CORR_OUT=$(CORR_OUT) \
+	      $(CORR_RUN) > $(CORR_OUT)/$${view%%:*}_$$corner.log 2>&1 || { tail -20 $(CORR_OUT)/$${view%%:*}_$$corner.log; exit 1; }; \
+	  done; \
+	  echo "esf: correlation $$corner estimates"; \
+	  ESF_BUILD=$(CORR_OUT) ESF_CORNERS=$$corner ESF_CORR_VIEW=estimates ESF_CORR_DB=$(CORR_GRT) ESF_CORR_OUT=$(CORR_OUT) \
+	    $(CORR_RUN) > $(CORR_OUT)/estimates_$$corner.log 2>&1 || { tail -20 $(CORR_OUT)/estimates_$$corner.log; exit 1; }; \
+	done
+	@tclsh $(BACKEND_ROOT)/flow/correlation_table.tcl $(CORR_OUT) | tee $(CORR_OUT)/correlation.txt
 
 # Fill, final database, DEF, netlist and GDS
 final: $(BACKEND)/6_final.gds
