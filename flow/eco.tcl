@@ -4,6 +4,9 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/layers.tcl
 set step $::env(ESF_ECO_STEP)
 set round_tag r[expr {[info exists ::env(ESF_ECO_ROUND)] ? $::env(ESF_ECO_ROUND) : 1}]
+if {[info exists ::env(ESF_ECO_PASS)]} {
+  append round_tag _$::env(ESF_ECO_PASS)
+}
 set ::clock_tree_built 1
 set eco_in $::env(ESF_ECO_IN)
 set eco_out [expr {[info exists ::env(ESF_ECO_OUT)] ? $::env(ESF_ECO_OUT) : ""}]
@@ -132,7 +135,7 @@ if {$step eq "repair"} {
 if {$step eq "hold"} {
   set hold_margin $::env(ESF_HOLD_MARGIN)
   set buffer_delay [dict get {ss 30.0 tt 18.0 ff 14.0} $corner]
-  report_stage 5_3_eco_hold_${mode}_${corner}_before
+  report_stage 5_3_eco_hold_${round_tag}_${mode}_${corner}_before
   set before [llength [$block getInsts]]
   set mended 0
   for {set round 0} {$round < 8} {incr round} {
@@ -178,7 +181,7 @@ if {$step eq "hold"} {
       break
     }
   }
-  report_stage 5_3_eco_hold_${mode}_${corner}_after
+  report_stage 5_3_eco_hold_${round_tag}_${mode}_${corner}_after
   puts "esf: 5_3_eco: hold $mode $corner: [expr {[llength [$block getInsts]] - $before}] delay buffers in all"
   write_db $eco_out
   puts "esf: saved [file tail $eco_out]"

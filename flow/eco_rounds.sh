@@ -41,14 +41,19 @@ while [ "$round" -le "$rounds" ]; do
     ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
 
   # Mend hold in each mode and corner, one session each, as sign-off times them
+  # Functional FF comes again last: a delay buffer speeds up the other loads of its driver, which left
+  # -5.1 ps there after the shift steps in a trial.
   previous=${r}_repair.odb
-  for view in func:ff func:ss shift:ss shift:ff; do
+  pass=0
+  for view in func:ff func:ss shift:ss shift:ff func:ff; do
+    pass=$((pass + 1))
     mode=${view%:*}
     corner=${view#*:}
     if [ "$corner" = ff ]; then margin=$ECO_HOLD_MARGIN_FF; else margin=$ECO_HOLD_MARGIN_SS; fi
-    step "r${round}_hold_${mode}_$corner" ESF_ECO_STEP=hold ESF_CORNERS="$corner" ESF_ECO_MODE="$mode" \
-      ESF_HOLD_MARGIN="$margin" ESF_ECO_IN="$previous" ESF_ECO_OUT="${r}_hold_${mode}_$corner.odb" ESF_ECO_SPEF="$spef"
-    previous=${r}_hold_${mode}_$corner.odb
+    step "r${round}_hold${pass}_${mode}_$corner" ESF_ECO_STEP=hold ESF_CORNERS="$corner" ESF_ECO_MODE="$mode" \
+      ESF_ECO_PASS="$pass" ESF_HOLD_MARGIN="$margin" ESF_ECO_IN="$previous" ESF_ECO_OUT="${r}_hold$pass.odb" \
+      ESF_ECO_SPEF="$spef"
+    previous=${r}_hold$pass.odb
   done
 
   # Legalise and route the changed nets
