@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Correlation of the estimates with the extracted layout
-=====================================================
+======================================================
 
 Run ``route-2`` showed +2.0 ps of setup slack at SS after global routing and its repair, and sign-off's
 extracted layout showed -100.2 ps (215 endpoints).
