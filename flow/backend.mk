@@ -18,14 +18,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # Run one back-end step: the log goes to build/backend/logs/NAME.log
 # Repair and the ECO see SS and FF together; checks and views load one corner a session.
+# GNU time records each step's wall time and peak memory in logs/NAME.time.
 BACKEND_ENV = ESF_BUILD=$(BACKEND) PYTHON_EXE=$(BACKEND_PYTHON)
 BACKEND_RUN = $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS)
+BACKEND_TIME = /usr/bin/time -v -o $(BACKEND)/logs/$(1).time
 define backend_step
 	@mkdir -p $(BACKEND)/logs $(BACKEND)/reports
 	@echo "esf: $(1) ($(notdir $@))"
-	@cd $(BACKEND_ROOT) && $(BACKEND_ENV) $(2) $(BACKEND_RUN) $(3) > $(BACKEND)/logs/$(1).log 2>&1 || \
+	@cd $(BACKEND_ROOT) && $(BACKEND_ENV) $(2) $(BACKEND_TIME) $(BACKEND_RUN) $(3) > $(BACKEND)/logs/$(1).log 2>&1 || \
 	  { tail -30 $(BACKEND)/logs/$(1).log; false; }
 	@grep -h "^esf:" $(BACKEND)/logs/$(1).log || true
+	@awk -F': ' '/Elapsed \(wall clock\)/ { wall = $$2 } /Maximum resident set size/ { peak = $$2 } \
+	  END { printf "esf: $(1): wall %s, peak %.1f GB\n", wall, peak / 1048576 }' $(BACKEND)/logs/$(1).time
 endef
 
 .PHONY: cts-tree cts route eco final views signoff-run check-clock check-scan check-clock-fail check-scan-fail

@@ -65,21 +65,34 @@ foreach inst [$block getInsts] {
 # (the kit's SS Liberty), on a few thousand cells.
 set register_fanout [expr {[info exists ::env(ESF_GATE_FANOUT)] ? $::env(ESF_GATE_FANOUT) : 24}]
 set gate_fanout 4
-set group_span [expr {25 * [$block getDbUnitsPerMicron]}]
+set dbu [$block getDbUnitsPerMicron]
+set group_span [expr {25 * $dbu}]
 set leaf_gate ICGx5_ASAP7_75t_SL
-proc split_sinks {sinks limit} {
+proc split_sinks {sinks limit {span {}}} {
   global group_span
+  if {$span eq {}} {
+    set span $group_span
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $group_span)} {
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+# Place a cell at the mean of a group of {iterm x y}
+proc place_at_centre {inst group} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
 proc is_gate {inst} {
@@ -203,28 +216,170 @@ foreach gate $parents {
   incr copies [split_gate $gate $gate_fanout]
 }
 puts "esf: [llength $leaves] gates of registers, [llength $parents] gates of gates, $copies copies added"
+
+# Put the free registers behind leaf buffers
+# Registers clocked straight from a port are cut into groups like the gate copies, each behind a buffer at
+# its centre, so that every sink of the tree is a gate or a buffer. With registers and gates on one net the
+# tree builder builds two trees and delays the registers' tree to the gates' (run route-2: delaybuf_0_ and
+# clkbuf_regs_0_, about 70 ps on the latest register).
+set register_leaf BUFx6f_ASAP7_75t_SL
+proc buffer_registers {port limit} {
+  global block register_leaf
+  set net [[$block findBTerm $port] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_gate $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [centre_of [$iterm getBBox]] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set master [[ord::get_db] findMaster $register_leaf]
+  set index 0
+  foreach group [split_sinks $sinks $limit] {
+    set buffer [odb::dbInst_create $block $master "regbuf_${port}_$index"]
+    set leaf [odb::dbNet_create $block "regclk_${port}_$index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    place_at_centre $buffer $group
+    incr index
+  }
+  puts "esf: [llength $sinks] registers on $port behind $index leaf buffers"
+}
+foreach port {clk pclk} {
+  buffer_registers $port $register_fanout
+}
+
+# Build the scan enable tree by region
+# Every scan flop's SE and every clock gate's SE, copies included, hang on a tree of buffers cut like a slow
+# clock's: up to 32 pins within 30 um a leaf, then 12 buffers within 80 um and within 200 um a level. The
+# buffers of placement's repair are removed first; the port's own buffer drives the top level.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  error "cts: scan_en does not drive a single port buffer"
+}
+set enable_root [[[lindex $port_loads 0] getInst] findITerm Y]
+set enable_sinks {}
+set old_buffers {}
+set nets [list [$enable_root getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      lassign [centre_of [$iterm getBBox]] x y
+      lappend enable_sinks [list $iterm $x $y]
+    } else {
+      error "cts: scan_en reaches [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach sink $enable_sinks {
+  [lindex $sink 0] disconnect
+}
+foreach inst $old_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set nodes $enable_sinks
+set level 0
+foreach {limit span cell} {32 30 BUFx6f_ASAP7_75t_R 12 80 BUFx12f_ASAP7_75t_R 12 200 BUFx16f_ASAP7_75t_R} {
+  set master [[ord::get_db] findMaster $cell]
+  set next {}
+  set index 0
+  foreach group [split_sinks $nodes $limit [expr {$span * $dbu}]] {
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach node $group {
+      [lindex $node 0] connect $net
+    }
+    place_at_centre $buffer $group
+    lassign [centre_of [$buffer getBBox]] x y
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  puts "esf: scan_en level $level: [llength $nodes] loads under $index $cell"
+  set nodes $next
+  incr level
+}
+foreach node $nodes {
+  [lindex $node 0] connect [$enable_root getNet]
+}
+puts "esf: scan_en tree: [llength $enable_sinks] pins, [llength $old_buffers] buffers of placement removed"
+
+# Drive each clock from a root buffer at its pin
+# The tree's root net then runs from the pin to the centre of the sinks as one wire on M6 and M7. The flow's
+# long-wire repair of the clock root (-repair_clock_nets) put two BUFx12f on that wire in run route-2
+# (wire47079, wire47078: 64 ps at SS), and is left out. M6 and M7 allow no width between 0.032 and 0.16 um
+# (the kit's width table), so the wire keeps the default width.
+set root_buffer BUFx24_ASAP7_75t_SL
+set core [$block getCoreArea]
+set tree_nets {}
+foreach port {clk pclk} {
+  set net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] "clkroot_$port"]
+  set root [odb::dbNet_create $block "${port}_root"]
+  $root setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $root
+  lassign [centre_of [[$block findBTerm $port] getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend tree_nets $root
+}
 global_connect
 detailed_placement
 
-# List the nets that get a tree
-# The clock ports only: every gated net keeps its gate as its only driver.
-set tree_nets {}
-foreach port {clk pclk} {
-  lappend tree_nets [[$block findBTerm $port] getNet]
-}
-
 # Build the tree
-# BUFx12 through the tree, wires estimated on M5. SLVT: with LVT buffers the latest sink came 45 ps later
-# at SS. The clock gates are leaves; up to 16 of them within 40 um share a leaf buffer.
+# BUFx12 through the tree, wires estimated on the clock layers. SLVT: with LVT buffers the latest sink came
+# 45 ps later at SS. The clock gates and register buffers are leaves; up to 16 of them within 40 um share a
+# leaf buffer. Left to size its clusters by the buffer's load, the tree builder made 744 clusters of about 4
+# and a tree 8 buffers deep.
 set tree_buffer BUFx12_ASAP7_75t_SL
 set tree_args [list -root_buf $tree_buffer -buf_list [list $tree_buffer] \
-  -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets]
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40]
 # ESF_CTS_ARGS adds arguments for a trial of the tree alone
 if {[info exists ::env(ESF_CTS_ARGS)]} {
   lappend tree_args {*}$::env(ESF_CTS_ARGS)
 }
 puts "esf: clock_tree_synthesis $tree_args"
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$tree_args
+
+# Put the root buffers back at their pins
+# The tree builder moves the driver of a clock net beside the tree's first buffer, which left the port to
+# drive 246 um of wire (125 ps at SS).
+foreach port {clk pclk} {
+  set buffer [$block findInst "clkroot_$port"]
+  lassign [centre_of [[$block findBTerm $port] getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 
 # Find the tree buffer that drives a register's clock pin
 proc leaf_driver {inst} {
@@ -291,6 +446,356 @@ set ::clock_tree_built 1
 read_sdc $esf_root/flow/esf.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# List the clock pins of the flops and latches of each clock
+set register_pins [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    foreach clock [lmap object [get_property $pin clocks] {get_name $object}] {
+      dict lappend register_pins $clock $pin
+    }
+  }
+}
+
+# Find the mean clock arrival of a clock's registers (ps, latest corner)
+proc mean_register_arrival {clock} {
+  global register_pins
+  set total 0.0
+  set count 0
+  foreach pin [dict get $register_pins $clock] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL" && $path ne ""} {
+      set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no register of $clock is timed"
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay pclk to clk's insertion
+# In shift mode the tester drives both clocks from one source, and paths run between the two trees (the APB
+# bridge's held bits and the lockup latches). Buffers between the pclk pin and its root buffer bring pclk's
+# mean register arrival to clk's at SS, so that these paths keep the margin of a path within one tree. Each
+# round adds the stages that the gap still takes at the last round's delay a stage, rounded down: the first
+# stage also unloads the port from the root buffer's input, so that it seems faster than the rest.
+set delay_cell BUFx4_ASAP7_75t_SL
+set delay_master [[ord::get_db] findMaster $delay_cell]
+set pclk_port [[$block findBTerm pclk] getNet]
+lassign [centre_of [[$block findBTerm pclk] getBBox]] pin_x pin_y
+set delay_stages 0
+proc add_delay_stage {} {
+  global block delay_master pclk_port pin_x pin_y delay_stages dbu core
+  set stage [odb::dbInst_create $block $delay_master "pclk_delay_$delay_stages"]
+  set net [odb::dbNet_create $block "pclk_delay_$delay_stages"]
+  $net setSigType CLOCK
+  foreach iterm [$pclk_port getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$stage findITerm A] connect $pclk_port
+  [$stage findITerm Y] connect $net
+  $stage setLocation [expr {max($pin_x, [$core xMin]) + (2 + $delay_stages) * $dbu}] [expr {max($pin_y, [$core yMin])}]
+  $stage setPlacementStatus PLACED
+  incr delay_stages
+}
+set clk_mean [mean_register_arrival clk]
+set pclk_mean [mean_register_arrival pclk]
+puts [format "esf: mean register arrival before balancing: clk %.1f ps, pclk %.1f ps" $clk_mean $pclk_mean]
+set stage_delay 20.0
+while {$clk_mean - $pclk_mean > $stage_delay / 2} {
+  set count [expr {max(1, int(($clk_mean - $pclk_mean) / $stage_delay))}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    add_delay_stage
+  }
+  estimate_parasitics -placement
+  set before $pclk_mean
+  set pclk_mean [mean_register_arrival pclk]
+  set stage_delay [expr {($pclk_mean - $before) / $count}]
+  puts [format "esf: %d delay stages on pclk: pclk %.1f ps, %.1f ps a stage" $delay_stages $pclk_mean $stage_delay]
+  if {$stage_delay < 1.0} {
+    error "cts: a delay stage on pclk adds [format %.1f $stage_delay] ps"
+  }
+}
+puts [format "esf: %d delay stages of %s on pclk: clk %.1f ps, pclk %.1f ps" $delay_stages $delay_cell \
+  [mean_register_arrival clk] $pclk_mean]
+
+# Restitch the scan chains by clock leaf
+# Placement stitched each band by x alone, so that neighbours hung on gate copies up to the tree's skew apart
+# (run route-2: 18,514 scan inputs under the hold margin, 19,803 hold buffers). Each chain keeps its flops,
+# its pclk head, its lockup latch and its synchroniser pairs, and now walks its band leaf by leaf and, within
+# a leaf, gate copy by gate copy: east through the leaves below the band's middle, west through the others.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Find the next chain element behind a net: a flop's SI, a lockup latch's D or a scan_out buffer's A
+proc next_scan_pin {net depth} {
+  global passed_buffers
+  set through {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+      return $iterm
+    }
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return $iterm
+    }
+    if {[string match BUF* $master]} {
+      lappend through $inst
+    }
+  }
+  if {$depth < 8} {
+    foreach inst $through {
+      set found [next_scan_pin [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne "NULL"} {
+        lappend passed_buffers $inst
+        return $found
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block "scan_[plain_name $inst]_q"]
+  }
+  return [$iterm getNet]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Order a list of items {flops gate leaf x y} along the band
+proc order_items {items} {
+  if {![llength $items]} {
+    return {}
+  }
+  set ys [lsort -integer [lmap item $items {lindex $item 4}]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set leaves {}
+  foreach item $items {
+    dict lappend leaves [lindex $item 2] $item
+  }
+  set east {}
+  set west {}
+  dict for {leaf members} $leaves {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 3}]] / double([llength $members])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 4}]] / double([llength $members])}]
+    if {$y < $middle} {
+      lappend east [list $x $members]
+    } else {
+      lappend west [list $x $members]
+    }
+  }
+  set ordered {}
+  foreach {leaf_list direction} [list [lsort -real -index 0 $east] -increasing [lsort -real -decreasing -index 0 $west] -decreasing] {
+    foreach leaf $leaf_list {
+      set gates {}
+      foreach item [lindex $leaf 1] {
+        dict lappend gates [lindex $item 1] $item
+      }
+      set gate_list {}
+      dict for {gate members} $gates {
+        lappend gate_list [list [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 3}]] / double([llength $members])}] $members]
+      }
+      foreach gate [lsort -real $direction -index 0 $gate_list] {
+        lappend ordered {*}[lsort -integer $direction -index 3 [lindex $gate 1]]
+      }
+    }
+  }
+  return $ordered
+}
+
+set passed_buffers {}
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set report [open $esf_build/scan_chains.txt w]
+puts $report "# Generated by flow/cts.tcl: chain, position, instance, clock"
+set links [dict create gate 0 leaf 0 other 0]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+
+  # Trace the chain as placement stitched it
+  set elements {}
+  set net [$port getNet]
+  set input_net "NULL"
+  while 1 {
+    set pin [next_scan_pin $net 0]
+    if {$pin eq "NULL"} {
+      error "cts: chain $chain ends on [$net getName] without reaching its scan_out buffer"
+    }
+    set inst [$pin getInst]
+    if {$input_net eq "NULL"} {
+      set input_net [$pin getNet]
+    }
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      set out_buffer $inst
+      break
+    }
+    lappend elements $inst
+    set net [output_net $inst]
+  }
+
+  # Group the flops into items, a synchroniser's two stages as one
+  set head {}
+  set tail {}
+  set latch "NULL"
+  for {set index 0} {$index < [llength $elements]} {incr index} {
+    set inst [lindex $elements $index]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set latch $inst
+      continue
+    }
+    set flops [list $inst]
+    set name [plain_name $inst]
+    if {[regexp {^(.*)stage1_q(.*)$} $name -> prefix suffix]} {
+      set second [lindex $elements [expr {$index + 1}]]
+      if {$second eq "" || [plain_name $second] ne "${prefix}stage2_q$suffix"} {
+        error "cts: $name is not followed by its second stage in chain $chain"
+      }
+      lappend flops $second
+      incr index
+    }
+    set gate [clock_driver [[$inst findITerm CLK] getNet]]
+    set gate_input [$gate findITerm [expr {[is_gate $gate] ? "CLK" : "A"}]]
+    set leaf [clock_driver [$gate_input getNet]]
+    lassign [centre_of [$inst getBBox]] x y
+    set item [list $flops $gate $leaf $x $y]
+    if {$latch eq "NULL" && [llength $tail] == 0 && [lsearch -exact [lmap object [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] {get_name $object}] pclk] >= 0} {
+      lappend head $item
+    } else {
+      lappend tail $item
+    }
+  }
+
+  # Stitch the new order
+  set net $input_net
+  set position 0
+  set previous {}
+  foreach {part items} [list pclk [order_items $head] clk [order_items $tail]] {
+    if {$part eq "clk" && [llength $head]} {
+      if {$latch eq "NULL"} {
+        error "cts: chain $chain passes from pclk to clk without a lockup latch"
+      }
+      set last [lindex $head_order end]
+      [$latch findITerm D] disconnect
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] disconnect
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      lassign [$last getLocation] x y
+      $latch setLocation $x $y
+      set net [output_net $latch]
+      set previous {}
+    }
+    set head_order {}
+    foreach item $items {
+      foreach flop [lindex $item 0] {
+        [$flop findITerm SI] disconnect
+        [$flop findITerm SI] connect $net
+        set net [output_net $flop]
+        if {[llength $previous]} {
+          if {[lindex $previous 1] eq [lindex $item 1]} {
+            dict incr links gate
+          } elseif {[lindex $previous 2] eq [lindex $item 2]} {
+            dict incr links leaf
+          } else {
+            dict incr links other
+          }
+        }
+        set previous $item
+        lappend head_order $flop
+        puts $report "$chain $position [plain_name $flop] $part"
+        incr position
+      }
+    }
+  }
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $net
+  puts [format "esf: chain %2d: %4d flops, %d of them on pclk" $chain $position [llength [concat {*}[lmap item $head {lindex $item 0}]]]]
+}
+close $report
+puts "esf: chain links within one gate copy or register buffer [dict get $links gate], within one leaf\
+  [dict get $links leaf], across leaves [dict get $links other]"
+
+# Remove buffers that the old links leave without a load
+set removed 0
+foreach inst [lsort -unique $passed_buffers] {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "esf: $removed buffers of old chain links removed"
+
+# Remove register buffers that the moved lockup latches leave without a load
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match regbuf_* [$inst getName]] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "esf: $removed register buffers without a load removed"
+
+# Buffer every scan port
+# A buffer at each scan_in port drives the chain, and each scan_out buffer moves to its port; repair then
+# mends hold on these paths.
+proc near_port {bterm} {
+  global core dbu
+  lassign [centre_of [$bterm getBBox]] x y
+  return [list [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $dbu)}]]
+}
+set added 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[near_port $port]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver [clock_driver [$port getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cts: scan_out\[$chain\] has no buffer"
+  }
+  $driver setLocation {*}[near_port $port]
+}
+puts "esf: $added scan_in ports buffered"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+
 report_stage 4_1_cts
 esf_save 4_1_cts
-

@@ -29,12 +29,13 @@ proc report_stage {stage} {
 }
 
 # Repair setup and hold at SS and FF
-# The margins (ps) cover the gap from placement parasitics to the extracted layout and, for hold, the fast
-# corner's XOR arcs, which differ from the slow library's in this session (STA-1111). Hold buffers split off
-# the failing loads only (mostly scan inputs), so they may go on a driver whose other loads miss setup
-# (-allow_setup_violations); without it hold repair stopped after 340 buffers.
+# The setup margin (ps) covers the gap from placement parasitics to the extracted layout. The hold margin
+# stands for the gap from global route to extraction at FF, which is not measured yet: 5 ps until it is
+# (20 ps in run route-2 put 18,514 scan inputs under it). Hold buffers split off the failing loads only, so
+# they may go on a driver whose other loads miss setup (-allow_setup_violations); without it hold repair
+# stopped after 340 buffers.
 set setup_margin 10
-set hold_margin 20
+set hold_margin 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations

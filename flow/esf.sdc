@@ -119,7 +119,11 @@ if {$esf_mode ne "shift"} {
   # can select them, which takes at least two clk periods.
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+}
+if {$esf_mode eq "func"} {
   # Drop the hold check of the crossings: the two clocks have no fixed phase.
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 }
+# The flow keeps the hold checks of the crossings, with both clocks rising at 0 as in shift mode, so that
+# repair mends the paths between the two trees that shift mode times.

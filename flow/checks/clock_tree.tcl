@@ -119,12 +119,13 @@ foreach mode {func shift} {
   set ::clock_tree_built 1
   set clock_slew_limit {}
   read_sdc $esf_root/flow/esf.sdc
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" && [llength $both]} {
     unset_case_analysis [get_ports scan_en]
   }
   set_propagated_clock [all_clocks]
   sta::worst_slack_cmd max
 
+  set both {}
   foreach clock {clk pclk} {
     set arrivals {}
     foreach pin $sinks {
@@ -161,6 +162,18 @@ foreach mode {func shift} {
     lassign [lindex $sorted end] latest latest_pin
     set skew [expr {$latest - $earliest}]
     result skew_$item [expr {$skew <= $skew_limit}] \
+      [format "%d clocked elements, %.1f ps, from %.1f ps at %s to %.1f ps at %s (limit %.0f ps)" [llength $sorted] $skew $earliest $earliest_pin $latest $latest_pin $skew_limit]
+    lappend both {*}$sorted
+  }
+
+  # Skew clk and pclk as one clock in shift mode
+  # The tester drives both from one source there, and paths run between the two trees.
+  if {$mode eq "shift" && [llength $both]} {
+    set sorted [lsort -real -index 0 $both]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    result skew_${mode}_${corner}_clk_pclk [expr {$skew <= $skew_limit}] \
       [format "%d clocked elements, %.1f ps, from %.1f ps at %s to %.1f ps at %s (limit %.0f ps)" [llength $sorted] $skew $earliest $earliest_pin $latest $latest_pin $skew_limit]
   }
 
