@@ -329,7 +329,8 @@ puts "esf: scan_en tree: [llength $enable_sinks] pins, [llength $old_buffers] bu
 # The tree's root net then runs from the pin to the centre of the sinks as one wire on M6 and M7. The flow's
 # long-wire repair of the clock root (-repair_clock_nets) put two BUFx12f on that wire in run route-2
 # (wire47079, wire47078: 64 ps at SS), and is left out. M6 and M7 allow no width between 0.032 and 0.16 um
-# (the kit's width table), so the wire keeps the default width.
+# (the kit's width table), so the wire keeps the default width. Three BUFx16f on the 243 um of this wire
+# made clk's mean register arrival 375.3 ps at SS against 358.8 ps without (placement estimate).
 set root_buffer BUFx24_ASAP7_75t_SL
 set core [$block getCoreArea]
 set tree_nets {}
@@ -358,10 +359,12 @@ detailed_placement
 # BUFx12 through the tree, wires estimated on the clock layers. SLVT: with LVT buffers the latest sink came
 # 45 ps later at SS. The clock gates and register buffers are leaves; up to 16 of them within 40 um share a
 # leaf buffer. Left to size its clusters by the buffer's load, the tree builder made 744 clusters of about 4
-# and a tree 8 buffers deep.
+# and a tree 8 buffers deep. The tree's branch points may stand on the macros: kept off them, the southwest
+# branch point stood 140 um from its leaves, and the latest register came 9.5 ps later at SS (placement
+# estimate). Legalisation moves the buffers off the macros.
 set tree_buffer BUFx12_ASAP7_75t_SL
 set tree_args [list -root_buf $tree_buffer -buf_list [list $tree_buffer] \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40]
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -no_obstruction_aware]
 # ESF_CTS_ARGS adds arguments for a trial of the tree alone
 if {[info exists ::env(ESF_CTS_ARGS)]} {
   lappend tree_args {*}$::env(ESF_CTS_ARGS)
@@ -461,6 +464,7 @@ foreach inst [$block getInsts] {
 # Find the mean clock arrival of a clock's registers (ps, latest corner)
 proc mean_register_arrival {clock} {
   global register_pins
+  sta::worst_slack_cmd max
   set total 0.0
   set count 0
   foreach pin [dict get $register_pins $clock] {
@@ -480,8 +484,8 @@ proc mean_register_arrival {clock} {
 # In shift mode the tester drives both clocks from one source, and paths run between the two trees (the APB
 # bridge's held bits and the lockup latches). Buffers between the pclk pin and its root buffer bring pclk's
 # mean register arrival to clk's at SS, so that these paths keep the margin of a path within one tree. Each
-# round adds the stages that the gap still takes at the last round's delay a stage, rounded down: the first
-# stage also unloads the port from the root buffer's input, so that it seems faster than the rest.
+# round adds the stages that the gap still takes at the last round's delay a stage, rounded down, from a
+# first guess of 25 ps (22.6 ps measured at SS).
 set delay_cell BUFx4_ASAP7_75t_SL
 set delay_master [[ord::get_db] findMaster $delay_cell]
 set pclk_port [[$block findBTerm pclk] getNet]
@@ -505,7 +509,7 @@ proc add_delay_stage {} {
 set clk_mean [mean_register_arrival clk]
 set pclk_mean [mean_register_arrival pclk]
 puts [format "esf: mean register arrival before balancing: clk %.1f ps, pclk %.1f ps" $clk_mean $pclk_mean]
-set stage_delay 20.0
+set stage_delay 25.0
 while {$clk_mean - $pclk_mean > $stage_delay / 2} {
   set count [expr {max(1, int(($clk_mean - $pclk_mean) / $stage_delay))}]
   for {set stage 0} {$stage < $count} {incr stage} {

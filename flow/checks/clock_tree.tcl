@@ -29,8 +29,8 @@ read_db $check_db
 set block [ord::get_db_block]
 
 # Read the parasitics
-# A routed database (clk has wires) is extracted with the kit's rules unless a SPEF is given; a placed one
-# is estimated.
+# A routed database (clk has wires) is extracted with the kit's rules unless a SPEF is given; a globally
+# routed one is estimated from its routes, a placed one from its placement.
 if {[info exists ::env(ESF_CHECK_SPEF)] && $::env(ESF_CHECK_SPEF) ne ""} {
   read_spef $::env(ESF_CHECK_SPEF)
   set parasitics "SPEF [file tail $::env(ESF_CHECK_SPEF)]"
@@ -38,6 +38,11 @@ if {[info exists ::env(ESF_CHECK_SPEF)] && $::env(ESF_CHECK_SPEF) ne ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $esf_platform/rcx_patterns.rules
   set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+  esf_set_layers
+  esf_set_rc
+  estimate_parasitics -global_routing
+  set parasitics "global routes"
 } else {
   esf_set_rc
   estimate_parasitics -placement
