@@ -386,10 +386,15 @@ A DLLx1 lockup latch is inserted where a chain passes from ``pclk`` flops to ``c
 No chain ends on the first stage of a synchroniser.
 Each chain is a band by height, running east along its lower half and back west along its upper half, with its ``pclk`` flops at its head.
 In run place-4 the 18,891 flops make 16 chains of 1,180 or 1,181, with 6 lockup latches.
+Each ``scan_in`` port drives its chain through a buffer of its own, and each ``scan_out`` port is driven by one.
+
+Once the clock tree is built, each chain keeps its flops but is stitched again leaf by leaf (see Clock tree), so that neighbours in a chain share a clock gate copy or a leaf buffer.
+The chain report (``scan_chains.txt``) then gives the final order.
 
 Clock gating is used throughout.
 Yosys infers ICG cells for register enables, and ``esf_icg`` gates whole idle units in the RTL.
 ``scan_en`` drives the SE pin of every clock gate, so every gate is open in shift mode.
+It reaches its 21,644 SE pins through a tree of buffers by region: up to 32 pins within 30 um under a leaf buffer, and two levels above it.
 
 Data format
 ===========
@@ -810,10 +815,16 @@ The tree is built by ``flow/cts.tcl`` in these steps:
    Both gates latch their enables while the clock is low, so the merged gate opens in the same cycles.
    Every register then sits one gate below the tree, not two.
 3. Each clock gate is split into local copies (ICGx5 SLVT, at most 24 registers within 25 um a copy), so that every gate is a leaf of the tree.
-4. The tree is built over ``clk`` and ``pclk`` with SLVT BUFx12 buffers, routed on M6 and M7.
+4. The registers clocked straight from a port are cut into groups in the same way, each behind a BUFx6f SLVT buffer.
+   Every sink of the tree is then a gate copy or such a buffer, and the tree builder builds one tree without balancing a register tree against a gate tree.
+5. The ``scan_en`` tree is built by region, and each clock pin gets a BUFx24 SLVT root buffer at the pin.
+6. The tree is built over ``clk`` and ``pclk`` with SLVT BUFx12 buffers, 16 sinks within 40 um a leaf buffer, routed on M6 and M7.
    M6 and M7 have about 0.6 of the resistance of M5 per micron.
-5. Each SRAM clock pin gets a buffer of its own, driven from the input of the leaf buffer nearest to it, so that the macro is clocked with the registers around it.
-6. The constraints are read again, so that port delays count from the registers' mean clock arrival, and timing is repaired.
+   The wire from the root buffer to the tree's first buffer at the centre of the sinks (about 245 um) has no repeater.
+7. Each SRAM clock pin gets a buffer of its own, driven from the input of the leaf buffer nearest to it, so that the macro is clocked with the registers around it.
+8. Buffers between the ``pclk`` pin and its root buffer bring the mean clock arrival of the ``pclk`` registers to that of the ``clk`` registers at SS.
+9. The scan chains are stitched again by leaf, and the constraints are read again, so that port delays count from the registers' mean clock arrival.
+   Timing is then repaired with a hold margin of 5 ps.
 
 Insertion delay is at most 350 ps and skew at most 80 ps, so that the block balances with the other blocks of its channel.
 ``flow/checks/clock_tree.tcl`` measures both at SS, TT and FF in both modes.
@@ -849,7 +860,10 @@ Tree trials on the placed database of run ``route-2`` (SS, placement estimate of
 The insertion limit is not met at SS with this tree.
 The leaf buffers that drive 16 clock gates take about 47 ps at SS, and the path from the root pin to the centre of the core takes about 107 ps.
 
-The ``pclk`` tree is small and is not balanced with ``clk``, because the two clocks are asynchronous.
+In functional mode ``pclk`` and ``clk`` are asynchronous, but in shift mode the tester drives both from one source, and paths run between the two trees (the held bits of the APB bridge and the lockup latches).
+The ``pclk`` tree is therefore delayed to the insertion of ``clk``, so that these paths keep the margin of a path within one tree.
+The flow keeps the hold checks between the two clocks, so that repair mends these paths too.
+``flow/checks/clock_tree.tcl`` measures the skew over the registers of both clocks together in shift mode.
 
 Protocol models
 ===============

@@ -82,6 +82,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - see the record
      - 2,566 clock-gate copies, 19,803 hold buffers after the tree
+   * - ``tree-3``
+     - RTL ``570a062``; tree ``911a037`` with the root buffers at the pins; from the ``place-5`` database
+     - global route
+     - +3.0 ps at global route
+     - 0.0 ps at global route
+     - -6.0 ps at global route
+     - none
+     - not run
+     - 117,158 cells after global route; 2,850 hold buffers after the tree
 
 Records:
 
@@ -91,3 +100,5 @@ Records:
   Run ``place-5`` repeated it from a clean clone with the same figures.
 - ``route-1.rst``: the trial clock tree and routing pass.
 - ``route-2.rst``: the first full back-end pass of the current RTL: tree, routing, final layout and sign-off.
+- ``tree-3.rst``: one tree over gates and register buffers, chains stitched by leaf, ``scan_en`` tree, ``pclk``
+  delayed to ``clk``, hold margin 5 ps; through global route, with report excerpts in ``tree-3/``.
