@@ -494,7 +494,7 @@ set delay_stages 0
 proc add_delay_stage {} {
   global block delay_master pclk_port pin_x pin_y delay_stages dbu core
   set stage [odb::dbInst_create $block $delay_master "pclk_delay_$delay_stages"]
-  set net [odb::dbNet_create $block "pclk_delay_$delay_stages"]
+  set net [odb::dbNet_create $block "pclk_delayed_$delay_stages"]
   $net setSigType CLOCK
   foreach iterm [$pclk_port getITerms] {
     $iterm disconnect
