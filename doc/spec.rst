@@ -821,6 +821,7 @@ The tree is built by ``flow/cts.tcl`` in these steps:
 6. The tree is built over ``clk`` and ``pclk`` with SLVT BUFx12 buffers, 16 sinks within 40 um a leaf buffer, routed on M6 and M7.
    M6 and M7 have about 0.6 of the resistance of M5 per micron.
    The wire from the root buffer to the tree's first buffer at the centre of the sinks (about 245 um) has no repeater.
+   The tree's branch points may stand on the macros, and legalisation moves the buffers off them.
 7. Each SRAM clock pin gets a buffer of its own, driven from the input of the leaf buffer nearest to it, so that the macro is clocked with the registers around it.
 8. Buffers between the ``pclk`` pin and its root buffer bring the mean clock arrival of the ``pclk`` registers to that of the ``clk`` registers at SS.
 9. The scan chains are stitched again by leaf, and the constraints are read again, so that port delays count from the registers' mean clock arrival.

@@ -5,9 +5,9 @@ Run tree-3: clock tree, scan order and hold repair
 The second back-end pass of the current RTL, through global routing only.
 It starts from the placed database of run ``place-5``, the same as run ``route-2``, and runs ``4_1_cts``,
 ``4_cts`` and ``5_1_grt`` with ``make`` (``flow/backend.mk``) on 4 threads.
-The tree of this record is commit ``911a037`` with the root buffers put back at their pins and the ``pclk``
-balancing of commit ``facb66d``; commit ``facb66d`` also frees the tree's branch points from the macros, which
-was tried on the tree alone.
+The tree of this record is commit ``911a037`` with the root buffers put back at their pins.
+Commit ``facb66d`` adds the ``pclk`` balancing in rounds and lets the tree's branch points stand on the macros;
+that tree was also taken through global route, and its figures follow the main tables.
 Detailed routing, extraction and sign-off were not run, so every figure below is at placement estimate or at
 global route, as its column says.
 
@@ -81,8 +81,9 @@ hangs on a level-4 buffer at (103.5, 87.5) um: the builder keeps its branch poin
 southwest quarter is mostly macros.
 Letting the branch points stand on the macros (``-no_obstruction_aware``, then legalised) brought the latest
 register from 392.7 to 383.2 ps and the skew from 82.5 to 72.8 ps at SS (placement estimate).
-Three BUFx16f repeaters on the trunk made the mean register arrival later (375.3 against 358.8 ps), and 32 sinks
-within 60 um a BUFx24 leaf buffer took one branch level out but left the mean at 359.1 ps.
+Three BUFx16f repeaters on the trunk made the mean register arrival later (375.3 against 358.8 ps); 32 sinks
+within 60 um a BUFx24 leaf buffer took one branch level out, and 16 sinks within 30 um a leaf buffer shortened
+the leaves, but both left the mean at 359.1 and 358.4 ps.
 The remaining gap to 330 ps needs a tree with fewer stages between the trunk and the leaves than the builder's
 binary branching, for example taps placed by script over the core's regions with the builder run below them.
 
@@ -138,6 +139,18 @@ Slack in ps, SS setup and hold, FF hold. TNS in ps.
 Hold is not repaired at global route.
 The worst misses there are register paths into SRAM inputs (``u_ctrcache.u_mshr.install_set[5]`` to
 ``u_ctrcache.u_ctr_tag.u_mem``, -6.0 ps at FF).
+
+With the branch points on the macros (commit ``facb66d``), hold repair after the tree found 1,213 endpoints and
+inserted 2,726 buffers, and the tree's repair ended at +7.8 ps setup at SS and +4.1 ps hold at FF.
+At global route, setup repair ended at -10.0 ps (TNS -34.6 ps) at SS and hold stood at -9.1 ps (TNS -42.7 ps) at
+FF, without overflow (22.96% of the resources).
+The clock check there gives 391.3 ps as the latest sink (the clock pin of ``u_ctrcache.u_ctr_tag.u_mem``), 79.9 ps
+of ``clk`` skew and 79.9 ps over both clocks in shift mode, so that both skew items pass and the insertion items
+fail (``tree-3/clock_check_grt.txt``).
+The ``pclk`` insertion item now fails with ``clk``'s, at 372.4 ps, since ``pclk`` is delayed to ``clk``.
+Between the two clocks in shift mode, before hold repair at global route, the worst hold is +62.4 ps at SS and
+-6.4 ps at FF (``u_apb_bridge.request_toggle`` to its synchroniser), and -2.3 ps at SS from ``scan_in[2]`` to the
+first scan input of its chain, which are as small as the misses within one tree.
 
 Against run route-2
 ===================
@@ -226,6 +239,18 @@ The database that this run would hand to detailed routing has 117,158 cells agai
 fewer, and a global-route demand of 1,871,134 against 1,827,516.
 Its detailed route was not run, so its peak is not measured.
 
+Checks run on this pass
+=======================
+
+- ``flow/checks/check_place.tcl`` on ``5_1_grt.odb``: 16 chains with 6 lockup latches, 18,891 flops each on one
+  chain, no chain ending on a synchroniser's first stage, 6.6% SLVT, slice registers in place.
+- ``tests/scan/run_flush.sh`` on a netlist written from ``5_1_grt.odb`` (without taps) with the rewritten
+  chain report: ``SCAN FLUSH PASS``, 256 bits through each chain.
+  The first netlist did not compile, because each ``pclk`` delay stage and its output net had one name; commit
+  ``01a51df`` names the nets apart, and the netlist of this run was edited the same way for the flush.
+- ``signoff run signoff/esf.toml --early`` on the ``place-5`` database with the changed ``flow/esf.sdc``:
+  lock, placement, exceptions, constrained and sdc pass (SIGNOFF PARTIAL).
+
 Not run or not met
 ==================
 
@@ -233,6 +258,6 @@ Not run or not met
 - Clock insertion (392.7 ps at placement estimate, 400.5 ps at global route) and skew (90.2 ps at global route)
   are not met, and are later than in ``route-2``.
 - The hold margin of 5 ps is a first figure, not the measured gap from global route to extraction at FF.
-- The ``pclk`` balance of commit ``facb66d`` and the branch points on macros were built and read on the tree
-  alone (``4_1_cts``); their repair and global route were not part of this record.
-- The scan flush (``make check-scan``) needs a final netlist and was not run on the new chain order.
+- The tree of commit ``facb66d`` misses setup by 10.0 ps at global route, where this run's tree passes with
+  +3.0 ps.
+- The scan flush ran on a global-route netlist, not on a final one.
