@@ -31,9 +31,9 @@ proc report_stage {stage} {
 # Repair setup and hold at SS and FF
 # The setup margin (ps) covers the gap from placement parasitics to the extracted layout. The hold margin
 # stands for the gap from global route to extraction at FF, which is not measured yet: 5 ps until it is
-# (20 ps in run route-2 put 18,514 endpoints under it, nearly all scan inputs). Hold buffers split off the failing loads only, so
-# they may go on a driver whose other loads miss setup (-allow_setup_violations); without it hold repair
-# stopped after 340 buffers.
+# (20 ps in run route-2 put 18,514 endpoints under it, nearly all scan inputs). Hold buffers split off the
+# failing loads only, so they may go on a driver whose other loads miss setup (-allow_setup_violations);
+# without it hold repair stopped after 340 buffers.
 set setup_margin 10
 set hold_margin 5
 repair_design
