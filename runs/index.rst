@@ -82,6 +82,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - see the record
      - 2,566 clock-gate copies, 19,803 hold buffers after the tree
+   * - ``tree-3``
+     - RTL ``570a062``; tree ``911a037`` with the root buffers at the pins; from the ``place-5`` database
+     - global route
+     - +3.0 ps at global route
+     - 0.0 ps at global route
+     - -6.0 ps at global route
+     - none
+     - not run
+     - 117,158 cells after global route; 2,850 hold buffers after the tree
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``.
@@ -96,3 +105,5 @@ Records:
 - ``route-2.rst``: the first full back-end pass of the current RTL: tree, routing, final layout and sign-off.
 - ``rtl-check.rst``: why the ``rtl`` check of ``route-2`` failed (a state register recoded one-hot under its
   own name), the synthesis fix, and three registers that the RTL loads only with a constant 1.
+- ``tree-3.rst``: one tree over gates and register buffers, chains stitched by leaf, ``scan_en`` tree, ``pclk``
+  delayed to ``clk``, hold margin 5 ps; through global route, with report excerpts in ``tree-3/``.

@@ -29,8 +29,8 @@ read_db $check_db
 set block [ord::get_db_block]
 
 # Read the parasitics
-# A routed database (clk has wires) is extracted with the kit's rules unless a SPEF is given; a placed one
-# is estimated.
+# A routed database (clk has wires) is extracted with the kit's rules unless a SPEF is given; a globally
+# routed one is estimated from its routes, a placed one from its placement.
 if {[info exists ::env(ESF_CHECK_SPEF)] && $::env(ESF_CHECK_SPEF) ne ""} {
   read_spef $::env(ESF_CHECK_SPEF)
   set parasitics "SPEF [file tail $::env(ESF_CHECK_SPEF)]"
@@ -38,6 +38,11 @@ if {[info exists ::env(ESF_CHECK_SPEF)] && $::env(ESF_CHECK_SPEF) ne ""} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $esf_platform/rcx_patterns.rules
   set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+  esf_set_layers
+  esf_set_rc
+  estimate_parasitics -global_routing
+  set parasitics "global routes"
 } else {
   esf_set_rc
   estimate_parasitics -placement
@@ -119,12 +124,13 @@ foreach mode {func shift} {
   set ::clock_tree_built 1
   set clock_slew_limit {}
   read_sdc $esf_root/flow/esf.sdc
-  if {$mode eq "shift"} {
+  if {$mode eq "shift" && [llength $both]} {
     unset_case_analysis [get_ports scan_en]
   }
   set_propagated_clock [all_clocks]
   sta::worst_slack_cmd max
 
+  set both {}
   foreach clock {clk pclk} {
     set arrivals {}
     foreach pin $sinks {
@@ -161,6 +167,18 @@ foreach mode {func shift} {
     lassign [lindex $sorted end] latest latest_pin
     set skew [expr {$latest - $earliest}]
     result skew_$item [expr {$skew <= $skew_limit}] \
+      [format "%d clocked elements, %.1f ps, from %.1f ps at %s to %.1f ps at %s (limit %.0f ps)" [llength $sorted] $skew $earliest $earliest_pin $latest $latest_pin $skew_limit]
+    lappend both {*}$sorted
+  }
+
+  # Skew clk and pclk as one clock in shift mode
+  # The tester drives both from one source there, and paths run between the two trees.
+  if {$mode eq "shift" && [llength $both]} {
+    set sorted [lsort -real -index 0 $both]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    result skew_${mode}_${corner}_clk_pclk [expr {$skew <= $skew_limit}] \
       [format "%d clocked elements, %.1f ps, from %.1f ps at %s to %.1f ps at %s (limit %.0f ps)" [llength $sorted] $skew $earliest $earliest_pin $latest $latest_pin $skew_limit]
   }
 
