@@ -39,7 +39,7 @@ define stage
 	@grep -h "^esf:" $(BUILD)/logs/$(1).log | grep -v "pins on\|_mem " || true
 endef
 
-.PHONY: synth floorplan place placed timing-ss reports check-floorplan check-place check-ci checks check-fail ci-place \
+.PHONY: synth slice-fanout floorplan place placed timing-ss reports check-floorplan check-place check-ci checks check-fail ci-place \
         signoff clean-flow
 
 # Synthesis
@@ -53,6 +53,13 @@ $(BUILD)/synth.v: $(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/synth.tcl
 	@cp $(ORFS_RESULT)/1_2_yosys.v $@
 	@cp $(ORFS_WORK)/reports/asap7/esf/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/synth_stat.txt | sed 's/^/esf: synthesis: /'
+
+# Registers outside the slice stack that reach more than one group of slices
+# It reads the netlist as built, and fails when there is none.
+slice-fanout:
+	@mkdir -p $(BUILD)/reports
+	@$(PYTHON_EXE) $(ROOT)/flow/slice_fanout.py $(BUILD)/synth.v --slices $(ROOT)/flow/slices.tcl \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --report $(BUILD)/reports/slice_fanout.txt
 
 # Floorplan: outline, pins, macros, taps, power grid, slice registers
 floorplan: $(BUILD)/2_6_slices.odb
