@@ -19,6 +19,17 @@ set groups {
 }
 set column_count 6
 
+# Name the select copies
+# Each entry: a pattern on the flat instance name whose first capture is the group of 32 slices, and the
+# column beside which the group's copies sit. They take the free rows of that column nearest the middle of
+# their group, so that each copy reaches 16 slices either way.
+set copies {
+  {^u_refill\.slice_group\[([0-3])\]\.}        2
+  {^u_mac\.slice_group\[([0-3])\]\.\w+_copy_q}   3
+  {^reset_mac_group([0-3])$}                  3
+}
+set group_slices 32
+
 # Set the column pitch
 # Two flop widths (SDFHx1 is 1.35 um), so that logic can sit between the columns.
 set flop_width 1.35
@@ -59,11 +70,22 @@ proc free_site {x y width} {
   return $x
 }
 
-# Collect the registers of each slice and column
+# Collect the registers of each slice and column, and the copies of each group
 set members {}
 set counts {}
+set copy_members {}
+set copy_found {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern column} $copies {
+    set captures [regexp -inline $pattern $name]
+    if {[llength $captures]} {
+      dict lappend copy_members "[lindex $captures 1],$column" $inst
+      dict incr counts copies
+      dict incr copy_found "$pattern,[lindex $captures 1]"
+      break
+    }
+  }
   foreach {group pattern column} $groups {
     set captures [regexp -inline $pattern $name]
     if {[llength $captures]} {
@@ -79,11 +101,31 @@ foreach {group pattern column} $groups {
     error "slices: no register matches group $group ($pattern)"
   }
 }
+foreach {pattern column} $copies {
+  for {set group 0} {$group < $slice_count / $group_slices} {incr group} {
+    if {![dict exists $copy_found "$pattern,$group"]} {
+      error "slices: no copy of group $group matches $pattern"
+    }
+  }
+}
 
-# Place the registers at their sites
+# Place a register at its site
 # Slice b takes rows 4b to 4b+3 of the stack, bit 0 south. The site is recorded on the instance (esf_site),
 # from which every later stage measures the displacement.
+proc place_register {inst bit row column} {
+  global stack_y0 slice_height row_height stack_west column_pitch dbu row_orient
+  set y [expr {round(($stack_y0 + $bit * $slice_height + $row * $row_height) * $dbu)}]
+  set x0 [expr {round(($stack_west + $column * $column_pitch) * $dbu)}]
+  set x [free_site $x0 $y [[$inst getMaster] getWidth]]
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  odb::dbStringProperty_create $inst esf_site "$x $y"
+}
+
+# Place the slice registers
 set placed 0
+set used {}
 for {set bit 0} {$bit < $slice_count} {incr bit} {
   for {set column 0} {$column < $column_count} {incr column} {
     if {![dict exists $members "$bit,$column"]} {
@@ -94,16 +136,35 @@ for {set bit 0} {$bit < $slice_count} {incr bit} {
       if {$row >= $slice_rows} {
         error "slices: more than $slice_rows registers in slice $bit, column $column"
       }
-      set y [expr {round(($stack_y0 + $bit * $slice_height + $row * $row_height) * $dbu)}]
-      set x0 [expr {round(($stack_west + $column * $column_pitch) * $dbu)}]
-      set x [free_site $x0 $y [[$inst getMaster] getWidth]]
-      $inst setOrient [dict get $row_orient $y]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      odb::dbStringProperty_create $inst esf_site "$x $y"
+      place_register $inst $bit $row $column
       incr placed
       incr row
     }
+    dict set used "$bit,$column" $row
+  }
+}
+
+# Place the copies in the free rows nearest the middle of their group
+dict for {key insts} $copy_members {
+  lassign [split $key ,] group column
+  set middle [expr {$group * $group_slices + $group_slices / 2}]
+  set sites {}
+  for {set step 0} {$step < $group_slices} {incr step} {
+    set bit [expr {$middle + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+    set taken [expr {[dict exists $used "$bit,$column"] ? [dict get $used "$bit,$column"] : 0}]
+    for {set row $taken} {$row < $slice_rows} {incr row} {
+      lappend sites [list $bit $row]
+    }
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+    if {![llength $sites]} {
+      error "slices: no free row in column $column of group $group"
+    }
+    lassign [lindex $sites 0] bit row
+    set sites [lrange $sites 1 end]
+    place_register $inst $bit $row $column
+    dict set used "$bit,$column" [expr {$row + 1}]
+    incr placed
   }
 }
 puts "esf: $placed scripted registers in $slice_count slices: $counts"

@@ -106,6 +106,10 @@ module esf #(
     reg reset_axi;
     reg reset_spill;
     reg reset_refill;
+    reg reset_mac_group0;
+    reg reset_mac_group1;
+    reg reset_mac_group2;
+    reg reset_mac_group3;
 
     (* keep *)
     always @(posedge clk) begin
@@ -150,6 +154,27 @@ module esf #(
     (* keep *)
     always @(posedge clk) begin
         reset_refill <= rst;
+    end
+
+    // Give the MAC one more copy for each group of 32 slices, where the hash key registers are reset
+    (* keep *)
+    always @(posedge clk) begin
+        reset_mac_group0 <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_mac_group1 <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_mac_group2 <= rst;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_mac_group3 <= rst;
     end
 
     esf_sync #(
@@ -493,6 +518,7 @@ module esf #(
     ) u_mac (
         .clk(clk),
         .rst(reset_mac),
+        .rst_group({reset_mac_group3, reset_mac_group2, reset_mac_group1, reset_mac_group0}),
         .scan_en(scan_en),
         .sp_valid(sp_mac_valid),
         .sp_ready(sp_mac_ready),

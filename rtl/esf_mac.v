@@ -5,6 +5,7 @@ module esf_mac #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire [3:0]   rst_group,
     input  wire         scan_en,
 
     input  wire         sp_valid,
@@ -66,7 +67,6 @@ module esf_mac #(
     reg [1:0]   block_ctx_q;
     reg         block_first_q;
     reg         block_last_q;
-    reg         block_from_memory_q;
     reg         block_square_q;
 
     reg [127:0] operand_q;
@@ -84,7 +84,6 @@ module esf_mac #(
 
     reg         product_key_q;
     reg [1:0]   product_ctx_q;
-    reg         product_first_q;
     reg         product_last_q;
 
     reg [127:0] accumulator0_q;
@@ -212,15 +211,12 @@ module esf_mac #(
     endgenerate
 
     // Select the block from the grant and the hold flags only
-    wire [127:0] accept_data;
     wire [1:0]   accept_ctx;
     wire [7:0]   accept_pow;
     wire         accept_first;
     wire         accept_last;
     wire         accept_from_memory;
 
-    assign accept_data = refill_turn_q ? (refill_hold_valid_q ? refill_hold_data_q : rf_data)
-                                       : (spill_hold_valid_q ? spill_hold_data_q : sp_data);
     assign accept_ctx = refill_turn_q ? (refill_hold_valid_q ? refill_hold_ctx_q : rf_ctx)
                                       : (spill_hold_valid_q ? spill_hold_ctx_q : sp_ctx);
     assign accept_pow = refill_turn_q ? (refill_hold_valid_q ? refill_hold_pow_q : rf_pow)
@@ -231,14 +227,12 @@ module esf_mac #(
                                        : (spill_hold_valid_q ? spill_hold_last_q : sp_last);
     assign accept_from_memory = accept_pow > 8'd2;
 
-    // Register the block in GHASH bit order
+    // Register the block's tags
     always @(posedge clk) begin
         if (accept_open) begin
-            block_data_q <= swap_bit_order(accept_data);
             block_ctx_q <= accept_ctx;
             block_first_q <= accept_first;
             block_last_q <= accept_last;
-            block_from_memory_q <= accept_from_memory;
             block_square_q <= accept_pow == 8'd2;
         end
     end
@@ -290,23 +284,14 @@ module esf_mac #(
     assign key_issue = key_issue_first | key_issue_next;
     assign operand_load = block_valid_q | key_issue;
 
-    // Load the operands
+    // Load the operand tags
     always @(posedge clk) begin
         if (block_valid_q) begin
-            operand_q <= block_data_q;
-            if (block_from_memory_q)
-                power_q <= {power_high_rdata, power_low_rdata};
-            else if (block_square_q)
-                power_q <= hash_square_q;
-            else
-                power_q <= hash_key_q;
             operand_key_q <= 1'b0;
             operand_ctx_q <= block_ctx_q;
             operand_first_q <= block_first_q;
             operand_last_q <= block_last_q;
         end else if (key_issue) begin
-            operand_q <= key_first_q ? hash_key_q : product;
-            power_q <= hash_key_q;
             operand_key_q <= 1'b1;
         end
     end
@@ -339,6 +324,138 @@ module esf_mac #(
         .busy(multiplier_busy)
     );
 
+    // Copy the selects of the slice stack for each group of 32 slices
+    // Each copy drives only its own group's bits, so that no select runs the length of the stack. Flat synthesis
+    // merges equal registers (opt_merge), so each copy has an always block of its own with the keep attribute,
+    // which Yosys passes on to the flop.
+    wire [127:0] accept_data;
+    wire [127:0] accept_swapped = swap_bit_order(accept_data);
+    wire [127:0] power_rdata = {power_high_rdata, power_low_rdata};
+    wire [127:0] sum;
+    wire [127:0] key_swapped = swap_bit_order(key_h);
+    wire         square_write = key_product & (key_power_q == 8'd2);
+
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : slice_group
+            localparam integer LOW = 32 * group;
+
+            reg         refill_turn_copy_q;
+            reg         spill_hold_valid_copy_q;
+            reg         refill_hold_valid_copy_q;
+            reg         block_valid_copy_q;
+            reg         block_from_memory_copy_q;
+            reg         key_first_copy_q;
+            reg [1:0]   product_ctx_copy_q;
+            reg         product_first_copy_q;
+            wire [31:0] accumulator_select;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    refill_turn_copy_q <= 1'b1;
+                else if (grant_switch)
+                    refill_turn_copy_q <= ~refill_turn_copy_q;
+                else if (grant_idle)
+                    refill_turn_copy_q <= 1'b1;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    spill_hold_valid_copy_q <= 1'b0;
+                else
+                    spill_hold_valid_copy_q <= spill_hold_next;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    refill_hold_valid_copy_q <= 1'b0;
+                else
+                    refill_hold_valid_copy_q <= refill_hold_next;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    block_valid_copy_q <= 1'b0;
+                else
+                    block_valid_copy_q <= accept;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (accept_open)
+                    block_from_memory_copy_q <= accept_from_memory;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst)
+                    key_first_copy_q <= 1'b0;
+                else if (key_start)
+                    key_first_copy_q <= 1'b1;
+                else if (key_issue_first)
+                    key_first_copy_q <= 1'b0;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                product_ctx_copy_q <= partial_ctx_q;
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                product_first_copy_q <= partial_first_q;
+            end
+
+            // Select the block
+            assign accept_data[LOW +: 32] = refill_turn_copy_q ? (refill_hold_valid_copy_q ? refill_hold_data_q[LOW +: 32] : rf_data[LOW +: 32])
+                                                               : (spill_hold_valid_copy_q ? spill_hold_data_q[LOW +: 32] : sp_data[LOW +: 32]);
+
+            // Register the block in GHASH bit order, which swaps bits within a byte only
+            always @(posedge clk) begin
+                if (accept_open)
+                    block_data_q[LOW +: 32] <= accept_swapped[LOW +: 32];
+            end
+
+            // Load the operands
+            always @(posedge clk) begin
+                if (block_valid_copy_q) begin
+                    operand_q[LOW +: 32] <= block_data_q[LOW +: 32];
+                    if (block_from_memory_copy_q)
+                        power_q[LOW +: 32] <= power_rdata[LOW +: 32];
+                    else if (block_square_q)
+                        power_q[LOW +: 32] <= hash_square_q[LOW +: 32];
+                    else
+                        power_q[LOW +: 32] <= hash_key_q[LOW +: 32];
+                end else if (key_issue) begin
+                    operand_q[LOW +: 32] <= key_first_copy_q ? hash_key_q[LOW +: 32] : product[LOW +: 32];
+                    power_q[LOW +: 32] <= hash_key_q[LOW +: 32];
+                end
+            end
+
+            // Add the product to its context
+            assign accumulator_select = product_ctx_copy_q[1] ? (product_ctx_copy_q[0] ? accumulator3_q[LOW +: 32] : accumulator2_q[LOW +: 32])
+                                                              : (product_ctx_copy_q[0] ? accumulator1_q[LOW +: 32] : accumulator0_q[LOW +: 32]);
+            assign sum[LOW +: 32] = (product_first_copy_q ? 32'd0 : accumulator_select) ^ product[LOW +: 32];
+
+            // Hold H and H^2; the reset comes from the group's own copy of the MAC reset
+            always @(posedge clk) begin
+                if (rst_group[group]) begin
+                    hash_key_q[LOW +: 32] <= 32'd0;
+                    hash_square_q[LOW +: 32] <= 32'd0;
+                end else begin
+                    if (key_start)
+                        hash_key_q[LOW +: 32] <= key_swapped[LOW +: 32];
+                    if (square_write)
+                        hash_square_q[LOW +: 32] <= product[LOW +: 32];
+                end
+            end
+        end
+    endgenerate
+
     // Carry the block tags beside the multiplier
     always @(posedge clk) begin
         partial_key_q <= operand_key_q;
@@ -347,19 +464,13 @@ module esf_mac #(
         partial_last_q <= operand_last_q;
         product_key_q <= partial_key_q;
         product_ctx_q <= partial_ctx_q;
-        product_first_q <= partial_first_q;
         product_last_q <= partial_last_q;
     end
 
     // Accumulate by context; the last block goes to the result register instead
     wire         accumulate;
-    wire [127:0] accumulator_select;
-    wire [127:0] sum;
 
     assign accumulate = product_valid & ~product_key_q;
-    assign accumulator_select = product_ctx_q[1] ? (product_ctx_q[0] ? accumulator3_q : accumulator2_q)
-                                                 : (product_ctx_q[0] ? accumulator1_q : accumulator0_q);
-    assign sum = (product_first_q ? {128{1'b0}} : accumulator_select) ^ product;
 
     always @(posedge clk) begin
         if (accumulate & ~product_last_q & (product_ctx_q == 2'd0))
@@ -412,19 +523,6 @@ module esf_mac #(
             key_done_q <= 1'b0;
         else
             key_done_q <= key_product & (key_power_q == 8'd130) & ~key_start;
-    end
-
-    // Hold H and H^2 in registers
-    always @(posedge clk) begin
-        if (rst) begin
-            hash_key_q <= {128{1'b0}};
-            hash_square_q <= {128{1'b0}};
-        end else begin
-            if (key_start)
-                hash_key_q <= swap_bit_order(key_h);
-            if (key_product & (key_power_q == 8'd2))
-                hash_square_q <= product;
-        end
     end
 
     assign key_busy = key_busy_q;

@@ -749,7 +749,6 @@ module esf_refill (
 
     reg  [127:0] cipher_entry [0:CIPHER_DEPTH-1];
     reg  [2:0]   cipher_write;
-    reg  [2:0]   cipher_read;
     reg  [3:0]   cipher_count;
     reg  [3:0]   reader_pushed;
     reg  [7:0]   read_beat;
@@ -757,7 +756,6 @@ module esf_refill (
     reg          read_bank_q;
     reg  [7:0]   read_addr_q;
     reg          read_qq;
-    reg          read_bank_qq;
     reg          read_generation;
     reg          read_generation_q;
     reg          read_generation_qq;
@@ -809,7 +807,6 @@ module esf_refill (
     always @(posedge clk) begin
         read_bank_q <= read_slot[0];
         read_addr_q <= {read_slot[1], read_beat[6:0]};
-        read_bank_qq <= read_bank_q;
         read_generation_q <= read_generation;
         read_generation_qq <= read_generation_q;
     end
@@ -839,22 +836,50 @@ module esf_refill (
         .rdata(bank1_rdata)
     );
 
+    // Keep a read pointer and a bank select for each group of 32 slices
+    // Each copy drives only its own group's bits, so that no select runs the length of the stack. Flat synthesis
+    // merges equal registers (opt_merge), so each copy has an always block of its own with the keep attribute,
+    // which Yosys passes on to the flop.
+    wire [127:0] hold_rdata;
+    wire [127:0] cipher_head;
+
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : slice_group
+            reg [2:0] cipher_read;
+            reg       read_bank_qq;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (rst) begin
+                    cipher_read <= 3'd0;
+                end else if (cipher_pop) begin
+                    cipher_read <= cipher_read + 3'd1;
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                read_bank_qq <= read_bank_q;
+            end
+
+            assign hold_rdata[32*group +: 32] = read_bank_qq ? bank1_rdata[32*group +: 32] : bank0_rdata[32*group +: 32];
+            assign cipher_head[32*group +: 32] = cipher_entry[cipher_read][32*group +: 32];
+        end
+    endgenerate
+
     // Queue the ciphertext; a replay removes the beats of its segment again
     always @(posedge clk) begin
         if (cipher_push) begin
-            cipher_entry[cipher_write] <= read_bank_qq ? bank1_rdata : bank0_rdata;
+            cipher_entry[cipher_write] <= hold_rdata;
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
             cipher_write <= 3'd0;
-            cipher_read <= 3'd0;
             cipher_count <= 4'd0;
         end else begin
-            if (cipher_pop) begin
-                cipher_read <= cipher_read + 3'd1;
-            end
             if (rewind) begin
                 cipher_write <= cipher_write - reader_pushed[2:0] + cipher_push;
                 cipher_count <= cipher_count - reader_pushed + cipher_push - cipher_pop;
@@ -878,7 +903,7 @@ module esf_refill (
     wire         out_decided = decided[out_entry] | bypass_pass | bypass_poison;
     wire         out_go = out_active & out_decided & cipher_valid & keystream_valid & out_ready;
     wire         out_poison = poisoned[out_entry] | bypass_poison;
-    wire [127:0] plain = (cipher_entry[cipher_read] ^ keystream_head) & {128{~out_poison}};
+    wire [127:0] plain = (cipher_head ^ keystream_head) & {128{~out_poison}};
 
     assign cipher_pop = out_go;
     assign keystream_pop = out_go;
