@@ -45,22 +45,23 @@ foreach row [$block getRows] {
 }
 
 # Read the taps in the stack's rows
-set taps {}
+set taken {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
     lassign [$inst getLocation] x y
-    dict lappend taps $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
   }
 }
 
 # Find the first free site at or east of x in a row
-# Taps stay where tapcell put them; a register that would overlap one moves east past it.
+# Taps stay where tapcell put them, and placed registers keep their sites. A register that would overlap
+# either moves east past it, which can push the next column's register along where a tap cuts a column.
 proc free_site {x y width} {
-  global taps dbu site_width
+  global taken dbu site_width
   set site [expr {round($site_width * $dbu)}]
   set x [expr {$site * round(double($x) / $site)}]
-  if {[dict exists $taps $y]} {
-    foreach span [lsort -integer -index 0 [dict get $taps $y]] {
+  if {[dict exists $taken $y]} {
+    foreach span [lsort -integer -index 0 [dict get $taken $y]] {
       lassign $span left right
       if {$x < $right && $x + $width > $left} {
         set x [expr {$site * int(ceil(double($right) / $site))}]
@@ -113,10 +114,12 @@ foreach {pattern column} $copies {
 # Slice b takes rows 4b to 4b+3 of the stack, bit 0 south. The site is recorded on the instance (esf_site),
 # from which every later stage measures the displacement.
 proc place_register {inst bit row column} {
-  global stack_y0 slice_height row_height stack_west column_pitch dbu row_orient
+  global stack_y0 slice_height row_height stack_west column_pitch dbu row_orient taken
   set y [expr {round(($stack_y0 + $bit * $slice_height + $row * $row_height) * $dbu)}]
   set x0 [expr {round(($stack_west + $column * $column_pitch) * $dbu)}]
-  set x [free_site $x0 $y [[$inst getMaster] getWidth]]
+  set width [[$inst getMaster] getWidth]
+  set x [free_site $x0 $y $width]
+  dict lappend taken $y [list $x [expr {$x + $width}]]
   $inst setOrient [dict get $row_orient $y]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -151,8 +154,8 @@ dict for {key insts} $copy_members {
   set sites {}
   for {set step 0} {$step < $group_slices} {incr step} {
     set bit [expr {$middle + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
-    set taken [expr {[dict exists $used "$bit,$column"] ? [dict get $used "$bit,$column"] : 0}]
-    for {set row $taken} {$row < $slice_rows} {incr row} {
+    set first_row [expr {[dict exists $used "$bit,$column"] ? [dict get $used "$bit,$column"] : 0}]
+    for {set row $first_row} {$row < $slice_rows} {incr row} {
       lappend sites [list $bit $row]
     }
   }
