@@ -149,6 +149,8 @@ module esf_mac #(
     assign spill_hold_next = (spill_accept & ~spill_direct) | (spill_hold_valid_q & ~spill_drain);
     assign refill_hold_next = (refill_accept & ~refill_direct) | (refill_hold_valid_q & ~refill_drain);
 
+    // Keep the registers that have copies below apart from them, so that the control logic has its own flops
+    (* keep *)
     always @(posedge clk) begin
         if (rst) begin
             spill_hold_valid_q <= 1'b0;
@@ -237,6 +239,7 @@ module esf_mac #(
         end
     end
 
+    (* keep *)
     always @(posedge clk) begin
         if (rst)
             block_valid_q <= 1'b0;
@@ -457,6 +460,7 @@ module esf_mac #(
     endgenerate
 
     // Carry the block tags beside the multiplier
+    (* keep *)
     always @(posedge clk) begin
         partial_key_q <= operand_key_q;
         partial_ctx_q <= operand_ctx_q;
@@ -499,6 +503,7 @@ module esf_mac #(
     assign res_s = swap_bit_order(result_q);
 
     // Sequence the key load
+    (* keep *)
     always @(posedge clk) begin
         if (rst) begin
             key_busy_q <= 1'b0;
