@@ -57,7 +57,7 @@ module esf_mac #(
     reg         spill_hold_last_q;
     reg         refill_hold_valid_q;
     reg [127:0] refill_hold_data_q;
-    reg [1:0]   refill_hold_ctx_q;
+    reg         refill_hold_ctx_q;
     reg [7:0]   refill_hold_pow_q;
     reg         refill_hold_first_q;
     reg         refill_hold_last_q;
@@ -171,7 +171,7 @@ module esf_mac #(
         end
         if (rf_ready) begin
             refill_hold_data_q <= rf_data;
-            refill_hold_ctx_q <= rf_ctx;
+            refill_hold_ctx_q <= rf_ctx[0];
             refill_hold_pow_q <= rf_pow;
             refill_hold_first_q <= rf_first;
             refill_hold_last_q <= rf_last;
@@ -219,7 +219,7 @@ module esf_mac #(
     wire         accept_last;
     wire         accept_from_memory;
 
-    assign accept_ctx = refill_turn_q ? (refill_hold_valid_q ? refill_hold_ctx_q : rf_ctx)
+    assign accept_ctx = refill_turn_q ? (refill_hold_valid_q ? {1'b1, refill_hold_ctx_q} : rf_ctx)
                                       : (spill_hold_valid_q ? spill_hold_ctx_q : sp_ctx);
     assign accept_pow = refill_turn_q ? (refill_hold_valid_q ? refill_hold_pow_q : rf_pow)
                                       : (spill_hold_valid_q ? spill_hold_pow_q : sp_pow);

@@ -360,11 +360,11 @@ module esf_refill (
 
     wire [127:0] mask_block;
     reg          mask_building;
-    reg  [127:0] mask_request_block;
+    reg  [95:0]  mask_request_block;
 
     // Build the block one cycle after the attempt is issued, then offer it from a register
     assign mask_req_valid = mask_pending & ~mask_building;
-    assign mask_req_data = mask_request_block;
+    assign mask_req_data = {8'h01, 24'd0, mask_request_block};
 
     esf_iv_block u_mask_block (
         .epoch(epoch),
@@ -377,7 +377,7 @@ module esf_refill (
 
     always @(posedge clk) begin
         if (mask_building) begin
-            mask_request_block <= mask_block;
+            mask_request_block <= mask_block[95:0];
         end
     end
 

@@ -257,11 +257,11 @@ module esf_spill (
     wire mask_skip = mask_active & refused[mask_entry];
     wire [127:0] mask_block;
     reg          mask_request_full;
-    reg  [127:0] mask_request_block;
+    reg  [95:0]  mask_request_block;
     wire         mask_issue = mask_active & ~refused[mask_entry] & (mask_state[mask_context] == MASK_EMPTY) & (~mask_request_full | mask_req_ready);
 
     assign mask_req_valid = mask_request_full;
-    assign mask_req_data = mask_request_block;
+    assign mask_req_data = {8'h01, 24'd0, mask_request_block};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -273,7 +273,7 @@ module esf_spill (
 
     always @(posedge clk) begin
         if (mask_issue) begin
-            mask_request_block <= mask_block;
+            mask_request_block <= mask_block[95:0];
         end
     end
 
