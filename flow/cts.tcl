@@ -369,8 +369,13 @@ set tree_args [list -root_buf $tree_buffer -buf_list [list $tree_buffer] \
 if {[info exists ::env(ESF_CTS_ARGS)]} {
   lappend tree_args {*}$::env(ESF_CTS_ARGS)
 }
+# Size the branches with M6's RC
+# The branches run on M6 and M7; the fitted average of esf_set_rc holds the short leaf nets on M2 and M3
+# too, which made the builder's long wires twice as resistive as routed.
+set_wire_rc -clock -layer M6
 puts "esf: clock_tree_synthesis $tree_args"
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$tree_args
+esf_set_rc
 
 # Put the root buffers back at their pins
 # The tree builder moves the driver of a clock net beside the tree's first buffer, which left the port to

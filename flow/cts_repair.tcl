@@ -29,13 +29,14 @@ proc report_stage {stage} {
 }
 
 # Repair setup and hold at SS and FF
-# The setup margin (ps) covers the gap from placement parasitics to the extracted layout. The hold margin
-# stands for the gap from global route to extraction at FF, which is not measured yet: 5 ps until it is
-# (20 ps in run route-2 put 18,514 endpoints under it, nearly all scan inputs). Hold buffers split off the
-# failing loads only, so they may go on a driver whose other loads miss setup (-allow_setup_violations);
-# without it hold repair stopped after 340 buffers.
-set setup_margin 10
-set hold_margin 5
+# The margins (ps) are the gaps from placement parasitics to the extracted layout measured on the 20 worst
+# paths of run route-2 (run record correlation): 8 ps for hold at FF, and for setup at SS the 32 ps that the
+# paths lost outside nets of ten loads or more, less the slew they inherited from those nets. Such nets read
+# 120 ps optimistic there; the flow now keeps every net at 16 loads or fewer (flow/esf.sdc, flow mode). Hold
+# buffers split off the failing loads only, so they may go on a driver whose other loads miss setup
+# (-allow_setup_violations); without it hold repair stopped after 340 buffers.
+set setup_margin 20
+set hold_margin 8
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations

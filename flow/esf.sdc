@@ -101,6 +101,10 @@ if {$esf_mode eq "flow"} {
   # and capture, which run on the 10 ns shift clock; signoff times it there (shift mode) or holds it at 0
   # (func mode). As a port bound it takes precedence over the clock-to-clock bounds below.
   set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en]
+  # Keep nets at 16 loads or fewer in the flow: the estimates of nets with more loads read up to 120 ps
+  # optimistic against the extracted layout (run record correlation), because the router strings their
+  # loads one after another. Sign-off holds the block to Liberty's limits only.
+  set_max_fanout 16 [current_design]
 }
 
 # Bound the asynchronous resets

@@ -67,10 +67,11 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
 
     # Repair setup at SS and FF
-    # A smaller margin (ps) than after the tree: these parasitics come from the routes themselves. Hold is
-    # left to the ECO on the extracted layout: here it made no progress in 30 minutes (2,283 endpoints,
-    # worst -38 ps at FF, most within 2 ps), after the tree's repair had added 19,803 hold buffers.
-    set setup_margin 5
+    # The margin (ps) is the gap from global-route parasitics to the extracted layout on the 20 worst paths of
+    # run route-2 outside nets of ten loads or more (run record correlation). Hold is left to the ECO on the
+    # extracted layout: here it made no progress in 30 minutes in run route-2 (2,283 endpoints, worst -38 ps
+    # at FF, most within 2 ps).
+    set setup_margin 15
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     legalise
     estimate_parasitics -global_routing
