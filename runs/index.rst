@@ -83,6 +83,16 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - see the record
      - 2,566 clock-gate copies, 19,803 hold buffers after the tree
 
+   * - ``rtl-freeze``
+     - select copies for the slice stack, no input port into a clock-gate enable (commit ``5772163``)
+     - placement and repair
+     - -0.5 ps
+     - -2.3 ps
+     - -9.9 ps
+     - none
+     - not run
+     - 111,667 cells at synthesis, 112,492 after repair
+
 Records:
 
 - ``place-1.rst``: the first placement and the RTL paths that it showed.
@@ -91,3 +101,5 @@ Records:
   Run ``place-5`` repeated it from a clean clone with the same figures.
 - ``route-1.rst``: the trial clock tree and routing pass.
 - ``route-2.rst``: the first full back-end pass of the current RTL: tree, routing, final layout and sign-off.
+- ``rtl-freeze.rst``: copies of the selects that fan out along the slice stack, and no input port into a
+  clock-gate enable, synthesised and placed.
