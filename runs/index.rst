@@ -95,6 +95,16 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``.
 
+   * - ``rtl-freeze``
+     - select copies for the slice stack, no input port into a clock-gate enable (commit ``5772163``)
+     - placement and repair
+     - -0.5 ps
+     - -2.3 ps
+     - -9.9 ps
+     - none
+     - not run
+     - 111,667 cells at synthesis, 112,492 after repair
+
 Records:
 
 - ``place-1.rst``: the first placement and the RTL paths that it showed.
@@ -107,3 +117,5 @@ Records:
   own name), the synthesis fix, and three registers that the RTL loads only with a constant 1.
 - ``tree-3.rst``: one tree over gates and register buffers, chains stitched by leaf, ``scan_en`` tree, ``pclk``
   delayed to ``clk``, hold margin 5 ps; through global route, with report excerpts in ``tree-3/``.
+- ``rtl-freeze.rst``: copies of the selects that fan out along the slice stack, and no input port into a
+  clock-gate enable, synthesised and placed.
