@@ -60,8 +60,11 @@ module esf_slice #(
         end
     end
 
+    // Load the skid register whenever it is free
+    // It is read only once skid_valid is set, so the load needs no condition on the output's ready or the input's
+    // valid. Both can be ports, which must not reach a clock gate's enable through logic.
     always @(posedge clk) begin
-        if (take & ~drain & ~skid_valid) begin
+        if (ready) begin
             skid_data <= in_data;
         end
     end
