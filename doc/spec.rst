@@ -23,6 +23,9 @@ At 8533 MT/s a x16 channel moves 16 bytes per cycle of the 1.0667 GHz core clock
 The ports, the registers and everything that you can observe at them are given in *Balingen-ESF interface*.
 This document gives the structure, the data format, the budgets, the floorplan and the clocking.
 
+The RTL is frozen at commit ``87fe322``, and the outline with it.
+From there on, an RTL change needs a reason from a report, a review or a failing test, and its commit message names it.
+
 Units and pipeline
 ==================
 
@@ -410,6 +413,8 @@ The chain report (``scan_chains.txt``) then gives the final order.
 
 Clock gating is used throughout.
 Yosys infers ICG cells for register enables, and ``esf_icg`` gates whole idle units in the RTL.
+A flop whose enable an input port reaches through logic gets no gate and keeps its enable as a mux at D, because a gate's enable must settle a setup time before the edge and an input budget of up to 470 ps leaves too little for the wire to the gate copies (965 flops at the RTL freeze).
+The register slices load their skid register whenever it is free, so that no ready or valid port reaches its enable.
 ``scan_en`` drives the SE pin of every clock gate, so every gate is open in shift mode.
 It reaches its 21,644 SE pins through a tree of buffers by region: up to 32 pins within 30 um under a leaf buffer, and two levels above it.
 
@@ -734,31 +739,31 @@ Outline
 -------
 
 The core is rectangular, landscape, with an aspect ratio of 1.5:1.
-Its area is set from the starting utilization of 46%:
+Its area was set from the starting utilization of 46% on the netlist of run place-4:
 
    core area = (cell area after the scan swap + tap cell area + macro area) / 0.46
 
 This is the same basis on which the utilization is checked at floorplan.
 The scan swap replaces each DFFHQNx1 (0.2916 um2) with an SDFHx1 (0.3645 um2), so it adds 0.0729 um2 a flop.
-The tap cells are counted on a trial floorplan, because the rows that the macros cut get their own end caps.
-``flow/floorplan.tcl`` computes the core at each run and writes the figures to its floorplan report.
+The outline was frozen with the RTL (commit ``87fe322``), and ``flow/floorplan.tcl`` now takes it as fixed.
+The floorplan check reports the starting utilization of each netlist against 46%, within 0.5 points.
 
-.. list-table:: Core size of run place-4 (``DIGIT_W`` = 128)
+.. list-table:: Starting utilization
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
-   * - Item
-     - Area (um2)
-   * - Standard cells after the scan swap (108,513 cells, 18,891 flops)
+   * - Netlist
+     - Cells after the scan swap (um2)
+     - Taps and macros (um2)
+     - Utilization
+   * - Run place-4 (108,513 cells, 18,891 flops), which sized the core
      - 15,980.5
-   * - Tap cells (trial floorplan)
-     - 194.1
-   * - Macros (LEF outlines)
-     - 9,524.2
-   * - Sum
-     - 25,698.9
-   * - Core at 46%
-     - 55,867
+     - 194.6 and 9,524.2
+     - 46.00%
+   * - RTL freeze, run route-3 (110,327 cells, 18,949 flops)
+     - 16,187.4
+     - 194.6 and 9,524.2
+     - 46.37%
 
 The core is rounded to whole row pairs in y and whole sites in x, which gives 289.818 x 192.780 um (aspect 1.503).
 The die adds a margin of 6.48 um on each side for the M8 and M9 supply ring, 302.778 x 205.740 um.
@@ -800,6 +805,12 @@ The scripted registers stand in columns 2.7 um apart, from west to east: the hol
 In run place-4 the stack holds 2,432 scripted registers: 512 of the accumulators, 384 of the operand and key-power registers, 384 of the multiplier, 1,024 of the hold-bank read path and 128 of the keystream XOR.
 Bit t of the upper halves of the stage 1 products belongs to slice t, since it folds onto output slices t, t + 1, t + 2 and t + 7.
 Each slice register has a scripted site, and the remaining logic is placed around the stack.
+
+The stack is driven in four groups of 32 slices (34.6 um).
+Every select that runs along the stack, such as the hold queue's read pointer (``u_refill.cipher_read``) or the MAC's context and operand selects, has one equal copy for each group (``slice_group[g]`` in ``esf_refill`` and ``esf_mac``, ``reset_mac_group`` in ``esf``), and each copy drives only its group's bits.
+The copies carry the ``keep`` attribute, because flat synthesis merges equal registers.
+Each copy has a scripted site in a free row of column 2 or 3 at the middle of its group, so the stack holds 2,488 scripted registers at the RTL freeze.
+``make slice-fanout`` lists every register outside the stack with 8 or more loads in more than one group, and lists none at the RTL freeze.
 After the last repair step, no scripted register may lie more than 2 um from its site, and every run reports the largest displacement.
 
 Macros

@@ -6,6 +6,8 @@ GHASH tag of AES-GCM, and verifies and decrypts them on their way back.
 The chip carries eight instances, one per LPDDR5X x16 channel.
 The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 100 C) with nine SRAM macros.
 
+The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it.
+
 The block is not signed off. Run `route-2` took it from the placed database through clock tree, routing
 and fill to GDS and the hand-off views, and ran the whole `signoff` on it. That run ended SIGNOFF FAIL
 with 25 checks passed and three failed: rtl, slack (setup and hold) and electrical (slew, scan-port
