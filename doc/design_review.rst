@@ -151,3 +151,79 @@ Each case below was worked through the plan and the RTL, then given a rule in *B
      - low
      - None in the RTL, where the request is looked up, waits after the lookup and holds the requests behind it, while fills are installed and free an MSHR. The specification and the interface state this
      - Bench run ``test=misses``: eight slow fills outstanding at the commit, the commit's fill issued after the first fill answer, the spill ends with OK and its refill verifies
+
+First full pass
+===============
+
+Run ``route-2`` took the block through routing and the whole sign-off run for the first time.
+Its reports gave the cases below, each fixed at its cause or still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Verdict
+     - Fix, or reason for none
+     - Covered by
+   * - FP-1
+     - The hold queue's read pointer ``u_refill.cipher_read`` selects one of eight entries in every bit of the stack. One flop drove the 138 um stack through seven buffers and three BUFx16 of 43 to 47 loads, 0.57 ns of the 937.5 ps period, and setup missed by 100 ps at SS on the extracted layout
+     - fixed
+     - Each select that runs along the stack has one copy for each group of 32 slices, kept apart through synthesis and placed at its group. ``make slice-fanout`` lists the registers with loads in more than one group, and lists none at the RTL freeze
+     - Run record ``rtl-freeze`` (placement, -0.5 ps at SS), run ``route-3``
+   * - FP-2
+     - A commit that missed and whose fill was answered with an error was dropped, while its spill still ended with OK. The compute side then freed its copy of a segment that could never be refilled
+     - fixed
+     - ``spill_done`` waits for the counter cache's answer to the commit, and a failed commit ends the spill with AXI. The completion review above covers the change
+     - Bench run ``test=axi_errors``, ordering model of ``make model``
+   * - FP-3
+     - After the tree, ``refill_ready`` (470 ps budget) reached the enables of clock-gate copies at -34 ps. A gate's enable must settle a setup time before the edge
+     - fixed
+     - Synthesis leaves out of clock gating every flop whose enable an input port reaches through logic, and the register slices load their skid register without a condition on the ports
+     - Run record ``rtl-freeze``, run ``route-3``
+   * - FP-4
+     - Setup read +2.0 ps at global route and -100 ps on the extracted layout
+     - fixed in the estimates
+     - The gap was measured path by path: 121 ps of it lay on nets of ten loads or more, whose loads the router strings one after another. The wire model is fitted to the extraction, the flow keeps nets at 16 loads, and the repair margins come from the measured gap. The ECO runs on every routed database
+     - Run record ``correlation``
+   * - FP-5
+     - Hold repair after the tree put 19,803 hold buffers on scan inputs (+5.1% area), because chain neighbours hung on gate copies up to the tree's skew apart
+     - fixed
+     - Each chain is stitched again after the tree, leaf by leaf and gate copy by gate copy, and the hold margin comes from the measured gap
+     - Run ``tree-3``: 2,726 hold buffers
+   * - FP-6
+     - In shift mode ``pclk`` reached its registers about 200 ps before ``clk``, and D-pin paths from ``pclk`` to ``clk`` missed hold by 217 ps at SS
+     - fixed at global route
+     - Delay stages in front of the ``pclk`` tree bring its mean arrival to ``clk``'s, and the flow keeps the hold checks between the clocks
+     - Run ``tree-3``: skew over both clocks 79.9 ps at global route
+   * - FP-7
+     - ``scan_in[0]`` to ``scan_in[5]`` had no port buffer, and hold from ``scan_in`` missed by 46.7 ps in functional mode
+     - fixed
+     - Every scan port gets its buffer after stitching, and hold repair covers these paths
+     - Run ``tree-3``
+   * - FP-8
+     - 299 pins were over Liberty's 320 ps slew at SS, most of them SE pins of clock-gate copies on ``scan_en``
+     - fixed at global route
+     - ``scan_en`` is a tree of buffers by region over its 21,644 pins, built with the gate copies
+     - Run ``tree-3``: no SE pin among the slew misses at global route
+   * - FP-9
+     - Clock insertion was 356.6 ps at SS on the extracted layout against 350 ps
+     - open
+     - Two port-wire buffers and the balancing between two trees are gone, but the tree of run ``tree-3`` reaches its latest sink at 391 ps at global route, because the path runs through the centre of the sinks. A third structure is being tried
+     - Runs ``tree-3`` and ``tree-4``, ``make check-clock``
+   * - FP-10
+     - The ``rtl`` check found 147 registers differing and 568 unmatched while ``equiv`` passed
+     - fixed in synthesis
+     - Synthesis recoded ``u_regs.load_state`` one-hot under its binary names. It now keeps the RTL encoding, and the three register bits that the RTL only loaded with 1 are constants in the RTL
+     - Run record ``rtl-check``
+   * - FP-11
+     - Detailed routing took 1 h 58 min with a 41.6 GB peak, and the whole pass more than five hours
+     - open
+     - Each back-end step records its time and peak memory. The peak came in the router's first iteration and follows the work per region. The hold buffers that the new scan order saves take 16,200 cells out of the routed database
+     - Run ``tree-3``; detailed routing of run ``route-3`` not yet run
+   * - FP-12
+     - CI took 35 to 56 minutes against an aim of 20
+     - fixed in part
+     - CI's flow ends after global placement, scan stitching and legalisation, and the bench runs beside it
+     - CI of this commit
