@@ -91,10 +91,6 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - not run
      - 117,158 cells after global route; 2,850 hold buffers after the tree
-
-The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
-limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``.
-
    * - ``rtl-freeze``
      - select copies for the slice stack, no input port into a clock-gate enable (commit ``5772163``)
      - placement and repair
@@ -104,6 +100,19 @@ limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``.
      - none
      - not run
      - 111,667 cells at synthesis, 112,492 after repair
+   * - ``route-3``
+     - RTL freeze ``87fe322``, flow of commit ``91c6bb2``
+     - placement and repair (this row follows the run)
+     - -0.8 ps
+     - -2.2 ps
+     - -12.0 ps
+     - none
+     - not run
+     - 110,327 cells at synthesis
+
+The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
+limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
+after the repair of ``route-3``.
 
 Records:
 
