@@ -369,13 +369,14 @@ set tree_args [list -root_buf $tree_buffer -buf_list [list $tree_buffer] \
 if {[info exists ::env(ESF_CTS_ARGS)]} {
   lappend tree_args {*}$::env(ESF_CTS_ARGS)
 }
-# Size the branches with M6's RC
-# The branches run on M6 and M7; the fitted average of esf_set_rc holds the short leaf nets on M2 and M3
-# too, which made the builder's long wires twice as resistive as routed.
+# Estimate the tree's wires with M6's RC
+# The trunk and the branches run on M6 and M7. The fitted average of esf_set_rc holds the short leaf nets on
+# M2 and M3 too, which makes the long wires twice as resistive as routed: with it the mean register arrival
+# read 428 ps at SS against 359 ps for the same structure at global route (run tree-3). The tree, the pclk
+# balancing and this stage's reports use M6; repair after the tree goes back to the fitted model.
 set_wire_rc -clock -layer M6
 puts "esf: clock_tree_synthesis $tree_args"
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$tree_args
-esf_set_rc
 
 # Put the root buffers back at their pins
 # The tree builder moves the driver of a clock net beside the tree's first buffer, which left the port to

@@ -44,7 +44,9 @@ if {[info exists ::env(ESF_CHECK_SPEF)] && $::env(ESF_CHECK_SPEF) ne ""} {
   estimate_parasitics -global_routing
   set parasitics "global routes"
 } else {
+  # Estimate the tree's wires on M6, as the tree step does (flow/cts.tcl)
   esf_set_rc
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
