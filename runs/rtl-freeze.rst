@@ -185,3 +185,39 @@ Open and unchecked
 - The fanout report places a logic cell in a group by its distance from slice registers, which depends
   on how ABC mapped the logic: it finds no load at all for ``u_mac.slice_group[3].spill_hold_valid_copy_q``,
   whose RTL drives only the bits of group 3.
+
+The frozen RTL
+==============
+
+With the outline frozen (``flow/floorplan.tcl`` takes it as fixed), the netlist of ``927971e`` and the
+constant register bits of ``d0b76e3`` read 46.61% starting utilization in ``make check-floorplan``, over the
+check's 46% +/- 0.5. The skid register of every register slice named the output's ready in its enable,
+which is a port on each output slice, so its bits were among the flops that lost their gate. Commit
+``87fe322`` loads the skid register whenever it is free: it is read only once ``skid_valid`` is set, and its
+enable is now the slice's own registered ready. This commit is the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``927971e``
+     - RTL freeze (``87fe322``)
+   * - Cells at synthesis
+     - 111,809
+     - 110,327
+   * - Cell area at synthesis
+     - 24,220.3 um2
+     - 24,100 um2
+   * - Flops whose enable stays at D
+     - 1,721
+     - 965
+   * - Clock gates
+     - 171
+     - 179
+   * - Starting utilization in the frozen outline
+     - 46.61% (fails)
+     - 46.37%
+
+On ``87fe322`` the testbench passes all 12 runs (``seg_cycles`` 130, ``verify_cycles`` 8), coverage passes,
+mutants are 30 of 30 and 20 of 20 in control logic, and the four-state reset test passes on the RTL.
+Run ``route-3`` places and routes this netlist.
