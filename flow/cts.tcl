@@ -326,11 +326,9 @@ foreach node $nodes {
 puts "esf: scan_en tree: [llength $enable_sinks] pins, [llength $old_buffers] buffers of placement removed"
 
 # Drive each clock from a root buffer at its pin
-# The tree's root net then runs from the pin to the centre of the sinks as one wire on M6 and M7. The flow's
-# long-wire repair of the clock root (-repair_clock_nets) put two BUFx12f on that wire in run route-2
-# (wire47079, wire47078: 64 ps at SS), and is left out. M6 and M7 allow no width between 0.032 and 0.16 um
-# (the kit's width table), so the wire keeps the default width. Three BUFx16f on the 243 um of this wire
-# made clk's mean register arrival 375.3 ps at SS against 358.8 ps without (placement estimate).
+# The flow's long-wire repair of the clock root (-repair_clock_nets) put two BUFx12f on the port wire in run
+# route-2 (wire47079, wire47078: 64 ps at SS), and is left out. clk's root buffer drives the taps' spine
+# (flow/clock_taps.tcl), pclk's the tree builder's tree.
 set root_buffer BUFx24_ASAP7_75t_SL
 set core [$block getCoreArea]
 set tree_nets {}
@@ -352,16 +350,20 @@ foreach port {clk pclk} {
   $buffer setPlacementStatus PLACED
   lappend tree_nets $root
 }
+
+# Lay out the clk taps and their distribution
+source [file dirname [info script]]/clock_taps.tcl
+set tree_nets [concat $tap_nets [list [$block findNet pclk_root]]]
 global_connect
 detailed_placement
 
-# Build the tree
+# Build the tree below each tap
 # BUFx12 through the tree, wires estimated on the clock layers. SLVT: with LVT buffers the latest sink came
 # 45 ps later at SS. The clock gates and register buffers are leaves; up to 16 of them within 40 um share a
 # leaf buffer. Left to size its clusters by the buffer's load, the tree builder made 744 clusters of about 4
-# and a tree 8 buffers deep. The tree's branch points may stand on the macros: kept off them, the southwest
-# branch point stood 140 um from its leaves, and the latest register came 9.5 ps later at SS (placement
-# estimate). Legalisation moves the buffers off the macros.
+# and a tree 8 buffers deep. The tree's branch points may stand on the macros, and legalisation moves the
+# buffers off them. Only the tap nets and pclk's root are listed, so that the builder leaves the spine and
+# ribs as they are and builds nothing below the gate copies, which drive their registers directly.
 set tree_buffer BUFx12_ASAP7_75t_SL
 set tree_args [list -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -no_obstruction_aware]
@@ -379,7 +381,7 @@ esf_set_rc
 
 # Put the root buffers back at their pins
 # The tree builder moves the driver of a clock net beside the tree's first buffer, which left the port to
-# drive 246 um of wire (125 ps at SS).
+# drive 246 um of wire (125 ps at SS) in run tree-3.
 foreach port {clk pclk} {
   set buffer [$block findInst "clkroot_$port"]
   lassign [centre_of [[$block findBTerm $port] getBBox]] x y
@@ -388,6 +390,60 @@ foreach port {clk pclk} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+
+# Let each tap drive its leaf buffers
+# Below each tap the builder puts a root buffer at the centre of the tap's sinks and two branch buffers,
+# two BUFx12 stages (23 and 33 ps at SS) ahead of the leaf buffers. The tap moves to the root buffer's place
+# and drives the loads of the branch buffers itself, which took 10 ps off the mean register arrival at SS
+# (placement estimate with M6's RC on the clock nets).
+proc input_loads {net} {
+  return [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+}
+proc bypass_buffer {inst net} {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set removed 0
+foreach column_taps [dict values $taps] {
+  foreach member $column_taps {
+    set tap [lindex $member 0]
+    set net [[$tap findITerm Y] getNet]
+    set loads [input_loads $net]
+    set root [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match clkbuf_0_* [$root getName]]} {
+      error "cts: [$tap getName] does not drive one root buffer of the tree builder"
+    }
+    $tap setLocation {*}[$root getLocation]
+    bypass_buffer $root $net
+    incr removed
+    foreach iterm [input_loads $net] {
+      set branch [$iterm getInst]
+      if {[string match clkbuf_1_* [$branch getName]]} {
+        bypass_buffer $branch $net
+        incr removed
+      }
+    }
+  }
+}
+puts "esf: $removed root and branch buffers of the tree builder removed behind the taps"
+
+# Size the leaf buffers up
+# A BUFx12 leaf drives up to 16 gate copies at 48 ps of slew at SS, and the gate copies behind it take that
+# slew. BUFx16f leaves brought the latest register 4 ps earlier at SS (placement estimate).
+set leaf_buffer BUFx16f_ASAP7_75t_SL
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $leaf_buffer]
+    incr resized
+  }
+}
+puts "esf: $resized leaf buffers sized to $leaf_buffer"
 
 # Find the tree buffer that drives a register's clock pin
 proc leaf_driver {inst} {
@@ -484,6 +540,122 @@ proc mean_register_arrival {clock} {
   }
   return [expr {$total / $count}]
 }
+
+# Balance the taps
+# The taps near the pin are reached earlier than the far ones. Buffers ahead of each early tap bring the mean
+# arrival of its registers to that of the latest tap at SS, in rounds like pclk's below. The arrivals are
+# estimated with M6's RC on the clock nets: the differences between taps lie in the spine and ribs, which run
+# on M6 and M7, and the flow's average for clock wires gives them twice M6's resistance.
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+        lappend pins [sta::find_pin "[$inst getName]/CLK"]
+      } elseif {[regexp {^(BUF|ICG)} $master]} {
+        set output [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL" && $path ne ""} {
+      set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no register below a tap is timed"
+  }
+  return [expr {$total / $count}]
+}
+set pad_cell BUFx4_ASAP7_75t_SL
+set pad_master [[ord::get_db] findMaster $pad_cell]
+proc add_pad_stage {tap} {
+  global block pad_master pad_stages dbu
+  set name [string map {clktap clkpad} [$tap getName]]_[dict get $pad_stages $tap]
+  set stage [odb::dbInst_create $block $pad_master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  set input [$tap findITerm A]
+  set feed [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$stage findITerm A] connect $feed
+  [$stage findITerm Y] connect $net
+  lassign [$tap getLocation] x y
+  $stage setLocation [expr {$x - (2 + [dict get $pad_stages $tap]) * $dbu}] $y
+  $stage setPlacementStatus PLACED
+  dict incr pad_stages $tap
+}
+set tap_pins {}
+set pad_stages {}
+foreach column_taps [dict values $taps] {
+  foreach member $column_taps {
+    set tap [lindex $member 0]
+    dict set tap_pins $tap [registers_below [[$tap findITerm Y] getNet]]
+    dict set pad_stages $tap 0
+  }
+}
+set stage_delay 30.0
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+set means {}
+dict for {tap pins} $tap_pins {
+  dict set means $tap [mean_arrival $pins]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set added {}
+  dict for {tap mean} $means {
+    set count [expr {int(($target - $mean) / $stage_delay)}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      add_pad_stage $tap
+    }
+    if {$count} {
+      dict set added $tap $count
+    }
+  }
+  puts [format "esf: tap balancing round %d: register means %.1f to %.1f ps, %d stages of %s added" $round \
+    [tcl::mathfunc::min {*}[dict values $means]] $target [tcl::mathop::+ 0 {*}[dict values $added]] $pad_cell]
+  if {![dict size $added]} {
+    break
+  }
+  estimate_parasitics -placement
+  set gain 0.0
+  dict for {tap count} $added {
+    set mean [mean_arrival [dict get $tap_pins $tap]]
+    set gain [expr {$gain + ($mean - [dict get $means $tap]) / $count}]
+    dict set means $tap $mean
+  }
+  set stage_delay [expr {max(5.0, $gain / [dict size $added])}]
+  dict for {tap pins} $tap_pins {
+    dict set means $tap [mean_arrival $pins]
+  }
+}
+dict for {tap pins} $tap_pins {
+  puts [format "esf: tap %s: %d registers, mean %.1f ps, %d pad stages" [$tap getName] [llength $pins] \
+    [dict get $means $tap] [dict get $pad_stages $tap]]
+}
+esf_set_rc
+estimate_parasitics -placement
 
 # Delay pclk to clk's insertion
 # In shift mode the tester drives both clocks from one source, and paths run between the two trees (the APB
