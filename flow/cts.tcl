@@ -391,46 +391,36 @@ foreach port {clk pclk} {
   $buffer setPlacementStatus PLACED
 }
 
-# Let each tap drive its leaf buffers
-# Below each tap the builder puts a root buffer at the centre of the tap's sinks and two branch buffers,
-# two BUFx12 stages (23 and 33 ps at SS) ahead of the leaf buffers. The tap moves to the root buffer's place
-# and drives the loads of the branch buffers itself, which took 10 ps off the mean register arrival at SS
-# (placement estimate with M6's RC on the clock nets).
-proc input_loads {net} {
-  return [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-}
-proc bypass_buffer {inst net} {
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [input_loads $output] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
+# Let each tap take the place of the builder's root buffer below it
+# The builder puts a root buffer of its own at the centre of each tap's sinks, one BUFx12 stage (23 ps at SS)
+# behind the tap. The tap moves to that place and drives the two branch buffers itself. Removing the branch
+# buffers as well, so that the tap drove its 17 to 21 leaf buffers, took 10 ps off the mean register arrival
+# (placement estimate, M6's RC), but global routing then worked through 50 extra iterations on the clock nets
+# and gave up the non-default rule of clk_tap_2_2 and clk_tap_3_2, so they are kept.
 set removed 0
 foreach column_taps [dict values $taps] {
   foreach member $column_taps {
     set tap [lindex $member 0]
     set net [[$tap findITerm Y] getNet]
-    set loads [input_loads $net]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
     set root [[lindex $loads 0] getInst]
     if {[llength $loads] != 1 || ![string match clkbuf_0_* [$root getName]]} {
       error "cts: [$tap getName] does not drive one root buffer of the tree builder"
     }
-    $tap setLocation {*}[$root getLocation]
-    bypass_buffer $root $net
-    incr removed
-    foreach iterm [input_loads $net] {
-      set branch [$iterm getInst]
-      if {[string match clkbuf_1_* [$branch getName]]} {
-        bypass_buffer $branch $net
-        incr removed
+    set output [[$root findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
       }
     }
+    $tap setLocation {*}[$root getLocation]
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $output
+    incr removed
   }
 }
-puts "esf: $removed root and branch buffers of the tree builder removed behind the taps"
+puts "esf: $removed root buffers of the tree builder removed behind the taps"
 
 # Size the leaf buffers up
 # A BUFx12 leaf drives up to 16 gate copies at 48 ps of slew at SS, and the gate copies behind it take that
