@@ -4,8 +4,8 @@
 # The sinks of clk_root (gate copies and register buffers) are cut into columns of equal count by x, and each
 # column into rows of equal count by y. A region's tap stands at the centre of its sinks and drives them; the
 # tree builder later builds the tree below each tap alone.
-set tap_grid [expr {[info exists ::env(ESF_TAP_GRID)] ? $::env(ESF_TAP_GRID) : "4 3"}]
-lassign $tap_grid tap_columns tap_rows
+set tap_columns 4
+set tap_rows 3
 set tap_cell BUFx16f_ASAP7_75t_SL
 set clock_root [$block findNet clk_root]
 set root_inst [$block findInst clkroot_clk]
@@ -52,11 +52,12 @@ foreach column_sinks [equal_parts $tap_sinks 1 $tap_columns] {
 }
 
 # Lay out a spine and ribs to the taps
-# The spine runs east from the root buffer at the height of the lowest taps, and a rib runs north along each
-# column of taps, so that every tap is reached by a path no longer than its Manhattan distance from the pin.
-# Repeaters stand every repeater_spacing um along both; legalisation moves those over a macro to its edge.
+# The spine runs east from the root buffer at the mean height of the lowest taps, and a rib runs north along
+# each column of taps, so that every tap is reached by a path no longer than its Manhattan distance from the
+# pin. BUFx24 repeaters stand every 100 um along both, and legalisation moves those over a macro to its edge.
+# At 140 um the latest register came 2.6 ps earlier on global routes but 16 ps later at placement estimate.
 set repeater_cell BUFx24_ASAP7_75t_SL
-set repeater_spacing [expr {round([expr {[info exists ::env(ESF_TAP_SPACING)] ? $::env(ESF_TAP_SPACING) : 140}] * $dbu)}]
+set repeater_spacing [expr {round(100 * $dbu)}]
 lassign [$root_inst getLocation] root_x root_y
 set spine_y [expr {round([tcl::mathop::+ {*}[lmap column [dict keys $taps] {lindex [dict get $taps $column] 0 2}]] \
   / double([dict size $taps]))}]

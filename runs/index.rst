@@ -91,6 +91,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - not run
      - 117,158 cells after global route; 2,850 hold buffers after the tree
+   * - ``tree-4``
+     - RTL ``570a062``; tree ``e3734bf`` (taps by region on a repeated spine); from the ``place-5`` database
+     - INDEXSTAGE
+     - INDEXWNS
+     - INDEXTNS
+     - INDEXHOLD
+     - INDEXOVF
+     - not run
+     - INDEXCELLS
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``.
@@ -107,3 +116,5 @@ Records:
   own name), the synthesis fix, and three registers that the RTL loads only with a constant 1.
 - ``tree-3.rst``: one tree over gates and register buffers, chains stitched by leaf, ``scan_en`` tree, ``pclk``
   delayed to ``clk``, hold margin 5 ps; through global route, with report excerpts in ``tree-3/``.
+- ``tree-4.rst``: clock taps over a 4 x 3 grid of regions, fed by a repeated spine and ribs from the pin, the
+  tree builder below the taps only; latest sink 360.5 ps at SS on global routes, with excerpts in ``tree-4/``.
