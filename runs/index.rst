@@ -93,13 +93,13 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - 117,158 cells after global route; 2,850 hold buffers after the tree
    * - ``tree-4``
      - RTL ``570a062``; tree ``e3734bf`` (taps by region on a repeated spine); from the ``place-5`` database
-     - INDEXSTAGE
-     - INDEXWNS
-     - INDEXTNS
-     - INDEXHOLD
-     - INDEXOVF
+     - repair after the tree; the tree alone through global route
+     - -17.2 ps after the tree's repair
+     - -50.5 ps after the tree's repair
+     - +6.9 ps after the tree's repair
+     - none (tree alone)
      - not run
-     - INDEXCELLS
+     - 4,228 hold buffers after the tree
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``.

@@ -2,9 +2,10 @@
 Run tree-4: clock taps by region with a repeated spine
 =======================================================
 
-The third clock tree of the current RTL, through global routing only.
+The third clock tree of the current RTL, through the repair after the tree.
 It starts from the placed database of run ``place-5``, like runs ``route-2`` and ``tree-3``, and runs
-``4_1_cts``, ``4_cts`` and ``5_1_grt`` with the scripts of commit ``e3734bf`` (tree) on 4 threads.
+``4_1_cts`` and ``4_cts`` with the scripts of commit ``e3734bf`` (tree) on 4 threads, and a global route of
+the ``4_1_cts`` database without repair.
 Detailed routing, extraction and sign-off were not run, so every figure below is at placement estimate or at
 global route, as its column says.
 
@@ -160,15 +161,24 @@ Those of ``tree-4`` on global routes come from the tree routed globally before r
    * - Setup WNS after the tree's repair, SS (margin)
      - -47.5 ps
      - +7.8 ps (10 ps)
-     - SETUPCTS (20 ps)
+     - -17.2 ps, TNS -50.5 ps (20 ps)
    * - Hold buffers after the tree (margin)
      - 19,803 (20 ps)
      - 2,726 (5 ps)
-     - HOLDBUF (8 ps)
+     - 4,228 (8 ps)
    * - Setup WNS at global route after repair, SS
      - +2.0 ps
      - -10.0 ps
-     - SETUPGRT
+     - not reached
+
+The repair after the tree ran with the margins of commit ``ad03609`` (setup 20 ps, hold 8 ps, nets of 16 loads
+at most, which took 2,431 buffers in ``repair_design``), where ``tree-3`` had 10 and 5 ps and no fanout limit, so
+the two rows of repair figures do not compare one to one.
+Still, this tree leaves setup and hold worse than ``tree-3`` did: setup -17.2 ps against +7.8 ps, and 4,228 hold
+buffers against 2,726.
+Part of that follows from the estimate below: repair reads this tree's skew as 106.0 ps, not the 70.6 ps of its
+global routes, so it may buffer hold paths that the routes would not need; this was not measured.
+At ``4_cts`` hold stands at +6.9 ps at FF and +11.5 ps at SS.
 
 The placement estimate gives every clock wire the flow's fitted average (0.0259 kOhm/um, twice M6's
 resistance), which suits the leaf nets on M2 and M3 but not the 395 um of spine and rib on M6 and M7.
@@ -220,11 +230,11 @@ From GNU time around each step, 4 threads, with the main flow's jobs beside it:
      - 9 min 16 s
      - 2.3 GB
    * - ``4_cts``
-     - CTSTIME
-     - CTSMEM
+     - 10 min 16 s
+     - 2.2 GB
    * - ``5_1_grt``
-     - GRTTIME
-     - GRTMEM
+     - not finished when this record was written
+     - not recorded
    * - Global route of ``4_1_cts`` without repair (trial)
      - about 8 min
      - not recorded
@@ -243,6 +253,8 @@ Not run or not met
   layers other than M6 and M7 alone (the flow's clock layers, ``flow/layers.tcl``).
 - A wider spine is not open: M6 and M7 allow 0.16 um in their width table, but the DRC deck requires each via
   to be as wide as the M6 or M7 wire that it lands on (V5.M6.AUX.2 and V6.M7.AUX.2), which the kit's vias are not.
+- ``5_1_grt`` (global route and its repair after ``4_cts``) did not finish in the time of this pass, so setup at
+  global route and the clock on the routes of the repaired database are not known.
 - Detailed routing, extraction, the ECO, ``make check-clock`` on an extracted layout and sign-off were not run.
   The placement estimate of this tree is 32 ps pessimistic against its global routes, so its extracted figure is
   not known.
