@@ -17,13 +17,14 @@ The root buffer at the pin drove 243 um of unrepeated M6 and M7 to that centre, 
 about 30 ps each came back out, so that the registers beside the pin were among the latest (391.3 ps at SS on
 global routes).
 Reading that tree, the path to any register passed eight cells: root, first buffer, four branch levels, a leaf
-buffer and a gate copy, and the detour through the centre cost the southwest registers about 100 um of wire.
+buffer and a gate copy, and the southwest registers beside the pin were reached through the centre of the die
+and back.
 
 Fix
 ===
 
-``flow/clock_taps.tcl`` cuts the sinks of ``clk`` (2,753 gate copies and 212 register buffers) into four columns of
-equal count by x and each column into three rows of equal count by y.
+``flow/clock_taps.tcl`` cuts the 2,955 sinks of ``clk`` (2,749 clock gates and gate copies, 206 register buffers)
+into four columns of equal count by x and each column into three rows of equal count by y.
 Each of the 12 regions gets a BUFx16f SLVT tap at the centre of its sinks.
 A spine runs from the BUFx24 root buffer at the pin up to the height of the lowest taps (55 um) and then east,
 and a rib runs north along each column of taps, so that every tap is reached along a shortest Manhattan path.
@@ -153,7 +154,7 @@ Those of ``tree-4`` on global routes come from the tree routed globally before r
    * - Skew over ``clk`` and ``pclk``, shift mode, SS, global routes
      - 274.1 ps
      - 79.9 ps
-     - passes (not in the excerpt)
+     - 70.6 ps
    * - Cells from the pin to the latest register
      - not read
      - eight
@@ -189,8 +190,8 @@ The tree is judged on global routes.
 Trials on the way
 =================
 
-Each trial built the whole ``4_1_cts`` stage from the ``place-5`` database; the figures are ``clk``'s latest
-register or sink at SS.
+Each trial built the tree from the ``place-5`` database, except the leaf sizes, which were tried on one built
+tree in an OpenROAD session; the figures are ``clk``'s latest register or sink at SS.
 
 - The first tree put no stages ahead of the taps and kept the builder's root buffer behind each tap.
   Its path to the latest register at placement estimate read: spine 190 um unrepeated from the pin (71 ps of
