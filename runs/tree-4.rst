@@ -261,5 +261,8 @@ Not run or not met
   not known.
 - The databases were built from a copy of the scripts whose commands equal those of commit ``e3734bf`` (only
   comments differ, and the grid and spacing came from two trial variables that are now fixed values), with the
-  make file's environment, but not with ``make``; ``flow/backend.mk`` does not list ``flow/clock_taps.tcl`` among
+  make file's environment.
+  ``make cts-tree`` with the committed scripts then gave the same ``4_1_cts`` figures (392.8 ps and 106.0 ps at
+  placement estimate, the same slack summary) in 6 min 3 s; ``4_cts`` and ``5_1_grt`` were not repeated with
+  ``make``, and ``flow/backend.mk`` does not list ``flow/clock_taps.tcl`` among
   the inputs of ``4_1_cts.odb``.
