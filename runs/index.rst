@@ -100,6 +100,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - not run
      - 111,667 cells at synthesis, 112,492 after repair
+   * - ``tree-4``
+     - RTL ``570a062``; tree ``e3734bf`` (taps by region on a repeated spine); from the ``place-5`` database
+     - repair after the tree; the tree alone through global route
+     - -17.2 ps after the tree's repair
+     - -50.5 ps after the tree's repair
+     - +6.9 ps after the tree's repair
+     - none (tree alone)
+     - not run
+     - 4,228 hold buffers after the tree
    * - ``route-3``
      - RTL freeze ``87fe322``, flow of commit ``91c6bb2``
      - placement and repair (this row follows the run)
@@ -128,3 +137,5 @@ Records:
   delayed to ``clk``, hold margin 5 ps; through global route, with report excerpts in ``tree-3/``.
 - ``rtl-freeze.rst``: copies of the selects that fan out along the slice stack, and no input port into a
   clock-gate enable, synthesised and placed.
+- ``tree-4.rst``: clock taps over a 4 x 3 grid of regions, fed by a repeated spine and ribs from the pin, the
+  tree builder below the taps only; latest sink 360.5 ps at SS on global routes, with excerpts in ``tree-4/``.
