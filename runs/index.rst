@@ -93,11 +93,11 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - 117,158 cells after global route; 2,850 hold buffers after the tree
    * - ``tree-4``
      - RTL ``570a062``; tree ``e3734bf`` (taps by region on a repeated spine); from the ``place-5`` database
-     - repair after the tree; the tree alone through global route
-     - -17.2 ps after the tree's repair
-     - -50.5 ps after the tree's repair
-     - +6.9 ps after the tree's repair
-     - none (tree alone)
+     - global route
+     - +4.6 ps at global route
+     - 0.0 ps at global route
+     - -8.1 ps at global route
+     - none
      - not run
      - 4,228 hold buffers after the tree
 

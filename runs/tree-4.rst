@@ -2,10 +2,10 @@
 Run tree-4: clock taps by region with a repeated spine
 =======================================================
 
-The third clock tree of the current RTL, through the repair after the tree.
+The third clock tree of the current RTL, through global routing only.
 It starts from the placed database of run ``place-5``, like runs ``route-2`` and ``tree-3``, and runs
-``4_1_cts`` and ``4_cts`` with the scripts of commit ``e3734bf`` (tree) on 4 threads, and a global route of
-the ``4_1_cts`` database without repair.
+``4_1_cts``, ``4_cts`` and ``5_1_grt`` with the scripts of commit ``e3734bf`` (tree) on 4 threads, and, as a
+trial, a global route of the ``4_1_cts`` database without repair.
 Detailed routing, extraction and sign-off were not run, so every figure below is at placement estimate or at
 global route, as its column says.
 
@@ -139,6 +139,10 @@ Those of ``tree-4`` on global routes come from the tree routed globally before r
      - 377.3 ps
      - 391.3 ps
      - 360.5 ps
+   * - ``clk`` latest sink and skew, SS, global routes of ``5_1_grt`` after repair
+     - not measured
+     - 391.3 ps, 79.9 ps
+     - 359.7 ps, 70.0 ps
    * - ``clk`` skew, SS, placement estimate (limit 80 ps)
      - 70.3 ps
      - 72.8 ps
@@ -167,10 +171,18 @@ Those of ``tree-4`` on global routes come from the tree routed globally before r
      - 19,803 (20 ps)
      - 2,726 (5 ps)
      - 4,228 (8 ps)
-   * - Setup WNS at global route after repair, SS
-     - +2.0 ps
-     - -10.0 ps
-     - not reached
+   * - Setup WNS at global route before and after repair, SS
+     - not recorded, +2.0 ps
+     - not recorded, -10.0 ps
+     - -67.7 ps, +4.6 ps (TNS 0.0 ps)
+   * - Hold WNS and TNS at global route, FF (not repaired there)
+     - -38.3 ps, -2,537 ps
+     - -9.1 ps, -42.7 ps
+     - -8.1 ps, -177.8 ps
+   * - Global-route overflow, use
+     - none, 22.43%
+     - none, 22.96%
+     - none, 23.38%
 
 The repair after the tree ran with the margins of commit ``ad03609`` (setup 20 ps, hold 8 ps, nets of 16 loads
 at most, which took 2,431 buffers in ``repair_design``), where ``tree-3`` had 10 and 5 ps and no fanout limit, so
@@ -180,6 +192,8 @@ buffers against 2,726.
 Part of that follows from the estimate below: repair reads this tree's skew as 106.0 ps, not the 70.6 ps of its
 global routes, so it may buffer hold paths that the routes would not need; this was not measured.
 At ``4_cts`` hold stands at +6.9 ps at FF and +11.5 ps at SS.
+On global routes, setup needed less repair than in ``tree-3`` (-67.7 ps before repair, +4.6 ps after, against
+-10.0 ps after), and hold at FF stood at -8.1 ps against -9.1 ps, with a larger TNS (-177.8 against -42.7 ps).
 
 The placement estimate gives every clock wire the flow's fitted average (0.0259 kOhm/um, twice M6's
 resistance), which suits the leaf nets on M2 and M3 but not the 395 um of spine and rib on M6 and M7.
@@ -234,8 +248,8 @@ From GNU time around each step, 4 threads, with the main flow's jobs beside it:
      - 10 min 16 s
      - 2.2 GB
    * - ``5_1_grt``
-     - not finished when this record was written
-     - not recorded
+     - 12 min 29 s
+     - 3.6 GB
    * - Global route of ``4_1_cts`` without repair (trial)
      - about 8 min
      - not recorded
@@ -243,8 +257,10 @@ From GNU time around each step, 4 threads, with the main flow's jobs beside it:
 Not run or not met
 ==================
 
-- Clock insertion is not met: 360.5 ps at SS on global routes before repair, against the limit of 350 ps and the
-  aim of 330 ps; it is 30.8 ps earlier than ``tree-3``, and 16.8 ps earlier than ``route-2`` on the same footing.
+- Clock insertion is not met: 359.7 ps at SS on the global routes of ``5_1_grt`` (360.5 ps on those of the tree
+  before repair), against the limit of 350 ps and the aim of 330 ps; skew passes with 70.0 ps.
+  That is 31.6 ps earlier than ``tree-3`` (391.3 ps on its ``5_1_grt``) and 17.6 ps earlier than ``route-2``
+  (377.3 ps on its global routes).
   The cause, as the tree shows it: the far registers of the slice stack lie about 400 um of Manhattan distance
   from the pin, and from the root buffer's output to the tap's output the path takes 202 ps (three BUFx24
   stages, the BUFx16f tap and 75 ps of M6 and M7 wire), ahead of three more stages of about 34 ps each.
@@ -254,8 +270,7 @@ Not run or not met
   layers other than M6 and M7 alone (the flow's clock layers, ``flow/layers.tcl``).
 - A wider spine is not open: M6 and M7 allow 0.16 um in their width table, but the DRC deck requires each via
   to be as wide as the M6 or M7 wire that it lands on (V5.M6.AUX.2 and V6.M7.AUX.2), which the kit's vias are not.
-- ``5_1_grt`` (global route and its repair after ``4_cts``) did not finish in the time of this pass, so setup at
-  global route and the clock on the routes of the repaired database are not known.
+- Hold at FF on global routes is -8.1 ps (TNS -177.8 ps); it is left to the ECO, as in ``tree-3``.
 - Detailed routing, extraction, the ECO, ``make check-clock`` on an extracted layout and sign-off were not run.
   The placement estimate of this tree is 32 ps pessimistic against its global routes, so its extracted figure is
   not known.
