@@ -44,7 +44,8 @@ $(BACKEND)/3_place.odb: $(PLACED)
 	cp $< $@
 	cp $(PLACED_CHAINS) $(BACKEND)/scan_chains.txt
 
-$(BACKEND)/4_1_cts.odb: $(BACKEND)/3_place.odb $(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_ROOT)/flow/layers.tcl $(BACKEND_ROOT)/flow/esf.sdc
+$(BACKEND)/4_1_cts.odb: $(BACKEND)/3_place.odb $(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_ROOT)/flow/clock_taps.tcl \
+  $(BACKEND_ROOT)/flow/layers.tcl $(BACKEND_ROOT)/flow/esf.sdc
 	$(call backend_step,cts,ESF_CORNERS="ss ff",flow/cts.tcl)
 
 $(BACKEND)/4_cts.odb: $(BACKEND)/4_1_cts.odb $(BACKEND_ROOT)/flow/cts_repair.tcl

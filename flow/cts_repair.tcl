@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 esf_open 4_1_cts
 esf_set_layers
 set_propagated_clock [all_clocks]
+
+# Estimate the tree's wires with M6's RC
+# The tap tree's skew read 106 ps with the fitted average of the clock wires and 70 ps on its global routes
+# (run tree-4), because the spine, ribs and branches run on M6 and M7; hold repair would chase the difference.
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # Summarise slack at each corner
