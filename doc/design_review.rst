@@ -210,8 +210,8 @@ Its reports gave the cases below, each fixed at its cause or still open.
    * - FP-9
      - Clock insertion was 356.6 ps at SS on the extracted layout against 350 ps
      - open
-     - Two port-wire buffers and the balancing between two trees are gone, but the tree of run ``tree-3`` reaches its latest sink at 391 ps at global route, because the path runs through the centre of the sinks. A third structure is being tried
-     - Runs ``tree-3`` and ``tree-4``, ``make check-clock``
+     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 359.7 ps on global routes, with 70 ps of skew. Route-2's extraction read 21 ps below its global-route figure, so the extracted figure of the frozen RTL decides
+     - Runs ``tree-3``, ``tree-4`` and ``route-3``, ``make check-clock``
    * - FP-10
      - The ``rtl`` check found 147 registers differing and 568 unmatched while ``equiv`` passed
      - fixed in synthesis
