@@ -645,8 +645,6 @@ dict for {tap pins} $tap_pins {
   puts [format "esf: tap %s: %d registers, mean %.1f ps, %d pad stages" [$tap getName] [llength $pins] \
     [dict get $means $tap] [dict get $pad_stages $tap]]
 }
-esf_set_rc
-estimate_parasitics -placement
 
 # Delay pclk to clk's insertion
 # In shift mode the tester drives both clocks from one source, and paths run between the two trees (the APB
