@@ -110,14 +110,14 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - not run
      - 4,228 hold buffers after the tree
    * - ``route-3``
-     - RTL freeze ``87fe322``, flow of commit ``91c6bb2``
-     - placement and repair (this row follows the run)
-     - -0.8 ps
-     - -2.2 ps
-     - -12.0 ps
+     - RTL freeze ``87fe322``; placement of commit ``91c6bb2``, tap tree and routing of commit ``e337a46``
+     - global route
+     - +14.5 ps at global route (-0.8 ps after placement)
+     - 0.0 ps at global route
+     - -20.3 ps at global route
      - none
      - not run
-     - 110,327 cells at synthesis
+     - 110,327 cells at synthesis, 119,307 after global route; 2,925 hold buffers after the tree
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -139,3 +139,5 @@ Records:
   clock-gate enable, synthesised and placed.
 - ``tree-4.rst``: clock taps over a 4 x 3 grid of regions, fed by a repeated spine and ribs from the pin, the
   tree builder below the taps only; latest sink 360.5 ps at SS on global routes, with excerpts in ``tree-4/``.
+- ``route-3.rst``: the frozen RTL through placement, the tap tree and global routing, with the two faults of
+  the clock estimates that it showed; excerpts and the placement picture in ``route-3/``.

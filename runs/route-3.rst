@@ -1,0 +1,189 @@
+=====================================================
+Run route-3: the frozen RTL through global routing
+=====================================================
+
+The first back-end pass of the frozen RTL (commit ``87fe322``).
+Synthesis, floorplan and placement ran with ``make place`` on 8 threads, the tree, its repair and global
+routing with ``make`` (``flow/backend.mk``) on 8 threads, in one build folder.
+Detailed routing, the ECO, the final layout and the whole ``signoff`` run were not run in this pass, so every
+timing figure below is at placement estimate or on global routes, as its column says.
+
+Placement
+=========
+
+The floorplan takes the frozen outline (core 289.818 x 192.780 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``place-4`` (RTL ``570a062``)
+     - Run ``route-3`` (RTL freeze)
+   * - Cells at synthesis
+     - 108,513
+     - 110,327
+   * - Flops, clock gates inferred
+     - 18,891, 187
+     - 18,949, 179
+   * - Starting utilization (``make check-floorplan``)
+     - 46.00%
+     - 46.37%
+   * - Scripted slice registers, largest displacement after repair
+     - 2,432, 0.000 um
+     - 2,488, 0.000 um
+   * - Setup WNS, TNS at SS after repair (ideal clocks)
+     - -0.7 ps, -1.1 ps
+     - -0.8 ps, -2.2 ps
+   * - Hold WNS at FF (ideal clocks)
+     - -10.5 ps
+     - -12.0 ps
+   * - Global-route overflow at placement
+     - none (20.94%)
+     - none (23.71%)
+
+The worst setup path after placement is no longer a select into the slice stack: the report
+(``make slice-fanout``) lists no register with loads in more than one group of 32 slices.
+Global placement took 17 minutes and repair 5 minutes, beside a CI run in a clean clone.
+
+First tree: one tree from the centre of the sinks
+=================================================
+
+The first tree used the structure of run ``tree-3`` (one builder tree over gate copies and register buffers,
+its trunk unrepeated from the pin to the centre of the sinks).
+Two faults of the estimates showed here and were fixed before the second tree:
+
+- With the fitted average of the clock wires (``esf_set_rc``), the tree read a mean register arrival of
+  428 ps at SS and a latest sink of 460 ps, against 359 ps for the same structure on global routes in run
+  ``tree-3``. The trunk and the branches run on M6 and M7 at half the average's resistance. The tree step
+  and its placement-estimate check now estimate clock wires on M6 (commit ``d880d9e``), which gave 352.2 ps
+  of mean arrival and 382.7 ps for the latest sink.
+- The ``pclk`` delay stages had been balanced to the inflated figure (14 stages); with M6 they were 11.
+
+The tree's repair ended at -29.8 ps of setup at SS with 3,511 hold buffers. The worst path ran from
+``u_ctrcache.u_mshr.install_word[1]`` to the data pins of ``u_ctrcache.u_ctr_data0.u_mem`` through four BUFx2
+of the 16-load fanout cap and three hold buffers that guard the SRAM's 50 ps of hold.
+Global routing had no overflow (25.71% of the resources) and repair ended at +1.9 ps of setup at SS and
+-3.7 ps of hold at FF.
+The clock check on these global routes gave 416.0 ps for the latest sink and 106.4 ps of skew at SS, worse than
+the tree alone in run ``tree-3``, so this tree was not taken further.
+
+Second tree: taps by region
+===========================
+
+The second tree is the structure of run ``tree-4`` (``flow/clock_taps.tcl``): 12 taps at the centres of a
+4 x 3 grid of regions of equal sink count, fed from the root buffer at the pin by a spine at 53.4 um and a rib
+up each column, with BUFx24 repeaters and rib drivers, and the tree builder below each tap only.
+Delay stages ahead of the west taps balance the taps' mean arrivals.
+The ``pclk`` balancing first used the fitted clock-wire average, which put ``pclk``'s registers at 359.0 ps
+against ``clk``'s mean of 313.7 ps; commit ``e337a46`` keeps M6's RC there too, and 9 delay stages then brought
+``pclk`` to 311.8 ps.
+
+.. list-table:: Clock check at SS (``flow/checks/clock_tree.tcl``)
+   :header-rows: 1
+
+   * - Database, parasitics
+     - Latest ``clk`` sink
+     - ``clk`` skew
+     - Latest ``pclk`` sink
+     - Skew of both clocks, shift mode
+   * - ``4_1_cts``, placement estimate (M6)
+     - 342.7 ps
+     - 70.7 ps
+     - 313.8 ps
+     - 70.7 ps
+   * - ``5_1_grt``, global routes
+     - 362.8 ps at ``u_refill.hold_data_q[2]``
+     - 81.7 ps
+     - 320.2 ps
+     - 81.7 ps
+
+On global routes the earliest sink is the clock pin of ``u_refill.u_refill_hold1.u_mem`` (281.1 ps), whose
+buffer hangs beside a leaf, and the latest is a register north of the stack, so the skew misses 80 ps by
+1.7 ps. Run ``route-2`` read 21 ps lower once extracted than on its global routes, so the extracted figure
+decides both items.
+
+.. list-table:: Stages, slack in ps
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup WNS SS
+     - Setup TNS SS
+     - Hold WNS SS
+     - Hold WNS FF
+     - Hold TNS FF
+   * - ``4_1_cts``: tree only
+     - placement estimate
+     - -809.7
+     - -418,317
+     - -77.7
+     - -78.1
+     - -27,465
+   * - ``4_cts``: after repair
+     - placement estimate
+     - -31.5
+     - -590.7
+     - +24.0
+     - +7.4
+     - 0.0
+   * - ``5_1_grt``: before repair
+     - global routes
+     - -100.4
+     - -7,029.5
+     - +17.7
+     - -20.3
+     - -372.5
+   * - ``5_1_grt``: after repair
+     - global routes
+     - +14.5
+     - 0.0
+     - +17.7
+     - -20.3
+     - -373.0
+
+The repair after the tree inserted 1,306 buffers for slew and fanout and 2,925 hold buffers, and ended at
+-31.5 ps of setup, on the paths from ``aes_req_ready`` to the D-pin muxes of the AES request slice (the
+enables that finding FP-3 keeps off the clock gates). Repair at global route closed setup to +14.5 ps with its
+15 ps margin, without overflow (25.66% of the resources). Hold at FF is left to the ECO: its worst path,
+-20.3 ps, runs from ``u_refill.u_hold_queue.entry[1][18]`` to ``u_refill.hold_data_q[18]``.
+After global route the placement check passes: 16 chains, 6 lockup latches, 8,655 of 119,307 cells SLVT (7.3%),
+2,488 scripted registers at 0.000 um.
+
+Excerpts in ``route-3/``: ``clock_check_tree.txt``, ``clock_check_grt.txt``, ``congestion_grt.txt``,
+``worst_setup_grt_ss.txt``, ``worst_hold_grt.txt``, and the placement picture ``3_place.png``.
+
+Stage times and memory
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Peak memory
+   * - Tree (``4_1_cts``), first tree
+     - 5 min 44 s
+     - 2.3 GB
+   * - Repair after the tree (``4_cts``), first tree
+     - 9 min 24 s
+     - 2.1 GB
+   * - Global route and repair (``5_1_grt``), first tree
+     - 19 min 35 s
+     - 3.6 GB
+   * - Tree (``4_1_cts``), tap tree
+     - 7 min 8 s
+     - 2.3 GB
+   * - Repair after the tree (``4_cts``), tap tree
+     - 7 min 49 s
+     - 2.1 GB
+   * - Global route and repair (``5_1_grt``), tap tree
+     - 18 min 10 s
+     - 3.5 GB
+
+What was not run
+================
+
+Detailed routing, the ECO, the final layout, the views and the whole ``signoff`` run of the frozen RTL, and
+the own checks that need a final layout (clock insertion extracted, scan flush, four-state test of the
+netlist, placement report, read-back). They are the next work; ``signoff/pending`` carries the figures of
+run ``route-2`` until then.

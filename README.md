@@ -39,12 +39,12 @@ routed layout still come from run `route-2` (RTL `570a062`, before the freeze).
 | Aspect ratio | about 1.5:1 | 1.503 | `route-3` |
 | Pin edges, clock pin at the southwest corner | per interface | pass | `route-3`, `make check-floorplan` |
 | Scan | 16 chains, every flop | 16 chains, 18,949 flops, 6 lockup latches | `route-3`, `make check-place` |
-| SLVT share of cells | 35% or less | ROUTE3_SLVT | `route-3`, global route |
-| Slice register displacement after the last repair | 2 um or less | 0.000 um (2,488 registers) | `route-3`, placement |
+| SLVT share of cells | 35% or less | 7.3% (8,655 of 119,307 cells) | `route-3`, global route |
+| Slice register displacement after the last repair | 2 um or less | 0.000 um (2,488 registers) | `route-3`, global route |
 | Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.8 ps | `route-3` |
-| Setup slack at SS after global routing | -47 ps or better | ROUTE3_GRT_SETUP | `route-3` |
-| Global-route overflow | none | ROUTE3_GRT_OVERFLOW | `route-3` |
-| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | ROUTE3_CLOCK on global routes; route-2 extracted: 356.6 ps (not met) and 71.4 ps | `route-3`; `route-2`, `make check-clock` |
+| Setup slack at SS after global routing | -47 ps or better | +14.5 ps after repair (hold -20.3 ps at FF, left to the ECO) | `route-3` |
+| Global-route overflow | none | none (25.66% of resources) | `route-3` |
+| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | SS 362.8 ps (not met) and 81.7 ps (not met) on global routes; route-2 extracted: 356.6 ps (not met) and 71.4 ps | `route-3`; `route-2`, `make check-clock` |
 | Setup slack, routed (signoff, extracted) | 0 ps or more | -100 ps at SS, func: not met | `route-2`, whole `signoff` run |
 | Hold slack, routed (signoff, extracted) | 0 ps or more | -46.7 ps func (FF), -217 ps shift (SS): not met | `route-2`, whole `signoff` run |
 | Slew, capacitance, port buffers | Liberty's limits | 299 pins over 320 ps at SS; 6 `scan_in` ports without a buffer: not met | `route-2`, whole `signoff` run |
@@ -119,8 +119,10 @@ Open (`signoff/pending` gives each item with its figure and reason):
 
 - Detailed routing, the ECO, the final layout, the hand-off views and the whole `signoff` run of the frozen
   RTL (run `route-3`). Until then the routed figures are those of run `route-2`, of the RTL before the freeze.
-- Clock insertion at SS: three tree structures have been tried. The best reaches its latest sink at 359.7 ps
-  on global routes (run `tree-4`) against the limit of 350 ps; run `route-2` read 21 ps lower once extracted.
+- Clock insertion and skew at SS: three tree structures have been tried. The tap tree reaches its latest sink
+  at 362.8 ps with 81.7 ps of skew on the global routes of the frozen RTL (run `route-3`; 342.7 ps and 70.7 ps at
+  placement estimate), against 350 ps and 80 ps; run `route-2` read 21 ps lower once extracted, so the
+  extracted layout decides.
 - Hand-off models: `esf_ss.lib` and `esf_ff.lib` are optimistic against the flat block by up to 54.1 ps at SS
   (`make check-handoff`, tolerance 10 ps), because `write_timing_model` left out the derates and wrote one
   clock-to-output table an edge; `doc/integration.rst` tells integration how to time the block meanwhile.
