@@ -210,7 +210,7 @@ Its reports gave the cases below, each fixed at its cause or still open.
    * - FP-9
      - Clock insertion was 356.6 ps at SS on the extracted layout against 350 ps
      - open
-     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 359.7 ps on global routes, with 70 ps of skew. Route-2's extraction read 21 ps below its global-route figure, so the extracted figure of the frozen RTL decides
+     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 359.7 ps on global routes, with 70 ps of skew, and at 362.8 ps with 81.7 ps on the frozen RTL (run ``route-3``). Route-2's extraction read 21 ps below its global-route figure, so the extracted figure of the frozen RTL decides
      - Runs ``tree-3``, ``tree-4`` and ``route-3``, ``make check-clock``
    * - FP-10
      - The ``rtl`` check found 147 registers differing and 568 unmatched while ``equiv`` passed
@@ -221,7 +221,7 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Detailed routing took 1 h 58 min with a 41.6 GB peak, and the whole pass more than five hours
      - open
      - Each back-end step records its time and peak memory. The peak came in the router's first iteration and follows the work per region. The hold buffers that the new scan order saves take 16,200 cells out of the routed database
-     - Run ``tree-3``; detailed routing of run ``route-3`` not yet run
+     - Runs ``tree-3`` and ``route-3`` (tree 7 min, repair 8 min, global route 18 min, at most 3.5 GB); detailed routing of run ``route-3`` not yet run
    * - FP-12
      - CI took 35 to 56 minutes against an aim of 20
      - fixed in part
