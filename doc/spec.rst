@@ -877,14 +877,15 @@ The tree is built by ``flow/cts.tcl`` in these steps:
 4. The registers clocked straight from a port are cut into groups in the same way, each behind a BUFx6f SLVT buffer.
    Every sink of the tree is then a gate copy or such a buffer, and the tree builder builds one tree without balancing a register tree against a gate tree.
 5. The ``scan_en`` tree is built by region, and each clock pin gets a BUFx24 SLVT root buffer at the pin.
-6. The tree is built over ``clk`` and ``pclk`` with SLVT BUFx12 buffers, 16 sinks within 40 um a leaf buffer, routed on M6 and M7.
-   M6 and M7 have about 0.6 of the resistance of M5 per micron.
-   The wire from the root buffer to the tree's first buffer at the centre of the sinks (about 245 um) has no repeater.
-   The tree's branch points may stand on the macros, and legalisation moves the buffers off them.
+6. The ``clk`` sinks are cut into a 4 x 3 grid of regions of equal sink count, and each region gets a BUFx16f SLVT tap at the centre of its sinks (``flow/clock_taps.tcl``).
+   A spine from the root buffer runs north to the height of the lowest taps and then east, and a rib runs north up each column of taps, with BUFx24 SLVT repeaters about every 100 um, so that every tap is reached along a shortest path and the registers beside the pin are not reached through the centre of the core.
+   The tree builder then builds the tree below each tap only (SLVT BUFx12 branch buffers, 16 sinks within 40 um a leaf buffer, leaf buffers sized to BUFx16f), and ``pclk``'s tree, on M6 and M7.
+   Delay stages ahead of the taps near the pin bring every tap's mean register arrival to that of the latest tap.
+   The tree step estimates the clock wires with M6's RC, because the spine, ribs and branches run on M6 and M7, which have half the resistance of the average over all clock wires.
 7. Each SRAM clock pin gets a buffer of its own, driven from the input of the leaf buffer nearest to it, so that the macro is clocked with the registers around it.
 8. Buffers between the ``pclk`` pin and its root buffer bring the mean clock arrival of the ``pclk`` registers to that of the ``clk`` registers at SS.
 9. The scan chains are stitched again by leaf, and the constraints are read again, so that port delays count from the registers' mean clock arrival.
-   Timing is then repaired with a hold margin of 5 ps.
+   Timing is then repaired with a hold margin of 8 ps and a setup margin of 20 ps, the gaps measured from the placement estimate to the extracted layout.
 
 Insertion delay is at most 350 ps and skew at most 80 ps, so that the block balances with the other blocks of its channel.
 ``flow/checks/clock_tree.tcl`` measures both at SS, TT and FF in both modes.
@@ -919,6 +920,9 @@ Tree trials on the placed database of run ``route-2`` (SS, placement estimate of
 
 The insertion limit is not met at SS with this tree.
 The leaf buffers that drive 16 clock gates take about 47 ps at SS, and the path from the root pin to the centre of the core takes about 107 ps.
+
+The tap tree of run ``route-3`` (the frozen RTL) reaches its latest ``clk`` sink at 342.7 ps with 70.7 ps of skew at SS at placement estimate, and at 362.8 ps with 81.7 ps on global routes.
+Both limits are judged on the extracted layout, which read 21 ps below the global routes in run ``route-2``.
 
 In functional mode ``pclk`` and ``clk`` are asynchronous, but in shift mode the tester drives both from one source, and paths run between the two trees (the held bits of the APB bridge and the lockup latches).
 The ``pclk`` tree is therefore delayed to the insertion of ``clk``, so that these paths keep the margin of a path within one tree.
