@@ -28,8 +28,16 @@ $(VIEWS)/esf.lef: $(BACKEND)/6_final.odb $(HANDOFF_ROOT)/flow/views.tcl
 $(VIEWS)/esf_sram_ports.txt: $(BACKEND)/6_final.odb $(HANDOFF_ROOT)/flow/views.tcl
 	$(call backend_step,views_sram,ESF_CORNERS=ss ESF_VIEW=sram,flow/views.tcl)
 
-$(VIEWS)/esf_%.lib: $(VIEWS)/esf.spef $(HANDOFF_ROOT)/flow/views.tcl $(HANDOFF_ROOT)/flow/esf.sdc
-	$(call backend_step,views_lib_$*,ESF_CORNERS=$* ESF_VIEW=lib,flow/views.tcl)
+# Timing model of a corner: derated wire delays, then the model
+# Each step is a session of flow/models.tcl.
+MODEL_SCRIPTS := $(HANDOFF_ROOT)/flow/models.tcl $(HANDOFF_ROOT)/flow/setup.tcl $(HANDOFF_ROOT)/flow/esf.sdc
+
+.PRECIOUS: $(VIEWS)/model_%/wires_late.sdf
+$(VIEWS)/model_%/wires_late.sdf: $(VIEWS)/esf.spef $(MODEL_SCRIPTS) $(HANDOFF_ROOT)/flow/derate_wires.py
+	$(call backend_step,views_wires_$*,ESF_CORNERS=$* ESF_MODEL=wires,flow/models.tcl)
+
+$(VIEWS)/esf_%.lib: $(VIEWS)/model_%/wires_late.sdf $(HANDOFF_ROOT)/flow/derate_liberty.py
+	$(call backend_step,views_lib_$*,ESF_CORNERS=$* ESF_MODEL=late,flow/models.tcl)
 
 $(VIEWS)/esf_%.sdc: $(VIEWS)/esf.spef $(HANDOFF_ROOT)/flow/views.tcl $(HANDOFF_ROOT)/flow/esf.sdc
 	$(call backend_step,views_sdc_$*,ESF_CORNERS=ss ESF_VIEW=sdc ESF_MODE=$*,flow/views.tcl)
