@@ -14,10 +14,10 @@ HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: views handoff placement-report placement-report-fail check-handoff check-handoff-fail
 
-# Views: SPEF, LEF abstract, SS and FF Liberty, SDC of each mode, SRAM reach of the ports
+# Views: SPEF, LEF abstract, late and early Liberty at SS and FF, SDC of each mode, SRAM reach of the ports
 # The view steps run through backend_step of flow/backend.mk, one corner a session.
-views: $(VIEWS)/esf.spef $(VIEWS)/esf.lef $(VIEWS)/esf_ss.lib $(VIEWS)/esf_ff.lib $(VIEWS)/esf_func.sdc \
-       $(VIEWS)/esf_shift.sdc $(VIEWS)/esf_sram_ports.txt
+views: $(VIEWS)/esf.spef $(VIEWS)/esf.lef $(VIEWS)/esf_ss.lib $(VIEWS)/esf_ff.lib $(VIEWS)/esf_ss_early.lib \
+       $(VIEWS)/esf_ff_early.lib $(VIEWS)/esf_func.sdc $(VIEWS)/esf_shift.sdc $(VIEWS)/esf_sram_ports.txt
 
 $(VIEWS)/esf.spef: $(BACKEND)/6_final.odb $(HANDOFF_ROOT)/flow/views.tcl
 	$(call backend_step,views_spef,ESF_CORNERS=ss ESF_VIEW=spef,flow/views.tcl)
@@ -28,8 +28,8 @@ $(VIEWS)/esf.lef: $(BACKEND)/6_final.odb $(HANDOFF_ROOT)/flow/views.tcl
 $(VIEWS)/esf_sram_ports.txt: $(BACKEND)/6_final.odb $(HANDOFF_ROOT)/flow/views.tcl
 	$(call backend_step,views_sram,ESF_CORNERS=ss ESF_VIEW=sram,flow/views.tcl)
 
-# Timing model of a corner: derated wire delays, then the model
-# Each step is a session of flow/models.tcl.
+# Timing models of a corner: derated wire delays, then the late model, then the early model from both
+# Each step is a session of flow/models.tcl. For esf_ss_early.lib make takes the rule with the shorter stem.
 MODEL_SCRIPTS := $(HANDOFF_ROOT)/flow/models.tcl $(HANDOFF_ROOT)/flow/setup.tcl $(HANDOFF_ROOT)/flow/esf.sdc
 
 .PRECIOUS: $(VIEWS)/model_%/wires_late.sdf
@@ -38,6 +38,9 @@ $(VIEWS)/model_%/wires_late.sdf: $(VIEWS)/esf.spef $(MODEL_SCRIPTS) $(HANDOFF_RO
 
 $(VIEWS)/esf_%.lib: $(VIEWS)/model_%/wires_late.sdf $(HANDOFF_ROOT)/flow/derate_liberty.py
 	$(call backend_step,views_lib_$*,ESF_CORNERS=$* ESF_MODEL=late,flow/models.tcl)
+
+$(VIEWS)/esf_%_early.lib: $(VIEWS)/esf_%.lib $(HANDOFF_ROOT)/flow/early_model.py
+	$(call backend_step,views_lib_early_$*,ESF_CORNERS=$* ESF_MODEL=early,flow/models.tcl)
 
 $(VIEWS)/esf_%.sdc: $(VIEWS)/esf.spef $(HANDOFF_ROOT)/flow/views.tcl $(HANDOFF_ROOT)/flow/esf.sdc
 	$(call backend_step,views_sdc_$*,ESF_CORNERS=ss ESF_VIEW=sdc ESF_MODE=$*,flow/views.tcl)
@@ -74,8 +77,8 @@ placement-report-fail: $(BACKEND)/6_final.odb
 	  echo "placement-report-fail: the report failed the moved register $$moved, as it must"
 
 # Hand-off folder: the views, GDS, netlist and placement report, with a manifest
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,esf.gds esf.lef esf.v esf_ss.lib esf_ff.lib esf.spef esf_func.sdc esf_shift.sdc \
-                 esf_slice_placement.txt)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,esf.gds esf.lef esf.v esf_ss.lib esf_ff.lib esf_ss_early.lib esf_ff_early.lib \
+                 esf.spef esf_func.sdc esf_shift.sdc esf_slice_placement.txt)
 
 handoff: $(HANDOFF_FILES) $(VIEWS)/esf_sram_ports.txt
 	@cd $(HANDOFF_ROOT) && flow/handoff_manifest.sh $(HANDOFF) "$(RUN)" $(BACKEND) $(VIEWS)/esf_sram_ports.txt
@@ -84,7 +87,8 @@ handoff: $(HANDOFF_FILES) $(VIEWS)/esf_sram_ports.txt
 $(HANDOFF)/esf.gds: $(BACKEND)/6_final.gds
 $(HANDOFF)/esf.v: $(BACKEND)/6_final.v
 $(HANDOFF)/esf_slice_placement.txt: $(SLICE_REPORT)
-$(addprefix $(HANDOFF)/,esf.lef esf_ss.lib esf_ff.lib esf.spef esf_func.sdc esf_shift.sdc): $(HANDOFF)/%: $(VIEWS)/%
+$(addprefix $(HANDOFF)/,esf.lef esf_ss.lib esf_ff.lib esf_ss_early.lib esf_ff_early.lib esf.spef esf_func.sdc \
+  esf_shift.sdc): $(HANDOFF)/%: $(VIEWS)/%
 $(HANDOFF_FILES):
 	@mkdir -p $(HANDOFF)
 	cp $< $@

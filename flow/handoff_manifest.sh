@@ -38,8 +38,10 @@ echo "handoff: writing $manifest"
   for entry in "esf.gds:Layout, top cell esf" \
                "esf.lef:Abstract, pins and obstructions" \
                "esf.v:Final netlist, ASAP7 cells and SRAM macros" \
-               "esf_ss.lib:Timing model at SS (0.63 V, 100 C), functional mode" \
-               "esf_ff.lib:Timing model at FF, functional mode" \
+               "esf_ss.lib:Timing model at SS (0.63 V, 100 C), functional mode, late analysis" \
+               "esf_ss_early.lib:Timing model at SS, functional mode, early analysis" \
+               "esf_ff.lib:Timing model at FF, functional mode, late analysis" \
+               "esf_ff_early.lib:Timing model at FF, functional mode, early analysis" \
                "esf.spef:Parasitics extracted from the final layout" \
                "esf_func.sdc:Constraints of the functional mode, as timed on the final layout" \
                "esf_shift.sdc:Constraints of the scan shift mode, as timed on the final layout" \
@@ -61,9 +63,9 @@ echo "handoff: writing $manifest"
   echo "covers timing of the flat block (esf.v, esf.spef and the SDC views) at SS and FF."
   if [ "$reaching" -eq 0 ]; then
     echo "No data port reaches an SRAM without a register between (views/esf_sram_ports.txt), so no arc of"
-    echo "esf_ss.lib or esf_ff.lib rests on the typical view."
+    echo "the four timing models rests on the typical view."
   else
-    echo "The arcs in esf_ss.lib and esf_ff.lib of these $reaching data ports reach an SRAM without a register"
+    echo "The arcs in the four timing models of these $reaching data ports reach an SRAM without a register"
     echo "between, and are estimates:"
     sed -n 's/^\([^#p][^ ]*\) \(.*\)/- \1 (\2)/p' "$sram_ports"
   fi

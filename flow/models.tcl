@@ -1,8 +1,8 @@
 # Timing models of esf
 
 set step $::env(ESF_MODEL)
-if {$step ni {wires late}} {
-  error "models: ESF_MODEL is $step, not wires or late"
+if {$step ni {wires late early}} {
+  error "models: ESF_MODEL is $step, not wires, late or early"
 }
 set esf_read_liberty [expr {$step eq "wires"}]
 source [file dirname [info script]]/setup.tcl
@@ -57,6 +57,9 @@ puts $copy [join $kept \n]
 close $copy
 
 # Write the derated copies of the libraries
+# The late step writes both sets and the early step reads its early set. The early copies take the lower
+# bound of each pin capacitance range, which is the load of an early analysis, since the early step times
+# its clock-to-output in the late analysis.
 set files {}
 foreach file [esf_liberty_files $corner] {
   set name [file tail [regsub {\.gz$} $file {}]]
@@ -67,17 +70,22 @@ if {$step eq "late"} {
   foreach {file name sram} $files {
     puts [exec $python $esf_root/flow/derate_liberty.py --suffix _late \
       [expr {$sram ? $sram_late : $cell_late}] $file $work/late/$name]
-    puts [exec $python $esf_root/flow/derate_liberty.py --suffix _early \
+    puts [exec $python $esf_root/flow/derate_liberty.py --suffix _early --lower-capacitance \
       [expr {$sram ? $sram_early : $cell_early}] $file $work/early/$name]
   }
 }
 
 # Read the libraries
-# The late step loads the late copies for the late analysis and the early copies for the early one.
-if {$step eq "late"} {
-  foreach {file name sram} $files {
+# The late step loads the late copies for the late analysis and the early copies for the early one. The
+# early step loads the early copies alone: the model's clock-to-output comes from the late analysis.
+foreach {file name sram} $files {
+  if {$step eq "late"} {
     read_liberty -corner $corner -max $work/late/$name
+  } elseif {$step eq "early"} {
+    read_liberty -corner $corner $work/early/$name
   }
+}
+if {$step eq "late"} {
   foreach {file name sram} $files {
     read_liberty -corner $corner -min $work/early/$name
   }
@@ -145,5 +153,54 @@ if {$missing || [regexp -line {Warning|Error|WARNING|ERROR} $messages]} {
 
 # Write the late model
 # One corner a session: with several loaded, every model gets the slow clock-to-output.
-write_timing_model -library_name esf_$corner -cell_name esf $views/esf_$corner.lib
-puts "esf: wrote views/esf_$corner.lib"
+if {$step eq "late"} {
+  write_timing_model -library_name esf_$corner -cell_name esf $views/esf_$corner.lib
+  puts "esf: wrote views/esf_$corner.lib"
+  exit 0
+}
+
+# Write the early model
+# write_timing_model takes each clock-to-output from the late analysis, which here follows the latest of the
+# early paths to the output. The early model must follow the earliest, so each arc is moved by the
+# difference between the two analyses at its output, which is zero where a single register drives it.
+write_timing_model -library_name esf_${corner}_early -cell_name esf $work/clock_output.lib
+set sources {}
+foreach clock [all_clocks] {
+  dict set sources [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+}
+sta::worst_slack_cmd max
+set offsets [open $work/clock_output_offsets.txt w]
+puts $offsets "# port clock_pin launch_edge output_edge offset_ps"
+foreach port [all_outputs] {
+  set arrivals {}
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^]) } [$path tag] -> clock mark]} {
+          continue
+        }
+        set key [list [dict get $sources $clock] [expr {$mark eq "^" ? "rise" : "fall"}] $edge]
+        set time [expr {[$path arrival] * 1e12}]
+        if {[dict exists $arrivals $side $key]} {
+          set time [tcl::mathfunc::$side $time [dict get $arrivals $side $key]]
+        }
+        dict set arrivals $side $key $time
+      }
+      $paths finish
+    }
+  }
+  if {[dict exists $arrivals max]} {
+    dict for {key late} [dict get $arrivals max] {
+      if {[dict exists $arrivals min $key]} {
+        puts $offsets [format "%s %s %.4f" [get_full_name $port] $key [expr {$late - [dict get $arrivals min $key]}]]
+      }
+    }
+  }
+}
+close $offsets
+puts [exec $python $esf_root/flow/early_model.py $views/esf_$corner.lib $work/clock_output.lib \
+  $work/clock_output_offsets.txt $views/esf_${corner}_early.lib]
+puts "esf: wrote views/esf_${corner}_early.lib"
