@@ -120,17 +120,19 @@ READBACK = cd $(HANDOFF_ROOT) && ESF_HANDOFF_OR=$(HANDOFF_OR) ESF_HANDOFF_STA=$(
 check-handoff: handoff $(READBACK_FIGURES)
 	@$(READBACK) $(HANDOFF) $(HANDOFF_CHECK)/models $(HANDOFF_CHECK)
 
-# Show that the read-back fails on a broken LEF and on a broken Liberty (tests/cases/handoff_*.tcl)
-# Each case is a copy of the hand-off folder with one view replaced by its broken copy.
+# Show that the read-back fails on a broken LEF, a broken late model and a broken early model
+# (tests/cases/handoff_*.tcl). Each case is a copy of the hand-off folder with one view replaced by its broken copy.
+HANDOFF_CASES := lef_pin_removed:esf.lef liberty_arc_scaled:esf_ss.lib liberty_arc_removed:esf_ss_early.lib
+
 check-handoff-fail: handoff $(READBACK_FIGURES)
-	@status=0; for case in lef_pin_removed liberty_arc_scaled; do \
+	@status=0; for entry in $(HANDOFF_CASES); do \
+	  case=$${entry%%:*}; view=$${entry#*:}; \
 	  folder=$(HANDOFF_CHECK)/case_$$case; rm -rf $$folder; mkdir -p $$folder; \
-	  view=$$( [ $$case = lef_pin_removed ] && echo esf.lef || echo esf_ss.lib ); \
 	  for file in $(HANDOFF)/*; do [ $$(basename $$file) = $$view ] || ln -s $$file $$folder/; done; \
 	  tclsh $(HANDOFF_ROOT)/tests/cases/handoff_$$case.tcl $(HANDOFF)/$$view $$folder/$$view > $$folder/case.log 2>&1 \
 	    || { echo "check-handoff-fail: $$case: the broken view could not be made"; status=1; continue; }; \
 	  broken=$$(sed -n 's/^case: //p' $$folder/case.log); port=$${broken%% *}; \
-	  echo "check-handoff-fail: $$case: $$broken"; \
+	  echo "check-handoff-fail: $$case: $$broken in $$view"; \
 	  $(READBACK) $$folder $$folder/models $(HANDOFF_CHECK) > $$folder/readback.log 2>&1; result=$$?; \
 	  grep "^CHECK .* FAIL" $$folder/readback.log | grep -F "$$port" | cut -c1-160; \
 	  if [ $$result -eq 0 ] || ! grep "^CHECK .* FAIL" $$folder/readback.log | grep -qF "$$port"; then \

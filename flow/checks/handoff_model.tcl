@@ -36,9 +36,18 @@ close $source
 puts "handoff: $tool at $corner, [dict size $bits] port bits in esf_top.v"
 
 # Read the views
+# The late model serves the late analysis and the early model the early one. OpenSTA pairs the two cells
+# arc by arc and warns of any arc that the early model lacks.
 set kit [string toupper $corner]
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit}_nldm_220122.lib.gz
-read_liberty $handoff/esf_$corner.lib
+read_liberty -max $handoff/esf_$corner.lib
+with_output_to_variable messages [list read_liberty -min $handoff/esf_${corner}_early.lib]
+puts -nonewline $messages
+set warnings [lsearch -all -inline -regexp [split $messages \n] {Warning|Error|WARNING|ERROR|can't|invalid}]
+set libraries [lsort [lmap library [get_libs esf_*] {get_name $library}]]
+set paired [expr {![llength $warnings] && $libraries eq [list esf_$corner esf_${corner}_early]}]
+result liberty_${corner}_pair $paired [string trim "libraries [join $libraries {, }] read as late and early;\
+  [llength $warnings] warnings while the early model was paired [lindex $warnings 0]"]
 if {$openroad} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $handoff/esf.lef

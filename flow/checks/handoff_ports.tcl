@@ -20,8 +20,9 @@ proc handoff_group {port} {
 }
 
 # Constrain the ports against the clock pins
-# Port delays of 0 at both bounds against the clk or pclk pin, the drive and load of flow/esf.sdc, and the
-# functional mode. Only the flat block takes the 5% derates, since the models carry them already.
+# Port delays of 0 at both bounds against the clk or pclk pin, the drive and load of flow/esf.sdc, the
+# functional mode and its derates. The models carry the derates already, so the test top derates its
+# drivers only.
 proc handoff_constrain {flat} {
   global handoff_untimed
   create_clock -name clk -period 937.5 [get_ports clk]
@@ -42,15 +43,18 @@ proc handoff_constrain {flat} {
       set_output_delay 0 -clock $clock $port
     }
   }
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
   if {$flat} {
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late 1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -net_delay
     foreach sram {fakeram_256x128 fakeram7_256x34 fakeram7_128x64} {
       set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
       set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
     }
+  } else {
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */esf]
+    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */esf]
   }
 }
 
