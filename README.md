@@ -123,9 +123,11 @@ Open (`signoff/pending` gives each item with its figure and reason):
   at 362.8 ps with 81.7 ps of skew on the global routes of the frozen RTL (run `route-3`; 342.7 ps and 70.7 ps at
   placement estimate), against 350 ps and 80 ps; run `route-2` read 21 ps lower once extracted, so the
   extracted layout decides.
-- Hand-off models: `esf_ss.lib` and `esf_ff.lib` are optimistic against the flat block by up to 54.1 ps at SS
-  (`make check-handoff`, tolerance 10 ps), because `write_timing_model` left out the derates and wrote one
-  clock-to-output table an edge; `doc/integration.rst` tells integration how to time the block meanwhile.
+- Hand-off models: in run `route-2`, `esf_ss.lib` and `esf_ff.lib` were optimistic against the flat block by up to
+  54.1 ps at SS (`make check-handoff`, tolerance 10 ps), because `write_timing_model` left out the derates and wrote
+  one clock-to-output table an edge. The models now carry the derates, with an early model for each corner
+  (`esf_ss_early.lib`, `esf_ff_early.lib`); the next full run checks them. The integration notes tell integration
+  how to read the pair and how to time the block meanwhile.
 - Detailed routing peaked at 41.6 GB with jemalloc in run `route-2`; the frozen RTL's routed database has
   about 16,000 fewer cells, and its router peak is not measured yet.
 - Four-state reset test: on the netlist, a core reset alone from power-up leaves the unreset APB half of the
