@@ -4,8 +4,24 @@ set step $::env(ESF_MODEL)
 if {$step ni {wires late early}} {
   error "models: ESF_MODEL is $step, not wires, late or early"
 }
-set esf_read_liberty [expr {$step eq "wires"}]
+
+# Take the library list of flow/setup.tcl without reading it
+# The model steps read derated copies of the same files, in the same order; the wires step reads the files.
+set liberty_files {}
+if {$step ne "wires"} {
+  rename read_liberty esf_kit_read_liberty
+  proc read_liberty {args} {
+    lappend ::liberty_files [lindex $args end]
+  }
+}
 source [file dirname [info script]]/setup.tcl
+if {$step ne "wires"} {
+  rename read_liberty {}
+  rename esf_kit_read_liberty read_liberty
+  if {![llength $liberty_files]} {
+    error "models: flow/setup.tcl named no library"
+  }
+}
 set corner [lindex $esf_corners 0]
 set views $esf_build/views
 set work $views/model_$corner
@@ -61,7 +77,7 @@ close $copy
 # bound of each pin capacitance range, which is the load of an early analysis, since the early step times
 # its clock-to-output in the late analysis.
 set files {}
-foreach file [esf_liberty_files $corner] {
+foreach file $liberty_files {
   set name [file tail [regsub {\.gz$} $file {}]]
   set sram [expr {[file rootname $name] in $esf_macros}]
   lappend files $file $name $sram

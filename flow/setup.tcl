@@ -10,29 +10,18 @@ file mkdir $esf_build/reports
 # Stages load the slow corner, where they repair; reports of the fast corner run in a session of their own,
 # since the kit's fast RVT SIMPLE library has other arcs for XOR cells than its slow one. The fakeram macros
 # have one (typical) view, read at every corner and derated in the SDC. File dates are the platform's.
-# A session that sets esf_read_liberty to 0 reads its own copies of these files (flow/models.tcl).
 source $esf_platform/liberty_suppressions.tcl
 set esf_corners [expr {[info exists ::env(ESF_CORNERS)] ? $::env(ESF_CORNERS) : "ss"}]
 define_corners {*}$esf_corners
-proc esf_liberty_files {corner} {
-  global esf_platform esf_macros
+foreach corner $esf_corners {
   set kit [string toupper $corner]
-  set files {}
   foreach vt {L R SL} {
     foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 {}} {
-      lappend files $esf_platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit}_nldm_$date.lib$suffix
+      read_liberty -corner $corner $esf_platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit}_nldm_$date.lib$suffix
     }
   }
   foreach macro $esf_macros {
-    lappend files $esf_platform/lib/NLDM/$macro.lib
-  }
-  return $files
-}
-if {![info exists esf_read_liberty] || $esf_read_liberty} {
-  foreach corner $esf_corners {
-    foreach file [esf_liberty_files $corner] {
-      read_liberty -corner $corner $file
-    }
+    read_liberty -corner $corner $esf_platform/lib/NLDM/$macro.lib
   }
 }
 
