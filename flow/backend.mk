@@ -75,7 +75,11 @@ ECO_ROUNDS         ?= 2
 ECO_THREADS        ?= 4
 ECO_HOLD_MARGIN_FF ?= 3
 ECO_HOLD_MARGIN_SS ?= 3
+# The first round delays clock sinks that lie more than ECO_SKEW_TARGET (ps) below the latest at SS, 4 ps
+# inside the 80 ps limit for the change of the extraction when the ECO routes again.
+ECO_SKEW_TARGET    ?= 76
 ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ECO_THREADS) \
+  ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
   ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS)
 
 .PHONY: eco-trial

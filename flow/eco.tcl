@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 set eco_in $::env(ESF_ECO_IN)
 set eco_out [expr {[info exists ::env(ESF_ECO_OUT)] ? $::env(ESF_ECO_OUT) : ""}]
 set spef [expr {[info exists ::env(ESF_ECO_SPEF)] ? $::env(ESF_ECO_SPEF) : ""}]
-if {$step ni {extract repair hold report route}} {
-  error "eco: ESF_ECO_STEP is $step, not extract, repair, hold, report or route"
+if {$step ni {extract clock repair hold report route}} {
+  error "eco: ESF_ECO_STEP is $step, not extract, clock, repair, hold, report or route"
 }
 
 # Extract the routed layout
@@ -84,15 +84,81 @@ proc electrical_count {} {
   return [regexp -all -line {\(VIOLATED\)$} $text]
 }
 
-# Repair slew, capacitance, scan ports and setup
-# The SS session in flow mode (scan_en free), so that the scan_en net and its clock-gate SE pins are repaired
-# too. No setup margin: these parasitics are the extracted ones.
-if {$step eq "repair"} {
+# List the cells of the routed database
+# The route step moves and routes again only what differs from this list.
+proc write_base_cells {} {
+  global block
+  if {[file exists $::env(ESF_ECO_BASE_CELLS)]} {
+    return
+  }
   set channel [open $::env(ESF_ECO_BASE_CELLS) w]
   foreach inst [$block getInsts] {
     puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   close $channel
+}
+
+# Delay the earliest clock sinks
+# Skew counts over every flop, latch and SRAM clock pin of clk at SS. A sink whose arrival lies more than
+# ESF_SKEW_TARGET (ps) below the latest gets delay buffers ahead of its clock pin; in run route-3 that was one
+# SRAM, whose buffer hangs beside a leaf of the tap tree (263.8 ps against 271.8 ps for the next sink).
+if {$step eq "clock"} {
+  write_base_cells
+  set skew_target $::env(ESF_SKEW_TARGET)
+  set buffer_delay 20.0
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pin_name clk
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      set pin_name CLK
+    } else {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0] rise max]
+    if {$path ne "NULL" && $path ne ""} {
+      lappend arrivals [list [sta::time_sta_ui [$path arrival]] [get_full_name $pin]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "eco: no clk sink is timed"
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set latest [lindex $arrivals end 0]
+  set floor [expr {$latest - $skew_target}]
+  puts [format "esf: 5_3_eco: clk sinks from %.1f ps at %s to %.1f ps at %s" {*}[lindex $arrivals 0] {*}[lindex $arrivals end]]
+  set inserted 0
+  foreach entry $arrivals {
+    lassign $entry arrival name
+    if {$arrival >= $floor} {
+      break
+    }
+    set count [expr {min(3, int(ceil(($floor - $arrival) / $buffer_delay)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $name] -buffer_name eco_clock_$inserted \
+        -net_name eco_clock_net_$inserted
+      incr inserted
+    }
+    puts [format "esf: 5_3_eco: clock pin %s at %.1f ps, %.1f ps below the floor: %d delay buffers" $name $arrival \
+      [expr {$floor - $arrival}] $count]
+  }
+  puts "esf: 5_3_eco: $inserted clock delay buffers"
+  write_db $eco_out
+  puts "esf: saved [file tail $eco_out]"
+  exit 0
+}
+
+# Repair slew, capacitance, scan ports and setup
+# The SS session in flow mode (scan_en free), so that the scan_en net and its clock-gate SE pins are repaired
+# too. No setup margin: these parasitics are the extracted ones.
+if {$step eq "repair"} {
+  write_base_cells
   report_stage 5_3_eco_${corner}_before
   puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations before repair"
   set before [llength [$block getInsts]]

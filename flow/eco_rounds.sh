@@ -36,6 +36,14 @@ while [ "$round" -le "$rounds" ]; do
     step "r${round}_extract" ESF_ECO_STEP=extract ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_SPEF="$spef"
   fi
 
+  # Delay the earliest clock sinks in the first round
+  rm -f "${r}_cells.txt"
+  if [ "$round" -eq 1 ]; then
+    step "r${round}_clock" ESF_ECO_STEP=clock ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_clock.odb" \
+      ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}"
+    db=${r}_clock.odb
+  fi
+
   # Repair slew, capacitance, ports and setup at SS
   step "r${round}_repair" ESF_ECO_STEP=repair ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_repair.odb" \
     ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
