@@ -172,10 +172,12 @@ test-function:
 
 # Sign-off: every stage from a clean build to GDS and the views, the whole signoff run, and the own
 # checks that signoff does not make
-# Every own check runs whatever signoff said, and the target fails if either failed.
+# The own checks run beside the signoff run, whatever it says, and the target fails if either failed.
 signoff: place views
-	@status=0; signoff run signoff/esf.toml || status=1; \
+	@status=0; rm -f $(BUILD)/signoff.status; \
+	{ signoff run signoff/esf.toml; echo $$? > $(BUILD)/signoff.status; } 2>&1 | sed -u 's/^/signoff: /' & \
 	$(MAKE) --no-print-directory -k checks check-fail check-clock check-clock-fail check-scan check-scan-fail \
 	  check-fourstate check-fourstate-netlist check-fourstate-fail placement-report placement-report-fail \
 	  check-handoff check-handoff-fail || status=1; \
+	wait; [ "$$(cat $(BUILD)/signoff.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status

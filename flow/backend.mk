@@ -131,6 +131,14 @@ final: $(BACKEND)/6_final.gds
 $(BACKEND)/6_final.odb $(BACKEND)/6_final.gds $(BACKEND)/6_final.v: $(BACKEND)/5_3_eco.odb $(BACKEND_ROOT)/flow/final.tcl
 	$(call backend_step,final,ESF_CORNERS=ss,flow/final.tcl)
 
+# Picture of the final layout
+.PHONY: final-image
+final-image: $(BACKEND)/reports/6_final.png
+
+$(BACKEND)/reports/6_final.png: $(BACKEND)/6_final.odb $(BACKEND_ROOT)/flow/image.tcl $(BACKEND_ROOT)/flow/image.py
+	$(call backend_step,image,ESF_STAGE=6_final,flow/image.tcl)
+	@$(BACKEND_PYTHON) $(BACKEND_ROOT)/flow/image.py $(BACKEND)/reports/6_final_boxes.txt $@
+
 # Sign-off of the final layout
 signoff-run: $(BACKEND)/6_final.gds
 	cd $(BACKEND_ROOT) && signoff run signoff/esf.toml
