@@ -209,8 +209,8 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run ``tree-3``: no SE pin among the slew misses at global route
    * - FP-9
      - Clock insertion was 356.6 ps at SS on the extracted layout against 350 ps
-     - open
-     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 359.7 ps on global routes, with 70 ps of skew, and at 362.8 ps with 81.7 ps on the frozen RTL (run ``route-3``). Route-2's extraction read 21 ps below its global-route figure, so the extracted figure of the frozen RTL decides
+     - insertion met on the routed layout; skew left to the ECO
+     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 347.3 ps at SS on the routed and extracted layout of the frozen RTL (run ``route-3``). Skew there was 83.5 ps because of one SRAM clock pin 8 ps ahead of every other sink; the ECO delays such sinks with a buffer ahead of the pin, and the final layout's check decides
      - Runs ``tree-3``, ``tree-4`` and ``route-3``, ``make check-clock``
    * - FP-10
      - The ``rtl`` check found 147 registers differing and 568 unmatched while ``equiv`` passed
@@ -220,8 +220,8 @@ Its reports gave the cases below, each fixed at its cause or still open.
    * - FP-11
      - Detailed routing took 1 h 58 min with a 41.6 GB peak, and the whole pass more than five hours
      - open
-     - Each back-end step records its time and peak memory. The peak came in the router's first iteration and follows the work per region. The hold buffers that the new scan order saves take 16,200 cells out of the routed database
-     - Runs ``tree-3`` and ``route-3`` (tree 7 min, repair 8 min, global route 18 min, at most 3.5 GB); detailed routing of run ``route-3`` not yet run
+     - Each back-end step records its time and peak memory. The peak comes in the router's first two iterations and follows the work per region, not the cell count: run ``route-3`` has about 16,000 fewer cells and peaked at 41.3 GB over 2 h 52 min, with more violations after the first iteration. The ECO's routing of the changed nets walks the whole block again (one iteration took about 50 minutes on 4 threads). ``make signoff`` runs the own checks beside the signoff run
+     - Run ``route-3``
    * - FP-12
      - CI took 35 to 56 minutes against an aim of 20
      - fixed in part

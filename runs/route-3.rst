@@ -180,6 +180,125 @@ Stage times and memory
      - 18 min 10 s
      - 3.5 GB
 
+Detailed routing
+================
+
+Detailed routing of ``5_1_grt`` ran with ``make route`` on 8 threads, with jemalloc, and nothing beside it
+but light editing. It ended with no violation and every signal net routed.
+
+.. list-table:: Router iterations
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Wall time
+   * - Pin access and track assignment
+     - none counted
+     - 16 min
+   * - 0
+     - 39,121
+     - 49 min 37 s
+   * - 1
+     - 5,382
+     - 55 min 28 s
+   * - 2
+     - 3,815
+     - 31 min 33 s
+   * - 3
+     - 154
+     - 15 min 25 s
+   * - 4 to 7
+     - 12, 1, 1, 0
+     - 2 min 10 s
+
+The router's own peak was 41.3 GB in iterations 0 and 1 (40.4 GB of resident memory by GNU time), and the
+step took 2 h 52 min of wall time, against 1 h 58 min and 41.6 GB for run ``route-2``. The first iteration
+of run ``route-2`` had fewer violations (34,931) and took 39 min, so the longer run follows the work of the
+first two iterations, not the cell count, which is about 16,000 lower here.
+
+Clock tree on the extracted layout
+==================================
+
+``make check-clock`` on ``5_2_route`` with the flow's own extraction (``route-3/clock_check_routed.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest ``clk`` sink
+     - ``clk`` skew
+     - Earliest sink
+   * - SS
+     - 347.3 ps at ``u_refill.hold_data_q[20]``
+     - 83.5 ps (limit 80 ps)
+     - 263.8 ps at ``u_refill.u_refill_hold1.u_mem``
+   * - TT
+     - 280.6 ps
+     - 72.8 ps
+     - 207.8 ps, the same SRAM
+   * - FF
+     - 247.4 ps
+     - 69.1 ps
+     - 178.3 ps, the same SRAM
+
+Insertion now meets 350 ps at SS, 15.5 ps below the global-route figure. Skew misses by 3.5 ps, and only
+because of one SRAM: the next sink is at 271.8 ps, and 18,078 of the 18,863 clocked elements lie between
+271.8 ps and 330 ps. The SRAM's clock buffer hangs on a leaf of the tap in the south-west region and drives
+the pin alone. The ECO now delays every ``clk`` sink that lies more than 76 ps below the latest at SS
+(``ECO_SKEW_TARGET``, 4 ps inside the limit for the change of the wires when the ECO routes again). Here that
+was one BUFx4 ahead of this SRAM's clock pin.
+
+ECO
+===
+
+``make eco ECO_ROUNDS=1`` ran one round on 4 threads: the clock step, repair at SS, hold in five sessions
+(each mode and corner as sign-off times them), then legalisation and routing of the changed nets.
+
+.. list-table:: ECO steps, extracted parasitics of ``5_2_route``
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After
+     - Cells added
+   * - Clock
+     - ``clk`` skew 83.5 ps at SS
+     - one sink moved by an estimated 7.5 ps or more
+     - 1
+   * - Repair at SS
+     - setup -45.1 ps (TNS -2,290.8 ps), 900 slew and capacitance misses
+     - setup 0.0 ps, no slew or capacitance miss
+     - 263
+   * - Hold, functional, FF
+     - -20.7 ps (TNS -645.6 ps)
+     - +3.0 ps
+     - 175
+   * - Hold, functional, SS
+     - +15.4 ps
+     - unchanged
+     - 0
+   * - Hold, shift, SS
+     - +12.6 ps
+     - unchanged
+     - 0
+   * - Hold, shift, FF
+     - -5.5 ps
+     - +3.0 ps
+     - 43
+   * - Hold, functional, FF again
+     - +1.4 ps
+     - +3.0 ps
+     - 1
+
+The worst setup path on the extracted layout before repair ran from ``u_mac.operand_q[107]`` through two
+BUFx2 of the fanout cap into a NOR2x1 of the multiplier's partial products (214.5 ps there) and six XNOR2
+levels to ``u_mac.u_gfmul.pipelined.partial_high_upper_q[4]``, -45.1 ps at SS against +14.5 ps on global
+routes. The slew misses were on the same operand nets, up to 492 ps against 320 ps.
+
+The sessions after the repair time the nets that the repair split with the SPEF of the whole net, since the
+net keeps its name on the driver's side. Their setup figure at SS (-64.1 ps on a path whose BUFx2 drives the
+old net's full load) is therefore pessimistic; the extraction of the routed ECO decides.
+
 What was not run
 ================
 

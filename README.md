@@ -9,10 +9,10 @@ The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 1
 The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die 302.778 x 205.740 um
 (62,293.5 um2), core 289.818 x 192.780 um.
 
-The block is not signed off. The last routed and signed-off layout, run `route-2`, is of the RTL before the
-freeze and ended SIGNOFF FAIL (setup, hold, slew, rtl). Run `route-3` takes the frozen RTL through placement,
-the clock tree and global routing; its detailed routing, ECO, final layout and whole `signoff` run are the
-next work. `signoff/pending` lists every open item with its figure.
+The block is not signed off. The last layout taken through the whole `signoff` run, run `route-2`, is of the RTL
+before the freeze and ended SIGNOFF FAIL (setup, hold, slew, rtl). Run `route-3` takes the frozen RTL through placement, the tap
+tree, global and detailed routing (no violation) and one round of the ECO; its final layout and whole
+`signoff` run are the next work. `signoff/pending` lists every open item with its figure.
 
 ![Placement of run route-3](runs/route-3/3_place.png)
 
@@ -43,8 +43,10 @@ routed layout still come from run `route-2` (RTL `570a062`, before the freeze).
 | Slice register displacement after the last repair | 2 um or less | 0.000 um (2,488 registers) | `route-3`, global route |
 | Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.8 ps | `route-3` |
 | Setup slack at SS after global routing | -47 ps or better | +14.5 ps after repair (hold -20.3 ps at FF, left to the ECO) | `route-3` |
+| Detailed routing | no violation | 0 violations, every net routed; 2 h 52 min, peak 40.4 GB (8 threads) | `route-3` |
+| Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps before the ECO, 0.0 ps after its repair (before the ECO routes again) | `route-3`, `make eco` |
 | Global-route overflow | none | none (25.66% of resources) | `route-3` |
-| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | SS 362.8 ps (not met) and 81.7 ps (not met) on global routes; route-2 extracted: 356.6 ps (not met) and 71.4 ps | `route-3`; `route-2`, `make check-clock` |
+| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 347.3 ps and 83.5 ps (not met) on the routed layout before the ECO, which delays the one early SRAM clock pin; TT 280.6 ps and 72.8 ps, FF 247.4 ps and 69.1 ps | `route-3`, `make check-clock` on `5_2_route` |
 | Setup slack, routed (signoff, extracted) | 0 ps or more | -100 ps at SS, func: not met | `route-2`, whole `signoff` run |
 | Hold slack, routed (signoff, extracted) | 0 ps or more | -46.7 ps func (FF), -217 ps shift (SS): not met | `route-2`, whole `signoff` run |
 | Slew, capacitance, port buffers | Liberty's limits | 299 pins over 320 ps at SS; 6 `scan_in` ports without a buffer: not met | `route-2`, whole `signoff` run |
@@ -117,19 +119,18 @@ Closed:
 
 Open (`signoff/pending` gives each item with its figure and reason):
 
-- Detailed routing, the ECO, the final layout, the hand-off views and the whole `signoff` run of the frozen
-  RTL (run `route-3`). Until then the routed figures are those of run `route-2`, of the RTL before the freeze.
-- Clock insertion and skew at SS: three tree structures have been tried. The tap tree reaches its latest sink
-  at 362.8 ps with 81.7 ps of skew on the global routes of the frozen RTL (run `route-3`; 342.7 ps and 70.7 ps at
-  placement estimate), against 350 ps and 80 ps; run `route-2` read 21 ps lower once extracted, so the
-  extracted layout decides.
+- The final layout, the hand-off views and the whole `signoff` run of the frozen RTL (run `route-3`, routed
+  with one ECO round). Until then the routed figures are those of run `route-2`, of the RTL before the freeze.
+- Clock skew at SS: the tap tree reaches its latest sink at 347.3 ps on the routed layout of the frozen RTL
+  (run `route-3`, limit 350 ps), with 83.5 ps of skew (limit 80 ps) because one SRAM clock pin comes 8 ps
+  ahead of every other sink. The ECO delays that pin; the final layout's check decides.
 - Hand-off models: in run `route-2`, `esf_ss.lib` and `esf_ff.lib` were optimistic against the flat block by up to
   54.1 ps at SS (`make check-handoff`, tolerance 10 ps), because `write_timing_model` left out the derates and wrote
   one clock-to-output table an edge. The models now carry the derates, with an early model for each corner
   (`esf_ss_early.lib`, `esf_ff_early.lib`); the next full run checks them. The integration notes tell integration
   how to read the pair and how to time the block meanwhile.
-- Detailed routing peaked at 41.6 GB with jemalloc in run `route-2`; the frozen RTL's routed database has
-  about 16,000 fewer cells, and its router peak is not measured yet.
+- Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3` (41.6 GB and 1 h 58 min in
+  run `route-2`), and the ECO's routing of the changed nets walks the whole block again.
 - Four-state reset test: on the netlist, a core reset alone from power-up leaves the unreset APB half of the
   bridge free to send an access that it may hold, which can set `ERR_STATUS.CMD` and so `irq`. The RTL run does
   not show this, because an unknown `if` condition takes the `else` branch there. The test leaves `irq` out in
