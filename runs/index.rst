@@ -110,13 +110,14 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - not run
      - 4,228 hold buffers after the tree
    * - ``route-3``
-     - RTL freeze ``87fe322``; placement of commit ``91c6bb2``, tap tree and routing of commit ``e337a46``
-     - global route
-     - +14.5 ps at global route (-0.8 ps after placement)
-     - 0.0 ps at global route
-     - -20.3 ps at global route
+     - RTL freeze ``87fe322``; placement of commit ``91c6bb2``, tap tree and routing of commit ``e337a46``, ECO of
+       commit ``a730128``
+     - detailed route, one ECO round
+     - -45.1 ps extracted (flow's extraction), 0.0 ps after the ECO's repair; +14.5 ps at global route
+     - -2,290.8 ps extracted, 0.0 ps after the ECO's repair
+     - -20.7 ps extracted at FF, +3.0 ps after the ECO's hold steps
      - none
-     - not run
+     - router: 0 violations; ``signoff`` not run
      - 110,327 cells at synthesis, 119,307 after global route; 2,925 hold buffers after the tree
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
@@ -139,5 +140,6 @@ Records:
   clock-gate enable, synthesised and placed.
 - ``tree-4.rst``: clock taps over a 4 x 3 grid of regions, fed by a repeated spine and ribs from the pin, the
   tree builder below the taps only; latest sink 360.5 ps at SS on global routes, with excerpts in ``tree-4/``.
-- ``route-3.rst``: the frozen RTL through placement, the tap tree and global routing, with the two faults of
-  the clock estimates that it showed; excerpts and the placement picture in ``route-3/``.
+- ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,
+  with the two faults of the clock estimates that it showed and the clock on the extracted layout; excerpts
+  and the placement picture in ``route-3/``.
