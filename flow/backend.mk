@@ -73,13 +73,16 @@ $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
 # measured by make correlation on run route-2 (runs/correlation.rst).
 ECO_ROUNDS         ?= 2
 ECO_THREADS        ?= 4
+# The router's peak does not follow its thread count (run route-3: 40.6 GB on 4 threads in the ECO, 41.3 GB on
+# 8 in the full route), and the ECO's routing step took 2 h 20 min on 4, so that step runs on 8.
+ECO_ROUTE_THREADS  ?= 8
 ECO_HOLD_MARGIN_FF ?= 3
 ECO_HOLD_MARGIN_SS ?= 3
 # The first round delays clock sinks that lie more than ECO_SKEW_TARGET (ps) below the latest at SS, 4 ps
 # inside the 80 ps limit for the change of the extraction when the ECO routes again.
 ECO_SKEW_TARGET    ?= 76
 ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ECO_THREADS) \
-  ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
+  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
   ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS)
 
 .PHONY: eco-trial

@@ -18,7 +18,11 @@ step() {
   name=$1
   shift
   echo "esf: eco $name"
-  if ! env ESF_ECO_ROUND="$round" "$@" "$OPENROAD" -no_init -exit -threads "${ECO_THREADS:-4}" flow/eco.tcl > "$ESF_BUILD/logs/eco_$name.log" 2>&1; then
+  threads=${ECO_THREADS:-4}
+  case $name in
+    *_route) threads=${ECO_ROUTE_THREADS:-8} ;;
+  esac
+  if ! env ESF_ECO_ROUND="$round" "$@" "$OPENROAD" -no_init -exit -threads "$threads" flow/eco.tcl > "$ESF_BUILD/logs/eco_$name.log" 2>&1; then
     tail -30 "$ESF_BUILD/logs/eco_$name.log"
     exit 1
   fi
