@@ -299,10 +299,94 @@ The sessions after the repair time the nets that the repair split with the SPEF 
 net keeps its name on the driver's side. Their setup figure at SS (-64.1 ps on a path whose BUFx2 drives the
 old net's full load) is therefore pessimistic; the extraction of the routed ECO decides.
 
+The routing step legalised 659 new, resized or moved cells and removed the wires of their 1,186 nets. Its
+router recomputed pin access for the whole block and walked every region in its first iteration
+(``route-3/eco_route.txt``):
+
+.. list-table:: ECO routing on 4 threads
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Wall time
+   * - Pin access
+     - none counted
+     - 18 min
+   * - 0
+     - 8,747
+     - 60 min 43 s
+   * - 1
+     - 349
+     - 49 min 44 s
+   * - 2
+     - 227
+     - 6 min 27 s
+   * - 3
+     - 4
+     - about 5 min
+
+The step then stopped with DRT-0206 (``checkConnectivity error``): three nets (``net46191``, ``net46132``,
+``net45794``, the last driven by the repair buffer ``load_slew45800``) each had one pin that the router's
+wires did not reach within their 18 to 25 guides, so no ECO database was written. The router peaked at
+40.6 GB on 4 threads, as the full route did on 8, so the ECO now routes on 8 threads. Why a pin of these
+nets lay outside the reach of their guides was not found in this session.
+
+Sign-off of the routed layout without the ECO
+=============================================
+
+Since the ECO wrote no database, ``flow/final.tcl`` made the final layout from ``5_2_route``
+(``ESF_FINAL_SOURCE=5_2_route``), and the whole ``signoff`` run (``signoff run signoff/esf.toml --record``)
+and the own checks ran on it, to measure the frozen RTL's routed layout in every check. The run judged the
+pending rows of run ``route-2``.
+
+.. list-table:: Whole ``signoff`` run, routed layout without the ECO
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup -45.1 ps at SS in func (170 endpoints, -2.29 ns in all), from ``u_mac.operand_q[107]`` to
+       ``u_mac.u_gfmul.pipelined.partial_high_upper_q[4]``; hold -20.7 ps at FF and -4.5 ps at TT in both modes,
+       from ``u_refill.u_hold_queue.entry[1][18]`` to ``u_refill.hold_data_q[18]`` (28 endpoints at FF in func);
+       shift mode at SS passes
+   * - ``electrical``
+     - 897 slew misses at SS (102 at TT, 72 at FF), up to 492 ps on the multiplier's operand nets; 3 to 4
+       capacitance misses (26.67 fF against 23.04 fF at ``_140247_/Y``); no port without a buffer
+   * - ``rtl``
+     - every compare point matches; the check failed only because nothing failed under the pending row of run
+       ``route-2`` (309 of 58,746 points rest on 20,000 random cycles)
+   * - ``lock``, ``size``, ``design``, ``structure``, ``bench``, ``placement``, ``coverage``, ``crossings``,
+       ``mutants``, ``grid``, ``equiv``, ``gatesim``, ``lvs``, ``drc``, ``power``, ``macros``, ``parasitics``,
+       ``corners``
+     - pass (``drc`` on signoff's sample of 131 of 651 windows)
+
+The setup figure equals the flow's own extraction to 0.1 ps (-45.1 ps, -2,290.8 ps in all), and the hold path
+is the one of global route, so the ECO's view of the extracted layout is signoff's. The ``rtl`` result
+confirms finding FP-10, the port-buffer result finding FP-7, and the slack of shift mode at SS finding FP-6.
+
+.. list-table:: Own checks, routed layout without the ECO
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-clock``
+     - SS: insertion 347.3 ps (pass), skew 83.5 ps (fail); TT and FF pass (280.6 ps and 72.8 ps, 247.4 ps and
+       69.1 ps)
+   * - ``make check-scan``
+     - 16 chains of 1,183 to 1,185 flops flushed, no bit wrong
+   * - ``make check-fourstate-netlist``
+     - pass in all four sequences
+   * - ``make placement-report``
+     - 2,488 registers, 56 of them select copies, maximum displacement 0.000 um. The report first refused the
+       copies, which carry a site but match no register group; it now reads them from the slice script
+   * - ``make check-handoff``
+     - every view reads back; the models lie within 10 ps of the flat block at every input and at the
+       ``aes_``, ``apb_`` and ``scan_`` outputs, and miss at ``m_axi_wlast`` (+16.8 ps late at SS, +23.7 ps at FF)
+       and ``spill_desc_ready`` (+11.2 ps, +16.3 ps), ``route-3/handoff_readback.txt``
+
 What was not run
 ================
 
-Detailed routing, the ECO, the final layout, the views and the whole ``signoff`` run of the frozen RTL, and
-the own checks that need a final layout (clock insertion extracted, scan flush, four-state test of the
-netlist, placement report, read-back). They are the next work; ``signoff/pending`` carries the figures of
-run ``route-2`` until then.
+The ECO's database, its final layout and its whole ``signoff`` run. The ECO's hold and repair sessions
+time split nets with the SPEF of the whole net, as the ECO section says, and are pessimistic at SS. The cause
+of the two outputs that the models miss was not looked for.

@@ -9,20 +9,23 @@ The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 1
 The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die 302.778 x 205.740 um
 (62,293.5 um2), core 289.818 x 192.780 um.
 
-The block is not signed off. The last layout taken through the whole `signoff` run, run `route-2`, is of the RTL
-before the freeze and ended SIGNOFF FAIL (setup, hold, slew, rtl). Run `route-3` takes the frozen RTL through placement, the tap
-tree, global and detailed routing (no violation) and one round of the ECO; its final layout and whole
-`signoff` run are the next work. `signoff/pending` lists every open item with its figure.
+The block is not signed off. Run `route-3` takes the frozen RTL through placement, the tap tree, global and
+detailed routing (no violation) and the ECO's repair and hold steps. The ECO's routing step stopped with a
+router error (DRT-0206), so the whole `signoff` run judged the routed layout without the ECO: SIGNOFF FAIL on
+setup (-45.1 ps at SS), hold (-20.7 ps at FF), slew and capacitance, the misses that the ECO's repair had
+closed on the flow's extraction. `signoff/pending` lists every open item with its figure.
 
-![Placement of run route-3](runs/route-3/3_place.png)
+![Final layout of run route-3](runs/route-3/6_final.png)
 
-Placed database of run `route-3` (RTL freeze `87fe322`): SRAM macros in grey, the 128-slice register stack
-in red, flops in blue, clock gates in green, other cells in light grey, pins in orange.
+Final layout of run `route-3` without the ECO (RTL freeze `87fe322`, `make final-image`): SRAM macros in grey,
+the 128-slice register stack in red, flops in blue, clock gates in green, other cells in light grey, pins in
+orange.
 
 ## Targets and results
 
-Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`; those that need a
-routed layout still come from run `route-2` (RTL `570a062`, before the freeze).
+Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures of
+`route-3` are of its routed layout without the ECO, whose routing step stopped. IR drop, power, the routing
+check and the clock-pin figures still come from run `route-2` (RTL `570a062`, before the freeze).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -46,16 +49,19 @@ routed layout still come from run `route-2` (RTL `570a062`, before the freeze).
 | Detailed routing | no violation | 0 violations, every net routed; 2 h 52 min, peak 40.4 GB (8 threads) | `route-3` |
 | Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps before the ECO, 0.0 ps after its repair (before the ECO routes again) | `route-3`, `make eco` |
 | Global-route overflow | none | none (25.66% of resources) | `route-3` |
-| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 347.3 ps and 83.5 ps (not met) on the routed layout before the ECO, which delays the one early SRAM clock pin; TT 280.6 ps and 72.8 ps, FF 247.4 ps and 69.1 ps | `route-3`, `make check-clock` on `5_2_route` |
-| Setup slack, routed (signoff, extracted) | 0 ps or more | -100 ps at SS, func: not met | `route-2`, whole `signoff` run |
-| Hold slack, routed (signoff, extracted) | 0 ps or more | -46.7 ps func (FF), -217 ps shift (SS): not met | `route-2`, whole `signoff` run |
-| Slew, capacitance, port buffers | Liberty's limits | 299 pins over 320 ps at SS; 6 `scan_in` ports without a buffer: not met | `route-2`, whole `signoff` run |
+| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 347.3 ps and 83.5 ps (not met) on the routed layout (the ECO's clock step, not yet routed, delays the one early SRAM clock pin); TT 280.6 ps and 72.8 ps, FF 247.4 ps and 69.1 ps | `route-3`, `make check-clock` on the final layout without the ECO |
+| Setup slack, routed (signoff, extracted) | 0 ps or more | -45.1 ps at SS, func (170 endpoints): not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
+| Hold slack, routed (signoff, extracted) | 0 ps or more | -20.7 ps at FF and -4.5 ps at TT in both modes; shift at SS passes: not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
+| Slew, capacitance, port buffers | Liberty's limits | 897 pins over 320 ps at SS, 3 pins over 23.04 fF: not met; every port buffered | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 35.5 ps; 20.8 ps at SS | `route-2`, whole `signoff` run |
-| Scan flush, 16 chains, final netlist | no bit wrong | pass, 256 bits a chain | `route-2`, `make check-scan` |
+| Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `route-3` without the ECO, `make check-scan` |
 | Static IR drop per rail | 3% or less | VDD 1.47%, VSS 1.39% | `route-2`, whole `signoff` run |
 | Power at the workload (TT, func) | none set | 120.3 mW | `route-2`, whole `signoff` run |
-| DRC, LVS, routing | clean | pass: DRC on 131 of 651 windows (signoff's sample); 0 opens, 0 shorts, 0 router violations | `route-2`, whole `signoff` run |
-| Hand-off views read back | every view; models within 10 ps of the flat block | all views read; models up to 54.1 ps optimistic: not met | `route-2`, `make check-handoff` |
+| DRC, LVS | clean | pass: DRC on 131 of 651 windows (signoff's sample) | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
+| Routing check | clean | 0 opens, 0 shorts, 0 router violations | `route-2`, whole `signoff` run |
+| RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 58,746 by 20,000 random cycles) | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
+| Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `route-3` without the ECO, `make check-fourstate-netlist` |
+| Hand-off views read back | every view; models within 10 ps of the flat block | all views read; models within 9.7 ps but at `m_axi_wlast` (+16.8 ps at SS, +23.7 ps at FF) and `spill_desc_ready` (+11.2 ps, +16.3 ps): not met | `route-3` without the ECO, `make check-handoff` |
 
 The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
 (design review DR-10). At `DIGIT_W` = 64 the synthesis of RTL `570a062` gives 90,893 cells (`make synth DIGIT_W=64`;
@@ -115,20 +121,26 @@ Closed:
   19,803 to 2,726, run `tree-3`), `pclk` balanced to `clk` for shift mode, scan ports buffered, `scan_en`
   built as a tree by region, the estimates fitted to the extraction (run record `correlation`), the cause of
   the failing `rtl` check (run record `rtl-check`)
-- CI stops after global placement and scan stitching: 45 minutes in a clean clone
+- CI stops after global placement and scan stitching: 43 minutes in a clean clone (commit `21b5f2f`)
+- On the routed layout of the frozen RTL (run `route-3`, whole `signoff` run): the `rtl` check matches every
+  register (FP-10), every port has its buffer (FP-7), shift mode meets hold at SS (FP-6), DRC and LVS pass;
+  scan flush, four-state test of the netlist and placement report (0.000 um) pass
+- Hand-off models with the derates and an early model per corner: within 10 ps of the flat block at every
+  input and at three of five output groups (run `route-3`)
 
 Open (`signoff/pending` gives each item with its figure and reason):
 
-- The final layout, the hand-off views and the whole `signoff` run of the frozen RTL (run `route-3`, routed
-  with one ECO round). Until then the routed figures are those of run `route-2`, of the RTL before the freeze.
+- The ECO of run `route-3`: its repair and hold steps closed setup (0.0 ps at SS) and hold (+3.0 ps at FF) on
+  the flow's extraction, but its routing step stopped after 2 h 20 min with DRT-0206, three nets with one pin
+  that the router did not reach, and wrote no database. The cause is not found yet.
 - Clock skew at SS: the tap tree reaches its latest sink at 347.3 ps on the routed layout of the frozen RTL
   (run `route-3`, limit 350 ps), with 83.5 ps of skew (limit 80 ps) because one SRAM clock pin comes 8 ps
-  ahead of every other sink. The ECO delays that pin; the final layout's check decides.
-- Hand-off models: in run `route-2`, `esf_ss.lib` and `esf_ff.lib` were optimistic against the flat block by up to
-  54.1 ps at SS (`make check-handoff`, tolerance 10 ps), because `write_timing_model` left out the derates and wrote
-  one clock-to-output table an edge. The models now carry the derates, with an early model for each corner
-  (`esf_ss_early.lib`, `esf_ff_early.lib`); the next full run checks them. The integration notes tell integration
-  how to read the pair and how to time the block meanwhile.
+  ahead of every other sink. The ECO's clock step delays that pin with one buffer, which is not yet in a
+  routed database.
+- Hand-off models: the clock-to-output of `m_axi_wlast` and `spill_desc_ready` misses the 10 ps tolerance (up
+  to +23.7 ps late at FF, run `route-3`); the integration notes give the margin to add at the top.
+- Setup (-45.1 ps at SS), hold (-20.7 ps at FF), 897 slew and 3 capacitance misses on the routed layout without
+  the ECO, which the ECO's repair closed on the flow's extraction.
 - Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3` (41.6 GB and 1 h 58 min in
   run `route-2`), and the ECO's routing of the changed nets walks the whole block again.
 - Four-state reset test: on the netlist, a core reset alone from power-up leaves the unreset APB half of the
