@@ -171,7 +171,7 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - The hold queue's read pointer ``u_refill.cipher_read`` selects one of eight entries in every bit of the stack. One flop drove the 138 um stack through seven buffers and three BUFx16 of 43 to 47 loads, 0.57 ns of the 937.5 ps period, and setup missed by 100 ps at SS on the extracted layout
      - fixed
      - Each select that runs along the stack has one copy for each group of 32 slices, kept apart through synthesis and placed at its group. ``make slice-fanout`` lists the registers with loads in more than one group, and lists none at the RTL freeze
-     - Run record ``rtl-freeze`` (placement, -0.5 ps at SS), run ``route-3``
+     - Run record ``rtl-freeze`` (placement, -0.5 ps at SS), run ``route-3`` (no select path among the 170 setup misses of the routed layout, whose worst starts at ``u_mac.operand_q``)
    * - FP-2
      - A commit that missed and whose fill was answered with an error was dropped, while its spill still ended with OK. The compute side then freed its copy of a segment that could never be refilled
      - fixed
@@ -184,9 +184,9 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run record ``rtl-freeze``, run ``route-3``
    * - FP-4
      - Setup read +2.0 ps at global route and -100 ps on the extracted layout
-     - fixed in the estimates
+     - fixed in the extraction; the global-route estimate is still 60 ps optimistic
      - The gap was measured path by path: 121 ps of it lay on nets of ten loads or more, whose loads the router strings one after another. The wire model is fitted to the extraction, the flow keeps nets at 16 loads, and the repair margins come from the measured gap. The ECO runs on every routed database
-     - Run record ``correlation``
+     - Run record ``correlation``; run ``route-3``: the flow's extraction and signoff agree to 0.1 ps (-45.1 ps), but global route still read +14.5 ps, the gap now on the multiplier's operand nets, which the ECO's repair closed on the flow's extraction
    * - FP-5
      - Hold repair after the tree put 19,803 hold buffers on scan inputs (+5.1% area), because chain neighbours hung on gate copies up to the tree's skew apart
      - fixed
@@ -194,19 +194,19 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run ``tree-3``: 2,726 hold buffers
    * - FP-6
      - In shift mode ``pclk`` reached its registers about 200 ps before ``clk``, and D-pin paths from ``pclk`` to ``clk`` missed hold by 217 ps at SS
-     - fixed at global route
+     - fixed
      - Delay stages in front of the ``pclk`` tree bring its mean arrival to ``clk``'s, and the flow keeps the hold checks between the clocks
-     - Run ``tree-3``: skew over both clocks 79.9 ps at global route
+     - Run ``tree-3``: skew over both clocks 79.9 ps at global route; run ``route-3``: shift mode meets hold at SS in the whole ``signoff`` run
    * - FP-7
      - ``scan_in[0]`` to ``scan_in[5]`` had no port buffer, and hold from ``scan_in`` missed by 46.7 ps in functional mode
      - fixed
      - Every scan port gets its buffer after stitching, and hold repair covers these paths
-     - Run ``tree-3``
+     - Run ``tree-3``; run ``route-3``: no port without a buffer in the whole ``signoff`` run
    * - FP-8
      - 299 pins were over Liberty's 320 ps slew at SS, most of them SE pins of clock-gate copies on ``scan_en``
      - fixed at global route
      - ``scan_en`` is a tree of buffers by region over its 21,644 pins, built with the gate copies
-     - Run ``tree-3``: no SE pin among the slew misses at global route
+     - Run ``tree-3``: no SE pin among the slew misses at global route; run ``route-3``: the 897 slew misses of the routed layout lie on the multiplier's operand nets, none on an SE pin
    * - FP-9
      - Clock insertion was 356.6 ps at SS on the extracted layout against 350 ps
      - insertion met on the routed layout; skew left to the ECO
@@ -214,9 +214,9 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Runs ``tree-3``, ``tree-4`` and ``route-3``, ``make check-clock``
    * - FP-10
      - The ``rtl`` check found 147 registers differing and 568 unmatched while ``equiv`` passed
-     - fixed in synthesis
+     - fixed
      - Synthesis recoded ``u_regs.load_state`` one-hot under its binary names. It now keeps the RTL encoding, and the three register bits that the RTL only loaded with 1 are constants in the RTL
-     - Run record ``rtl-check``
+     - Run record ``rtl-check``; run ``route-3``: every compare point matches in the whole ``signoff`` run
    * - FP-11
      - Detailed routing took 1 h 58 min with a 41.6 GB peak, and the whole pass more than five hours
      - open
