@@ -112,12 +112,13 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
    * - ``route-3``
      - RTL freeze ``87fe322``; placement of commit ``91c6bb2``, tap tree and routing of commit ``e337a46``, ECO of
        commit ``a730128``
-     - detailed route, one ECO round
-     - -45.1 ps extracted (flow's extraction), 0.0 ps after the ECO's repair; +14.5 ps at global route
-     - -2,290.8 ps extracted, 0.0 ps after the ECO's repair
-     - -20.7 ps extracted at FF, +3.0 ps after the ECO's hold steps
+     - detailed route and whole ``signoff`` run; the ECO's routing step stopped (DRT-0206)
+     - -45.1 ps in ``signoff`` (routed, without the ECO); 0.0 ps after the ECO's repair on the flow's
+       extraction; +14.5 ps at global route
+     - -2.29 ns in ``signoff``
+     - -20.7 ps in ``signoff``; +3.0 ps after the ECO's hold steps
      - none
-     - router: 0 violations; ``signoff`` not run
+     - pass (signoff's sample of 131 of 651 windows); router: 0 violations
      - 110,327 cells at synthesis, 119,307 after global route; 2,925 hold buffers after the tree
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
