@@ -383,6 +383,9 @@ confirms finding FP-10, the port-buffer result finding FP-7, and the slack of sh
      - every view reads back; the models lie within 10 ps of the flat block at every input and at the
        ``aes_``, ``apb_`` and ``scan_`` outputs, and miss at ``m_axi_wlast`` (+16.8 ps late at SS, +23.7 ps at FF)
        and ``spill_desc_ready`` (+11.2 ps, +16.3 ps), ``route-3/handoff_readback.txt``
+   * - Bad inputs
+     - ``make check-clock-fail``, ``check-scan-fail``, ``placement-report-fail`` and ``check-handoff-fail`` (a LEF
+       without a pin, a late model with a scaled arc, an early model without an arc) each failed on its case
 
 What was not run
 ================
