@@ -12,7 +12,7 @@ The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die
 The block is not signed off. Run `route-3` takes the frozen RTL through placement, the tap tree, global and
 detailed routing (no violation) and the ECO's repair and hold steps. The ECO's routing step stopped with a
 router error (DRT-0206), so the whole `signoff` run judged the routed layout without the ECO: SIGNOFF FAIL on
-setup (-45.1 ps at SS), hold (-20.7 ps at FF), slew and capacitance, the misses that the ECO's repair had
+setup (-45.1 ps at SS), hold (-20.7 ps at FF), slew and capacitance (25 checks passed), the misses that the ECO's repair had
 closed on the flow's extraction. `signoff/pending` lists every open item with its figure.
 
 ![Final layout of run route-3](runs/route-3/6_final.png)
@@ -24,8 +24,8 @@ orange.
 ## Targets and results
 
 Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures of
-`route-3` are of its routed layout without the ECO, whose routing step stopped. IR drop, power, the routing
-check and the clock-pin figures still come from run `route-2` (RTL `570a062`, before the freeze).
+`route-3` are of its routed layout without the ECO, whose routing step stopped; `runs/signoff.csv` carries
+that run's figures (`--record`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -53,12 +53,12 @@ check and the clock-pin figures still come from run `route-2` (RTL `570a062`, be
 | Setup slack, routed (signoff, extracted) | 0 ps or more | -45.1 ps at SS, func (170 endpoints): not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Hold slack, routed (signoff, extracted) | 0 ps or more | -20.7 ps at FF and -4.5 ps at TT in both modes; shift at SS passes: not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Slew, capacitance, port buffers | Liberty's limits | 897 pins over 320 ps at SS, 3 pins over 23.04 fF: not met; every port buffered | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 35.5 ps; 20.8 ps at SS | `route-2`, whole `signoff` run |
+| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 41.1 ps; 23.9 ps at SS | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `route-3` without the ECO, `make check-scan` |
-| Static IR drop per rail | 3% or less | VDD 1.47%, VSS 1.39% | `route-2`, whole `signoff` run |
-| Power at the workload (TT, func) | none set | 120.3 mW | `route-2`, whole `signoff` run |
+| Static IR drop per rail | 3% or less | VDD 1.49%, VSS 1.39% | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
+| Power at the workload (TT, func) | none set | 120.6 mW | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | DRC, LVS | clean | pass: DRC on 131 of 651 windows (signoff's sample) | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Routing check | clean | 0 opens, 0 shorts, 0 router violations | `route-2`, whole `signoff` run |
+| Routing check | clean | 0 opens of 120,653 nets, 0 shorts, 0 router violations | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 58,746 by 20,000 random cycles) | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `route-3` without the ECO, `make check-fourstate-netlist` |
 | Hand-off views read back | every view; models within 10 ps of the flat block | all views read; models within 9.7 ps but at `m_axi_wlast` (+16.8 ps at SS, +23.7 ps at FF) and `spill_desc_ready` (+11.2 ps, +16.3 ps): not met | `route-3` without the ECO, `make check-handoff` |
