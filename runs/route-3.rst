@@ -357,8 +357,12 @@ pending rows of run ``route-2``.
        ``route-2`` (309 of 58,746 points rest on 20,000 random cycles)
    * - ``lock``, ``size``, ``design``, ``structure``, ``bench``, ``placement``, ``coverage``, ``crossings``,
        ``mutants``, ``grid``, ``equiv``, ``gatesim``, ``lvs``, ``drc``, ``power``, ``macros``, ``parasitics``,
-       ``corners``
-     - pass (``drc`` on signoff's sample of 131 of 651 windows)
+       ``corners``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``ir``, ``routing``, ``goals``
+     - pass (``drc`` on signoff's sample of 131 of 651 windows; IR drop 1.49% on VDD and 1.39% on VSS; power
+       120.6 mW at TT; 0 opens of 120,653 nets; clock-pin slew 41.1 ps at TT)
+
+The verdict was SIGNOFF FAIL (25 checks passed; failed ``rtl`` and ``electrical``; ``slack`` open). The run took
+82 minutes, and its figures are in ``runs/signoff.csv``.
 
 The setup figure equals the flow's own extraction to 0.1 ps (-45.1 ps, -2,290.8 ps in all), and the hold path
 is the one of global route, so the ECO's view of the extracted layout is signoff's. The ``rtl`` result
