@@ -49,7 +49,7 @@ $(BUILD)/synth.v: $(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/synth.tcl
 	@mkdir -p $(BUILD)/logs
 	@echo "esf: stage synthesis (synth.v)"
 	@rm -f $(ORFS_RESULT)/1_1_yosys_canonicalize.rtlil $(ORFS_RESULT)/1_2_yosys.v
-	@$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; false; }
+	@{ $(ORFS) do-yosys-canonicalize && $(ORFS) do-yosys; } > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; false; }
 	@cp $(ORFS_RESULT)/1_2_yosys.v $@
 	@cp $(ORFS_WORK)/reports/asap7/esf/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/synth_stat.txt | sed 's/^/esf: synthesis: /'
