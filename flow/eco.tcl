@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 set eco_in $::env(ESF_ECO_IN)
 set eco_out [expr {[info exists ::env(ESF_ECO_OUT)] ? $::env(ESF_ECO_OUT) : ""}]
 set spef [expr {[info exists ::env(ESF_ECO_SPEF)] ? $::env(ESF_ECO_SPEF) : ""}]
-if {$step ni {extract clock repair hold report route}} {
-  error "eco: ESF_ECO_STEP is $step, not extract, clock, repair, hold, report or route"
+if {$step ni {extract clock repair setup hold report route}} {
+  error "eco: ESF_ECO_STEP is $step, not extract, clock, repair, setup, hold, report or route"
 }
 
 # Extract the routed layout
@@ -28,7 +28,7 @@ if {$step eq "extract"} {
 
 # Read the database with its parasitics at one corner
 # The SPEF is read again after the constraints, since OpenSTA times a load set after the parasitics wrongly
-# until then. Nets that this ECO has split since the extraction are estimated from their placement.
+# until then.
 read_db $eco_in
 set block [ord::get_db_block]
 set corner [lindex $esf_corners 0]
@@ -50,6 +50,23 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 esf_set_rc
+
+# Estimate the nets that the extraction does not hold (new and split nets) from scaled wire values
+# On run route-3's routed layout the extracted wire capacitance of the nets on the 40 worst clk paths at SS was
+# 1.23 times their placement estimate for nets above 3 fF (1.02 over a sample of every 37th net), and the placement
+# estimate read setup +5.7 ps where the extraction read -45.1 ps. The ECO's new nets lie on those paths, so their
+# estimate takes ESF_ECO_RC_SCALE (1.25) times the wire resistance and capacitance of esf_set_rc.
+set rc_scale [expr {[info exists ::env(ESF_ECO_RC_SCALE)] ? $::env(ESF_ECO_RC_SCALE) : 1.25}]
+set scene [sta::cmd_scene]
+foreach {kind resistance capacitance} [list \
+    -signal [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene] \
+    -clock [est::wire_clk_resistance $scene] [est::wire_clk_capacitance $scene]] {
+  set_wire_rc $kind -resistance [expr {[sta::resistance_sta_ui $resistance] * 1e-6 * $rc_scale}] \
+    -capacitance [expr {[sta::capacitance_sta_ui $capacitance] * 1e-6 * $rc_scale}]
+}
+puts [format "esf: 5_3_eco: estimated wires at %.2f times: signal %.5f kohm/um and %.5f fF/um" $rc_scale \
+  [expr {[sta::resistance_sta_ui [est::wire_signal_resistance $scene]] * 1e-6}] \
+  [expr {[sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]] * 1e-6}]]
 set_dont_use $esf_dont_use
 esf_set_layers
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -57,6 +74,55 @@ if {$step ne "route"} {
   estimate_parasitics -placement
   read_spef -corner $corner $spef
   report_parasitic_annotation
+}
+
+# The pins of a net, as the routed database's snapshot lists them
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Estimate again every net whose pins differ from those of the routed database
+# read_spef gives a net that an earlier step split with a buffer, or that took over the loads of a removed
+# buffer, the parasitics of the routed net, with the old pins; such nets are estimated from their placement.
+proc estimate_changed_nets {} {
+  global block
+  if {![info exists ::env(ESF_ECO_BASE_CELLS)] || ![file exists $::env(ESF_ECO_BASE_CELLS).nets]} {
+    return
+  }
+  set snapshot $::env(ESF_ECO_BASE_CELLS).nets
+  set base {}
+  set channel [open $snapshot]
+  while {[gets $channel line] >= 0} {
+    dict set base [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $base $name] && [dict get $base $name] eq [net_pins $net]} {
+      continue
+    }
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: OpenSTA finds no net $name"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr changed
+  }
+  puts "esf: 5_3_eco: $changed nets whose pins changed since the routed database estimated from their placement"
+}
+if {$step ne "route"} {
+  estimate_changed_nets
 }
 
 # Summarise slack
@@ -94,6 +160,13 @@ proc write_base_cells {} {
   set channel [open $::env(ESF_ECO_BASE_CELLS) w]
   foreach inst [$block getInsts] {
     puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  close $channel
+  set channel [open $::env(ESF_ECO_BASE_CELLS).nets w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      puts $channel [list [$net getName] [net_pins $net]]
+    }
   }
   close $channel
 }
@@ -154,9 +227,9 @@ if {$step eq "clock"} {
   exit 0
 }
 
-# Repair slew, capacitance, scan ports and setup
+# Repair port buffers, slew and capacitance
 # The SS session in flow mode (scan_en free), so that the scan_en net and its clock-gate SE pins are repaired
-# too. No setup margin: these parasitics are the extracted ones.
+# too.
 if {$step eq "repair"} {
   write_base_cells
   report_stage 5_3_eco_${corner}_before
@@ -183,11 +256,87 @@ if {$step eq "repair"} {
   }
   puts "esf: 5_3_eco: $buffered scan inputs given a port buffer"
 
+  # Move port buffers to their pins
+  # Global placement left 153 port buffers of run route-3 more than 40 um from their pins; m_axi_wlast's stood
+  # 129 um away, and its port wire took 78.8 ps with a 272 ps transition at the port at SS, which the block's
+  # timing model does not carry in full (check-handoff: +16.8 ps). A buffer farther than ESF_PORT_DISTANCE
+  # (um, cell centre to pin centre, Manhattan) goes to the nearest place in the core; the route step
+  # legalises it, and repair_design below buffers the longer wire on its inner side.
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(ESF_PORT_DISTANCE) * $units}]
+  set core [$block getCoreArea]
+  set port_nets {}
+  set moved_ports {}
+  set farthest 0.0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set farthest [expr {max($farthest, $distance / double($units))}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    $inst setLocation [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
+      [expr {min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set port_nets [$net getName] 1
+      }
+    }
+    dict set moved_ports [$inst getName] 1
+  }
+  foreach name [dict keys $port_nets] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  puts [format "esf: 5_3_eco: %d port buffers moved to their pins (farthest %.1f um away)" \
+    [dict size $moved_ports] $farthest]
+
   repair_design
   puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after repair_design"
-  repair_timing -setup -setup_margin 0 -repair_tns 100
   report_stage 5_3_eco_${corner}_repaired
   puts "esf: 5_3_eco: [expr {[llength [$block getInsts]] - $before}] cells added in the repair step"
+  write_db $eco_out
+  puts "esf: saved [file tail $eco_out]"
+  exit 0
+}
+
+# Repair setup at SS by sizing
+# A session of its own, so that every net that repair_design changed is estimated afresh. In run route-3 the
+# repair step's own repair_timing buffered nets whose split halves kept their extracted parasitics: it read
+# +1.0 ps after 16 resizes, then -19.6 ps after three buffers, and ended at -15.8 ps. Sizing and threshold
+# swaps alone leave every wire in place. ESF_SETUP_MARGIN (ps) covers the change of the new nets' wires
+# when they are routed.
+# The sizing raised the load of nets near the slew limit (21 pins up to 403 ps in a trial), so repair_design
+# runs after it, and the sizing once more, in up to three rounds.
+if {$step eq "setup"} {
+  report_stage 5_3_eco_${corner}_setup_before
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin $::env(ESF_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal -skip_gate_cloning -verbose
+    set violations [electrical_count]
+    puts [format "esf: 5_3_eco: setup pass %d: %.1f ps at SS, %d slew and capacitance violations" $pass \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] $violations]
+    if {!$violations} {
+      break
+    }
+    repair_design
+    puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after repair_design"
+  }
+  report_stage 5_3_eco_${corner}_setup_after
   write_db $eco_out
   puts "esf: saved [file tail $eco_out]"
   exit 0
@@ -304,6 +453,17 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+# Nets on which an earlier try stopped the router with DRT-0206 lose their wires as well
+if {[info exists ::env(ESF_ECO_DROP_NETS)]} {
+  foreach name $::env(ESF_ECO_DROP_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: ESF_ECO_DROP_NETS names $name, which is no net"
+    }
+    dict set changed $net 1
+  }
+  puts "esf: 5_3_eco: [llength $::env(ESF_ECO_DROP_NETS)] nets named by DRT-0206 routed again as well"
 }
 foreach net [dict keys $changed] {
   if {[$net getWire] ne "NULL"} {

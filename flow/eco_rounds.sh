@@ -41,16 +41,18 @@ while [ "$round" -le "$rounds" ]; do
   fi
 
   # Delay the earliest clock sinks in the first round
-  rm -f "${r}_cells.txt"
+  rm -f "${r}_cells.txt" "${r}_cells.txt.nets"
   if [ "$round" -eq 1 ]; then
     step "r${round}_clock" ESF_ECO_STEP=clock ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_clock.odb" \
       ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}"
     db=${r}_clock.odb
   fi
 
-  # Repair slew, capacitance, ports and setup at SS
-  step "r${round}_repair" ESF_ECO_STEP=repair ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_repair.odb" \
-    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
+  # Repair port buffers, slew and capacitance at SS, then setup by sizing in a session of its own
+  step "r${round}_repair" ESF_ECO_STEP=repair ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_design.odb" \
+    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_PORT_DISTANCE="${ECO_PORT_DISTANCE:-40}"
+  step "r${round}_setup" ESF_ECO_STEP=setup ESF_CORNERS=ss ESF_ECO_IN="${r}_design.odb" ESF_ECO_OUT="${r}_repair.odb" \
+    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_SETUP_MARGIN="${ECO_SETUP_MARGIN:-5}"
 
   # Mend hold in each mode and corner, one session each, as sign-off times them
   # Functional FF comes again last: a delay buffer speeds up the other loads of its driver, which left
@@ -64,19 +66,35 @@ while [ "$round" -le "$rounds" ]; do
     if [ "$corner" = ff ]; then margin=$ECO_HOLD_MARGIN_FF; else margin=$ECO_HOLD_MARGIN_SS; fi
     step "r${round}_hold${pass}_${mode}_$corner" ESF_ECO_STEP=hold ESF_CORNERS="$corner" ESF_ECO_MODE="$mode" \
       ESF_ECO_PASS="$pass" ESF_HOLD_MARGIN="$margin" ESF_ECO_IN="$previous" ESF_ECO_OUT="${r}_hold$pass.odb" \
-      ESF_ECO_SPEF="$spef"
+      ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
     previous=${r}_hold$pass.odb
   done
 
+  # Setup at SS after the hold steps, before routing
+  step "r${round}_check_ss" ESF_ECO_STEP=report ESF_CORNERS=ss ESF_ECO_MODE=func ESF_ECO_IN="$previous" \
+    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
+
   # Legalise and route the changed nets
-  step "r${round}_route" ESF_ECO_STEP=route ESF_CORNERS=ss ESF_ECO_IN="$previous" ESF_ECO_OUT="$r.odb" \
-    ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_ECO_ROUTE="${ECO_ROUTE:-1}"
+  # DRT-0206 (checkConnectivity) stopped run route-3's ECO in the router's fourth pass, on three nets that the
+  # ECO had not changed, after 2 h 20 min, and the router writes nothing back when it stops. The step then runs
+  # once more with the wires of the nets that the log names dropped as well (ESF_ECO_DROP_NETS).
+  route_args="ESF_ECO_STEP=route ESF_CORNERS=ss ESF_ECO_IN=$previous ESF_ECO_OUT=$r.odb ESF_ECO_BASE_CELLS=${r}_cells.txt ESF_ECO_ROUTE=${ECO_ROUTE:-1}"
+  if ! (step "r${round}_route" $route_args); then
+    log=$ESF_BUILD/logs/eco_r${round}_route.log
+    broken=$(sed -n 's/^Error: checkConnectivity break, net \(.*\)$/\1/p' "$log" | sort -u | tr '\n' ' ')
+    if ! grep -q "DRT-0206" "$log" || [ -z "$broken" ]; then
+      exit 1
+    fi
+    cp "$log" "$ESF_BUILD/logs/eco_r${round}_route_drt0206.log"
+    echo "esf: eco: DRT-0206 on $broken; routing again with their wires dropped"
+    step "r${round}_route" $route_args ESF_ECO_DROP_NETS="$broken"
+  fi
   db=$r.odb
   if [ "${ECO_ROUTE:-1}" = 0 ]; then
     # Estimate slack after the edits, before legalisation and routing
     for view in func:ss func:ff; do
       step "r${round}_report_${view%:*}_${view#*:}" ESF_ECO_STEP=report ESF_CORNERS="${view#*:}" ESF_ECO_MODE="${view%:*}" \
-        ESF_ECO_IN="$previous" ESF_ECO_SPEF="$spef"
+        ESF_ECO_IN="$previous" ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
     done
     echo "esf: eco: stopped before detailed routing (ECO_ROUTE=0) after round $round"
     break
