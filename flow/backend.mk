@@ -76,8 +76,11 @@ ECO_THREADS        ?= 4
 # The router's peak does not follow its thread count (run route-3: 40.6 GB on 4 threads in the ECO, 41.3 GB on
 # 8 in the full route), and the ECO's routing step took 2 h 20 min on 4, so that step runs on 8.
 ECO_ROUTE_THREADS  ?= 8
-# Setup margin (ps) of the ECO's repair at SS, for the change of its new nets' wires when they are routed
-ECO_SETUP_MARGIN   ?= 5
+# The ECO's setup sessions at SS size until a session opens at ECO_SETUP_TARGET (ps) or more, for the change
+# of the new nets' wires when they are routed; repair_timing aims at ECO_SETUP_MARGIN (ps) within a session,
+# whose own estimate of resized nets reads about 20 ps better than the next session's (flow/eco.tcl).
+ECO_SETUP_MARGIN   ?= 15
+ECO_SETUP_TARGET   ?= 3
 # Port buffers farther than ECO_PORT_DISTANCE (um) from their pins move to them in the repair step
 ECO_PORT_DISTANCE  ?= 40
 ECO_HOLD_MARGIN_FF ?= 3
@@ -88,7 +91,7 @@ ECO_SKEW_TARGET    ?= 76
 ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ECO_THREADS) \
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
   ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE)
+  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE)
 
 .PHONY: eco-trial
 eco: $(BACKEND)/5_3_eco.odb

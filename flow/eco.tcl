@@ -318,12 +318,24 @@ if {$step eq "repair"} {
 # A session of its own, so that every net that repair_design changed is estimated afresh. In run route-3 the
 # repair step's own repair_timing buffered nets whose split halves kept their extracted parasitics: it read
 # +1.0 ps after 16 resizes, then -19.6 ps after three buffers, and ended at -15.8 ps. Sizing and threshold
-# swaps alone leave every wire in place. ESF_SETUP_MARGIN (ps) covers the change of the new nets' wires
-# when they are routed.
-# The sizing raised the load of nets near the slew limit (21 pins up to 403 ps in a trial), so repair_design
-# runs after it, and the sizing once more, in up to three rounds.
+# swaps alone leave every wire in place. The sizing raised the load of nets near the slew limit (21 pins up
+# to 403 ps in a trial), so repair_design runs after it, and the sizing once more, in up to three rounds.
+# repair_timing estimates each net on a resized cell from its placement in place of its extracted
+# parasitics, so a session that read +5.1 ps read -14.7 ps when opened again. The session therefore aims at
+# ESF_SETUP_MARGIN (ps) and writes its database unchanged when it opens at ESF_SETUP_TARGET (ps) or more,
+# with no slew or capacitance miss; flow/eco_rounds.sh runs it until then, at most four times.
 if {$step eq "setup"} {
-  report_stage 5_3_eco_${corner}_setup_before
+  set target $::env(ESF_SETUP_TARGET)
+  report_stage 5_3_eco_${corner}_${round_tag}_setup_before
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set violations [electrical_count]
+  if {$wns >= $target && !$violations} {
+    puts [format "esf: 5_3_eco: setup met: %.1f ps at SS (target %.1f ps), no slew or capacitance miss" $wns $target]
+    write_db $eco_out
+    puts "esf: saved [file tail $eco_out]"
+    exit 0
+  }
+  puts [format "esf: 5_3_eco: setup opens at %.1f ps at SS with %d slew and capacitance misses" $wns $violations]
   for {set pass 1} {$pass <= 3} {incr pass} {
     repair_timing -setup -setup_margin $::env(ESF_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
       -skip_buffer_removal -skip_gate_cloning -verbose
@@ -336,7 +348,7 @@ if {$step eq "setup"} {
     repair_design
     puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after repair_design"
   }
-  report_stage 5_3_eco_${corner}_setup_after
+  report_stage 5_3_eco_${corner}_${round_tag}_setup_after
   write_db $eco_out
   puts "esf: saved [file tail $eco_out]"
   exit 0

@@ -51,8 +51,17 @@ while [ "$round" -le "$rounds" ]; do
   # Repair port buffers, slew and capacitance at SS, then setup by sizing in a session of its own
   step "r${round}_repair" ESF_ECO_STEP=repair ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_design.odb" \
     ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_PORT_DISTANCE="${ECO_PORT_DISTANCE:-40}"
-  step "r${round}_setup" ESF_ECO_STEP=setup ESF_CORNERS=ss ESF_ECO_IN="${r}_design.odb" ESF_ECO_OUT="${r}_repair.odb" \
-    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_SETUP_MARGIN="${ECO_SETUP_MARGIN:-5}"
+  sized=${r}_design.odb
+  for pass in 1 2 3 4; do
+    step "r${round}_setup$pass" ESF_ECO_STEP=setup ESF_ECO_PASS="setup$pass" ESF_CORNERS=ss ESF_ECO_IN="$sized" \
+      ESF_ECO_OUT="${r}_setup$pass.odb" ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" \
+      ESF_SETUP_MARGIN="${ECO_SETUP_MARGIN:-15}" ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-3}"
+    sized=${r}_setup$pass.odb
+    if grep -q "^esf: 5_3_eco: setup met" "$ESF_BUILD/logs/eco_r${round}_setup$pass.log"; then
+      break
+    fi
+  done
+  cp "$sized" "${r}_repair.odb"
 
   # Mend hold in each mode and corner, one session each, as sign-off times them
   # Functional FF comes again last: a delay buffer speeds up the other loads of its driver, which left
