@@ -173,9 +173,12 @@ test-function:
 # Sign-off: every stage from a clean build to GDS and the views, the whole signoff run, and the own
 # checks that signoff does not make
 # The own checks run beside the signoff run, whatever it says, and the target fails if either failed.
+# SIGNOFF_ARGS passes options to the signoff run, such as --record or --release
+SIGNOFF_ARGS ?=
+
 signoff: place views
 	@status=0; rm -f $(BUILD)/signoff.status; \
-	{ signoff run signoff/esf.toml; echo $$? > $(BUILD)/signoff.status; } 2>&1 | sed -u 's/^/signoff: /' & \
+	{ signoff run signoff/esf.toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status; } 2>&1 | sed -u 's/^/signoff: /' & \
 	$(MAKE) --no-print-directory -k checks check-fail check-clock check-clock-fail check-scan check-scan-fail \
 	  check-fourstate check-fourstate-netlist check-fourstate-fail placement-report placement-report-fail \
 	  check-handoff check-handoff-fail || status=1; \
