@@ -184,9 +184,9 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run record ``rtl-freeze``, run ``route-3``
    * - FP-4
      - Setup read +2.0 ps at global route and -100 ps on the extracted layout
-     - fixed in the extraction; the global-route estimate is still 60 ps optimistic
-     - The gap was measured path by path: 121 ps of it lay on nets of ten loads or more, whose loads the router strings one after another. The wire model is fitted to the extraction, the flow keeps nets at 16 loads, and the repair margins come from the measured gap. The ECO runs on every routed database
-     - Run record ``correlation``; run ``route-3``: the flow's extraction and signoff agree to 0.1 ps (-45.1 ps), but global route still read +14.5 ps, the gap now on the multiplier's operand nets, which the ECO's repair closed on the flow's extraction
+     - fixed in the extraction and in the ECO's estimates; the global-route estimate is still 60 ps optimistic
+     - The gap was measured path by path: 121 ps of it lay on nets of ten loads or more, whose loads the router strings one after another. The wire model is fitted to the extraction, the flow keeps nets at 16 loads, and the repair margins come from the measured gap. The ECO runs on every routed database; its sessions estimate every net whose pins changed since the routed database (``read_spef`` had given split nets the whole routed net), at 1.25 times the fitted wire values, since the extracted wire capacitance on the worst paths' nets was 1.23 times their placement estimate
+     - Run record ``correlation``; run ``route-3``: the flow's extraction and signoff agree to 0.1 ps (-45.1 ps), but global route still read +14.5 ps; run ``eco-2``: the first ECO's repaired database, read with those estimates, was at -14.7 ps, not 0.0 ps
    * - FP-5
      - Hold repair after the tree put 19,803 hold buffers on scan inputs (+5.1% area), because chain neighbours hung on gate copies up to the tree's skew apart
      - fixed

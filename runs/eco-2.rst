@@ -130,3 +130,37 @@ that the ECO added or resized before legalisation (``_158464_`` beside the resiz
 beside ``wire57944``); the other two have none within 2 um before legalisation. A cause in the router's pin
 access, whose choice for a cell follows its neighbours in the row, fits the first two and is not shown.
 The step then ran again with the four nets' wires dropped as well (``flow/eco_rounds.sh``).
+
+.. list-table:: Second try of the routing step, 8 threads, with the four nets' wires dropped (2,781 nets)
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Wall time
+   * - Pin access and the rest before iteration 0
+     - none counted
+     - about 13 min
+   * - 0
+     - 18,491
+     - 34 min 13 s (router peak 41.7 GB)
+   * - 1
+     - 847
+     - 28 min 19 s
+   * - 2
+     - 500
+     - 4 min 55 s
+   * - 3
+     - 51
+     - 2 min 22 s
+   * - 4 (guide tiles)
+     - 0
+     - 10 s
+
+The second try ended with no violation after 1 h 10 min of routing (1 h 19 min for the step) and wrote
+``5_3_eco.odb``; the whole routing step, both tries, took 2 h 44 min. ``make final`` then wrote the final
+layout (3 min, beside a CI dry run).
+
+.. image:: eco-2/6_final.png
+   :width: 100%
+
+Final layout of run ``eco-2`` (``make final-image``).
