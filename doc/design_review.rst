@@ -209,9 +209,9 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run ``tree-3``: no SE pin among the slew misses at global route; run ``route-3``: the 897 slew misses of the routed layout lie on the multiplier's operand nets, none on an SE pin
    * - FP-9
      - Clock insertion was 356.6 ps at SS on the extracted layout against 350 ps
-     - insertion met on the routed layout; skew left to the ECO
-     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 347.3 ps at SS on the routed and extracted layout of the frozen RTL (run ``route-3``). Skew there was 83.5 ps because of one SRAM clock pin 8 ps ahead of every other sink; the ECO delays such sinks with a buffer ahead of the pin, and the final layout's check decides
-     - Runs ``tree-3``, ``tree-4`` and ``route-3``, ``make check-clock``
+     - insertion met on the routed layout; skew met with the ECO's delay buffer, on a layout that still has opens
+     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 347.3 ps at SS on the routed and extracted layout of the frozen RTL (run ``route-3``). Skew there was 83.5 ps because of one SRAM clock pin 8 ps ahead of every other sink; the ECO delays such sinks with a buffer ahead of the pin
+     - Runs ``tree-3``, ``tree-4`` and ``route-3``; run ``eco-2``: 348.6 ps and 76.5 ps at SS, every corner passes ``make check-clock`` on its final layout, whose 113 unrouted nets keep it from sign-off
    * - FP-10
      - The ``rtl`` check found 147 registers differing and 568 unmatched while ``equiv`` passed
      - fixed
@@ -220,8 +220,8 @@ Its reports gave the cases below, each fixed at its cause or still open.
    * - FP-11
      - Detailed routing took 1 h 58 min with a 41.6 GB peak, and the whole pass more than five hours
      - open
-     - Each back-end step records its time and peak memory. The peak comes in the router's first two iterations and follows the work per region, not the cell count: run ``route-3`` has about 16,000 fewer cells and peaked at 41.3 GB over 2 h 52 min, with more violations after the first iteration. The ECO's routing of the changed nets walks the whole block again (one iteration took about 50 minutes on 4 threads). ``make signoff`` runs the own checks beside the signoff run
-     - Run ``route-3``
+     - Each back-end step records its time and peak memory. The peak comes in the router's first two iterations and follows the work per region, not the cell count: run ``route-3`` has about 16,000 fewer cells and peaked at 41.3 GB over 2 h 52 min, with more violations after the first iteration. The ECO's routing of the changed nets walks the whole block again, with the same peak. In both ECO runs the router stopped with DRT-0206 in its fourth pass on nets that the ECO had not changed; the routing step now runs once more with those nets' wires dropped. ``make signoff`` runs the own checks beside the signoff run
+     - Run ``route-3``; run ``eco-2``: 1 h 25 min for the first try, 1 h 19 min for the second (41.7 GB), which routed with no violation
    * - FP-12
      - CI took 35 to 56 minutes against an aim of 20
      - fixed in part

@@ -164,3 +164,57 @@ layout (3 min, beside a CI dry run).
    :width: 100%
 
 Final layout of run ``eco-2`` (``make final-image``).
+
+Final layout
+============
+
+Figures of the final layout of this run (``6_final``, commit ``eee132b`` for the flow that built it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``route-3`` without the ECO
+     - Run ``eco-2``
+   * - Setup at SS, func, flow's extraction
+     - -45.1 ps (170 endpoints)
+     - -5.1 ps at ``u_spill.u_keystream.read_pointer[4]`` (one endpoint, TNS -5.1 ps)
+   * - Hold at FF, func, flow's extraction
+     - -20.7 ps
+     - +2.0 ps
+   * - Slew and capacitance misses at SS, flow's extraction
+     - 897 slew, 3 capacitance
+     - 26 slew (up to 341.2 ps at ``u_apb_bridge.taken_wdata[15]/D``), no capacitance
+   * - Clock insertion and skew of ``clk`` at SS (``make check-clock``)
+     - 347.3 ps, 83.5 ps
+     - 348.6 ps, 76.5 ps; TT 280.3 ps and 66.6 ps, FF 247.2 ps and 64.3 ps: pass
+   * - Scan flush, four-state netlist test, placement report
+     - pass, pass, 0.000 um
+     - pass (chains of 1,183 to 1,185 flops), pass, 0.000 um
+   * - Nets of two or more pins without a wire
+     - none
+     - 113 (91 of them without guides)
+   * - ``lvs`` in the whole ``signoff`` run
+     - pass
+     - fail: 138 of 121,186 nets open
+
+The final layout is not usable: the ECO's routing step left 113 nets without a wire, and sign-off's LVS
+traced 138 opens (``eco-2/lvs.txt``). Two kinds show in the first five opens that the report names:
+
+- Nets made by the repair in an earlier session, such as ``net58013`` (driven by ``load_slew58019``) and
+  ``net57903`` (``wire57909``), have no wire and no guide. The incremental global route routes only the nets
+  that change while it is open; a net made in an earlier session, on a cell that legalisation left where it
+  stood, got no guide, and the detailed router leaves a net without guides unrouted without a message.
+- Nets whose cells all kept their master and place, such as ``_044401_`` and ``_074326_``, have wires that do
+  not reach one pin. Their cause is not found; the DRT-0206 nets of both tries were of this kind.
+
+The timing figures above therefore leave those nets without wire parasitics, and they are not sign-off
+figures. The setup miss is the path that the third setup session could not size further (all its cells are
+SLVT; the capture flop is clocked 54 ps before the launch flop). The slew misses are on nets that the router
+routed longer than their estimate.
+
+The fix, written after this run and not yet run (flow/eco.tcl): the routing step disconnects each changed
+net from one pin and joins it again while the incremental global route is open, so that every changed net
+gets guides; it also routes again every net whose pins differ from the routed database's snapshot; and it
+stops with an error when a net of two or more pins has no wire after routing. A one-off OpenROAD script
+with the same loop (not committed) found the 113 nets on this final layout; the step itself has not run yet.

@@ -120,6 +120,16 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - pass (signoff's sample of 131 of 651 windows); router: 0 violations
      - 110,327 cells at synthesis, 119,307 after global route; 2,925 hold buffers after the tree
+   * - ``eco-2``
+     - the routed layout of ``route-3``; ECO of commit ``067083a``, final layout at ``eee132b``
+     - ECO routed (second try), final layout, whole ``signoff`` run; 113 nets left without wires
+     - +4.1 ps before the ECO routed again, -5.1 ps on the final layout (flow's extraction, unrouted nets
+       without wire parasitics)
+     - -5.1 ps on the final layout (flow's extraction)
+     - +3.0 ps before routing, +2.0 ps at FF on the final layout (flow's extraction)
+     - none
+     - router: 0 violations; LVS: 138 of 121,186 nets open
+     - 1,526 new, resized or moved cells; 2,781 nets routed again
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -141,6 +151,8 @@ Records:
   clock-gate enable, synthesised and placed.
 - ``tree-4.rst``: clock taps over a 4 x 3 grid of regions, fed by a repeated spine and ribs from the pin, the
   tree builder below the taps only; latest sink 360.5 ps at SS on global routes, with excerpts in ``tree-4/``.
+- ``eco-2.rst``: the second ECO on the routed layout of ``route-3``, what changed in it and why, its steps, the
+  routing step's two tries, the final layout and its opens; the picture and excerpts in ``eco-2/``.
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,
   with the two faults of the clock estimates that it showed and the clock on the extracted layout; excerpts
   and the placement picture in ``route-3/``.

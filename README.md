@@ -10,10 +10,12 @@ The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die
 (62,293.5 um2), core 289.818 x 192.780 um.
 
 The block is not signed off. Run `route-3` takes the frozen RTL through placement, the tap tree, global and
-detailed routing (no violation) and the ECO's repair and hold steps. The ECO's routing step stopped with a
-router error (DRT-0206), so the whole `signoff` run judged the routed layout without the ECO: SIGNOFF FAIL on
-setup (-45.1 ps at SS), hold (-20.7 ps at FF), slew and capacitance (25 checks passed), the misses that the ECO's repair had
-closed on the flow's extraction. `signoff/pending` lists every open item with its figure.
+detailed routing (no violation); its routed layout without the ECO is the best routed layout, and its whole
+`signoff` run gave SIGNOFF FAIL on setup (-45.1 ps at SS), hold (-20.7 ps at FF), slew and capacitance (25
+checks passed). Run `eco-2` is the ECO on that layout: on the flow's extraction it took setup to -5.1 ps at one
+endpoint, hold at FF to +2.0 ps, the slew misses from 897 to 26 and the clock skew at SS to 76.5 ps, but its
+routing step left 113 nets without wires (138 opens in sign-off's LVS), so its layout is not usable. The fix
+of that step is written and not yet run. `signoff/pending` lists every open item with its figure.
 
 ![Final layout of run route-3](runs/route-3/6_final.png)
 
@@ -24,8 +26,9 @@ orange.
 ## Targets and results
 
 Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures of
-`route-3` are of its routed layout without the ECO, whose routing step stopped; `runs/signoff.csv` carries
-that run's figures (`--record`).
+`route-3` are of its routed layout without the ECO (whole `signoff` run at `8e3d524`, carried by
+`runs/signoff.csv`); rows marked `eco-2` are of the ECO's layout, on the flow's extraction, with its 113
+unrouted nets left without wire parasitics (run record `eco-2`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -47,17 +50,17 @@ that run's figures (`--record`).
 | Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.8 ps | `route-3` |
 | Setup slack at SS after global routing | -47 ps or better | +14.5 ps after repair (hold -20.3 ps at FF, left to the ECO) | `route-3` |
 | Detailed routing | no violation | 0 violations, every net routed; 2 h 52 min, peak 40.4 GB (8 threads) | `route-3` |
-| Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps before the ECO, 0.0 ps after its repair (before the ECO routes again) | `route-3`, `make eco` |
+| Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps before the ECO; -5.1 ps at one endpoint after the ECO (+4.1 ps before it routed again) | `route-3`; `eco-2`, `make eco` at `067083a` |
 | Global-route overflow | none | none (25.66% of resources) | `route-3` |
-| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 347.3 ps and 83.5 ps (not met) on the routed layout (the ECO's clock step, not yet routed, delays the one early SRAM clock pin); TT 280.6 ps and 72.8 ps, FF 247.4 ps and 69.1 ps | `route-3`, `make check-clock` on the final layout without the ECO |
+| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 347.3 ps and 83.5 ps (not met) without the ECO; 348.6 ps and 76.5 ps with the ECO's delay buffer (TT 280.3 ps and 66.6 ps, FF 247.2 ps and 64.3 ps) | `route-3` and `eco-2`, `make check-clock` on each final layout |
 | Setup slack, routed (signoff, extracted) | 0 ps or more | -45.1 ps at SS, func (170 endpoints): not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Hold slack, routed (signoff, extracted) | 0 ps or more | -20.7 ps at FF and -4.5 ps at TT in both modes; shift at SS passes: not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Slew, capacitance, port buffers | Liberty's limits | 897 pins over 320 ps at SS, 3 pins over 23.04 fF: not met; every port buffered | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
+| Slew, capacitance, port buffers | Liberty's limits | 897 pins over 320 ps at SS, 3 pins over 23.04 fF: not met; every port buffered. After the ECO: 26 slew misses at SS (up to 341.2 ps), no capacitance miss | `route-3` without the ECO, whole `signoff` run, `8e3d524`; `eco-2`, flow extraction |
 | Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 41.1 ps; 23.9 ps at SS | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `route-3` without the ECO, `make check-scan` |
 | Static IR drop per rail | 3% or less | VDD 1.49%, VSS 1.39% | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Power at the workload (TT, func) | none set | 120.6 mW | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| DRC, LVS | clean | pass: DRC on 131 of 651 windows (signoff's sample) | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
+| DRC, LVS | clean | pass: DRC on 131 of 651 windows (signoff's sample); LVS of the ECO's layout: 138 of 121,186 nets open | `route-3` without the ECO, whole `signoff` run, `8e3d524`; `eco-2`, whole `signoff` run, `eee132b` |
 | Routing check | clean | 0 opens of 120,653 nets, 0 shorts, 0 router violations | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 58,746 by 20,000 random cycles) | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
 | Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `route-3` without the ECO, `make check-fourstate-netlist` |
@@ -130,19 +133,29 @@ Closed:
 
 Open (`signoff/pending` gives each item with its figure and reason):
 
-- The ECO of run `route-3`: its repair and hold steps closed setup (0.0 ps at SS) and hold (+3.0 ps at FF) on
-  the flow's extraction, but its routing step stopped after 2 h 20 min with DRT-0206, three nets with one pin
-  that the router did not reach, and wrote no database. The cause is not found yet.
-- Clock skew at SS: the tap tree reaches its latest sink at 347.3 ps on the routed layout of the frozen RTL
-  (run `route-3`, limit 350 ps), with 83.5 ps of skew (limit 80 ps) because one SRAM clock pin comes 8 ps
-  ahead of every other sink. The ECO's clock step delays that pin with one buffer, which is not yet in a
-  routed database.
-- Hand-off models: the clock-to-output of `m_axi_wlast` and `spill_desc_ready` misses the 10 ps tolerance (up
-  to +23.7 ps late at FF, run `route-3`); the integration notes give the margin to add at the top.
+- The ECO (run `eco-2`, on the routed layout of run `route-3`): with every changed net estimated afresh, setup
+  sized in sessions of their own and port buffers moved to their pins, it reached +4.1 ps of setup at SS and
+  +3.0 ps of hold at FF before routing, and its routing step routed with no violation on its second try (the
+  first stopped with DRT-0206 in the router's fourth pass, as the first ECO of run `route-3` had). But 113 nets
+  of the final layout have no wire (138 opens in sign-off's LVS): the incremental global route gave no guides
+  to nets made in earlier sessions, and the router left them unrouted without a message. The routing step now
+  gives every changed net to the global router and stops on a net without wires; it has not run yet. Opens
+  on nets whose cells did not change, such as `_044401_`, and the DRT-0206 stops have no cause found yet.
+- On the ECO's layout, one setup path misses by 5.1 ps at SS (`u_spill.stream_pointer[2]` to
+  `u_spill.u_keystream.read_pointer[4]`, all SLVT, capture clocked 54 ps before launch) and 26 pins miss the
+  slew limit by up to 21.2 ps, both on the flow's extraction with the unrouted nets left out.
+- Clock skew at SS without the ECO: 83.5 ps (limit 80 ps, run `route-3`) because one SRAM clock pin comes 8 ps
+  ahead of every other sink; with the ECO's delay buffer every corner passes (76.5 ps at SS, run `eco-2`).
+- Hand-off models on the layout without the ECO: the clock-to-output of `m_axi_wlast` and `spill_desc_ready`
+  misses the 10 ps tolerance (up to +23.7 ps late at FF, run `route-3`): their port buffers stood 129 um and
+  147 um from their pins; the ECO moves such buffers to their pins. On the ECO's layout the read-back stops at
+  its SPEF, which leaves the unrouted nets' drivers unannotated.
 - Setup (-45.1 ps at SS), hold (-20.7 ps at FF), 897 slew and 3 capacitance misses on the routed layout without
-  the ECO, which the ECO's repair closed on the flow's extraction.
-- Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3` (41.6 GB and 1 h 58 min in
-  run `route-2`), and the ECO's routing of the changed nets walks the whole block again.
+  the ECO, the layout that `runs/signoff.csv` carries.
+- Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3`, and the ECO's routing of
+  2,781 changed nets walked the whole block again: 1 h 10 min and a 41.7 GB peak for its second try, 2 h 44 min
+  for both tries (run `eco-2`).
+- Release 1.0 has not been made: it waits for a routed layout without opens.
 - Four-state reset test: on the netlist, a core reset alone from power-up leaves the unreset APB half of the
   bridge free to send an access that it may hold, which can set `ERR_STATUS.CMD` and so `irq`. The RTL run does
   not show this, because an unknown `if` condition takes the `else` branch there. The test leaves `irq` out in
