@@ -466,6 +466,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets whose pins differ from the routed database's snapshot, such as one that took over a removed buffer's
+# loads, are routed again too
+if {[file exists $::env(ESF_ECO_BASE_CELLS).nets]} {
+  set channel [open $::env(ESF_ECO_BASE_CELLS).nets]
+  set snapshot {}
+  while {[gets $channel line] >= 0} {
+    dict set snapshot [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $snapshot [$net getName]] || [dict get $snapshot [$net getName]] ne [net_pins $net])} {
+      dict set changed $net 1
+    }
+  }
+}
 # Nets on which an earlier try stopped the router with DRT-0206 lose their wires as well
 if {[info exists ::env(ESF_ECO_DROP_NETS)]} {
   foreach name $::env(ESF_ECO_DROP_NETS) {
@@ -477,10 +492,17 @@ if {[info exists ::env(ESF_ECO_DROP_NETS)]} {
   }
   puts "esf: 5_3_eco: [llength $::env(ESF_ECO_DROP_NETS)] nets named by DRT-0206 routed again as well"
 }
+# Every changed net gets new guides
+# The incremental global route routes again only the nets that changed while it was open. A net made in an
+# earlier session on a cell that legalisation left in place got no guide, and the detailed router leaves a
+# net without guides unrouted: run eco-2's final layout had 113 nets of two or more pins without a wire
+# (138 opens in sign-off's LVS). Each changed net is therefore handed to the global router while the
+# incremental global route is open (disconnecting and joining a pin again did not give them guides).
 foreach net [dict keys $changed] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  grt::add_net_to_route $net
 }
 puts "esf: 5_3_eco: [dict size $moved] new, resized or moved cells, [dict size $changed] nets to route again"
 set count [open $eco_out.changed w]
@@ -488,6 +510,50 @@ puts $count [dict size $changed]
 close $count
 global_connect
 global_route -end_incremental
+
+# Guides for the changed nets that the global router left without any
+# In a trial on run eco-2's database the incremental global route left 91 of the 2,828 changed nets without
+# guides, among them nets of repair_design's wire buffers, with grt::add_net_to_route as without it; their
+# cause is not found. Each such net gets one guide over its pins' bounding box, 2 um larger on each side, on
+# every signal layer from M2 to M7.
+set tech [[ord::get_db] getTech]
+set layers [lmap name {M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set die [$block getDieArea]
+set boxed 0
+foreach net [dict keys $changed] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
+    continue
+  }
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes [$bpin getBBox]
+    }
+  }
+  set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin)}]
+  set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin)}]
+  set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}]
+  set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]
+  set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+  for {set k 0} {$k < [llength $layers]} {incr k} {
+    set via [lindex $layers [expr {min($k + 1, [llength $layers] - 1)}]]
+    odb::dbGuide_create $net [lindex $layers $k] $via $rect 0
+  }
+  incr boxed
+}
+puts "esf: 5_3_eco: $boxed changed nets without guides from the global router given a box guide"
+
+# Every changed net of two or more pins must have guides, or the detailed router leaves it unrouted
+set unguided {}
+foreach net [dict keys $changed] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] changed nets have no guides after global routing: [lrange $unguided 0 9]"
+}
 if {![dict size $changed]} {
   write_db $eco_out
   puts "esf: 5_3_eco: nothing changed; saved [file tail $eco_out]"
@@ -520,6 +586,16 @@ if {[catch {detailed_route -output_drc $esf_build/reports/5_3_eco_drc.rpt -verbo
   }
   puts "esf: 5_3_eco: detailed_route stopped with DRT-1231; $dropped more nets dropped, routing again"
   detailed_route -output_drc $esf_build/reports/5_3_eco_drc.rpt -verbose 1
+}
+# Every net of two or more pins must have wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets of two or more pins have no wire after routing: [lrange $unrouted 0 9]"
 }
 write_db $eco_out
 puts "esf: saved [file tail $eco_out]"
