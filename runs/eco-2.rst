@@ -213,8 +213,22 @@ figures. The setup miss is the path that the third setup session could not size 
 SLVT; the capture flop is clocked 54 ps before the launch flop). The slew misses are on nets that the router
 routed longer than their estimate.
 
-The fix, written after this run and not yet run (flow/eco.tcl): the routing step disconnects each changed
-net from one pin and joins it again while the incremental global route is open, so that every changed net
-gets guides; it also routes again every net whose pins differ from the routed database's snapshot; and it
-stops with an error when a net of two or more pins has no wire after routing. A one-off OpenROAD script
-with the same loop (not committed) found the 113 nets on this final layout; the step itself has not run yet.
+The fix, written after this run (commit ``c158c24``): the routing step also routes again every net whose pins
+differ from the routed database's snapshot (2,828 nets on this run's database, 47 more than the cells gave),
+gives each changed net that the incremental global route left without guides one box guide over its pins,
+2 um larger on each side, on M2 to M7, stops before detailed routing if a changed net still has none, and
+stops after routing if a net of two or more pins has no wire. Handing the nets to the global router
+(``grt::add_net_to_route``), or disconnecting and joining a pin again, left the same 91 nets without guides,
+and the guard stopped the step on them; with the box guides the step passed the guard on this run's
+database (trial with ``ESF_ECO_ROUTE=0``). Why the global router leaves these nets out is not found, and
+detailed routing with the fix has not run. A one-off OpenROAD script with the loop of the last test (not
+committed) found the 113 nets without wires on this final layout.
+
+Own checks on the final layout
+==============================
+
+``make check-scan``, ``make placement-report`` and ``make check-fourstate-netlist`` pass on the final layout
+of this run; ``make check-clock`` passes at every corner in both modes (``eco-2/clock_check.txt``).
+``make check-handoff`` stops at the flat port timing: the SPEF of the views leaves 235 drivers unannotated
+(122 of them without a load) and 25 partly annotated, the unrouted nets among them, so the model's port
+timing was not compared on this layout.

@@ -138,8 +138,9 @@ Open (`signoff/pending` gives each item with its figure and reason):
   +3.0 ps of hold at FF before routing, and its routing step routed with no violation on its second try (the
   first stopped with DRT-0206 in the router's fourth pass, as the first ECO of run `route-3` had). But 113 nets
   of the final layout have no wire (138 opens in sign-off's LVS): the incremental global route gave no guides
-  to nets made in earlier sessions, and the router left them unrouted without a message. The routing step now
-  gives every changed net to the global router and stops on a net without wires; it has not run yet. Opens
+  to 91 nets made in earlier sessions, and the router left them unrouted without a message. The routing step
+  now gives such nets a box guide and stops on a changed net without guides or a net without wires; it has run
+  up to detailed routing only. Opens
   on nets whose cells did not change, such as `_044401_`, and the DRT-0206 stops have no cause found yet.
 - On the ECO's layout, one setup path misses by 5.1 ps at SS (`u_spill.stream_pointer[2]` to
   `u_spill.u_keystream.read_pointer[4]`, all SLVT, capture clocked 54 ps before launch) and 26 pins miss the
