@@ -79,8 +79,11 @@ ECO_ROUTE_THREADS  ?= 8
 # The ECO's setup sessions at SS size until a session opens at ECO_SETUP_TARGET (ps) or more, for the change
 # of the new nets' wires when they are routed; repair_timing aims at ECO_SETUP_MARGIN (ps) within a session,
 # whose own estimate of resized nets reads about 20 ps better than the next session's (flow/eco.tcl).
+# The target is 10 ps: run eco-2's worst endpoint went from +4.1 ps in its last setup session to -5.1 ps on
+# the routed extraction. repair_design keeps ECO_SLEW_MARGIN (percent) below the slew limit.
 ECO_SETUP_MARGIN   ?= 15
-ECO_SETUP_TARGET   ?= 3
+ECO_SETUP_TARGET   ?= 10
+ECO_SLEW_MARGIN    ?= 10
 # Port buffers farther than ECO_PORT_DISTANCE (um) from their pins move to them in the repair step
 ECO_PORT_DISTANCE  ?= 40
 ECO_HOLD_MARGIN_FF ?= 3
@@ -91,7 +94,8 @@ ECO_SKEW_TARGET    ?= 76
 ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ECO_THREADS) \
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
   ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE)
+  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
 .PHONY: eco-trial
 eco: $(BACKEND)/5_3_eco.odb

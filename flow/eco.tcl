@@ -229,7 +229,8 @@ if {$step eq "clock"} {
 
 # Repair port buffers, slew and capacitance
 # The SS session in flow mode (scan_en free), so that the scan_en net and its clock-gate SE pins are repaired
-# too.
+# too. repair_design keeps ESF_SLEW_MARGIN (percent) below the slew limit here and in the setup step: run
+# eco-2 had no slew miss before routing and 26 (up to 341.2 ps against 320 ps) on its routed extraction.
 if {$step eq "repair"} {
   write_base_cells
   report_stage 5_3_eco_${corner}_before
@@ -305,7 +306,7 @@ if {$step eq "repair"} {
   puts [format "esf: 5_3_eco: %d port buffers moved to their pins (farthest %.1f um away)" \
     [dict size $moved_ports] $farthest]
 
-  repair_design
+  repair_design -slew_margin $::env(ESF_SLEW_MARGIN)
   puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after repair_design"
   report_stage 5_3_eco_${corner}_repaired
   puts "esf: 5_3_eco: [expr {[llength [$block getInsts]] - $before}] cells added in the repair step"
@@ -345,7 +346,7 @@ if {$step eq "setup"} {
     if {!$violations} {
       break
     }
-    repair_design
+    repair_design -slew_margin $::env(ESF_SLEW_MARGIN)
     puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after repair_design"
   }
   report_stage 5_3_eco_${corner}_${round_tag}_setup_after

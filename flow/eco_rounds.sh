@@ -50,12 +50,14 @@ while [ "$round" -le "$rounds" ]; do
 
   # Repair port buffers, slew and capacitance at SS, then setup by sizing in a session of its own
   step "r${round}_repair" ESF_ECO_STEP=repair ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_design.odb" \
-    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_PORT_DISTANCE="${ECO_PORT_DISTANCE:-40}"
+    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_PORT_DISTANCE="${ECO_PORT_DISTANCE:-40}" \
+    ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
   sized=${r}_design.odb
   for pass in 1 2 3 4; do
     step "r${round}_setup$pass" ESF_ECO_STEP=setup ESF_ECO_PASS="setup$pass" ESF_CORNERS=ss ESF_ECO_IN="$sized" \
       ESF_ECO_OUT="${r}_setup$pass.odb" ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" \
-      ESF_SETUP_MARGIN="${ECO_SETUP_MARGIN:-15}" ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-3}"
+      ESF_SETUP_MARGIN="${ECO_SETUP_MARGIN:-15}" ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-10}" \
+      ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
     sized=${r}_setup$pass.odb
     if grep -q "^esf: 5_3_eco: setup met" "$ESF_BUILD/logs/eco_r${round}_setup$pass.log"; then
       break
