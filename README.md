@@ -124,7 +124,10 @@ Closed:
   19,803 to 2,726, run `tree-3`), `pclk` balanced to `clk` for shift mode, scan ports buffered, `scan_en`
   built as a tree by region, the estimates fitted to the extraction (run record `correlation`), the cause of
   the failing `rtl` check (run record `rtl-check`)
-- CI stops after global placement and scan stitching: 43 minutes in a clean clone (commit `21b5f2f`)
+- CI stops after global placement and scan stitching: 43 minutes in a clean clone (commit `21b5f2f`); synthesis
+  runs its two ORFS targets one after the other, since under `make test`'s `-j 3` they had run side by side and
+  failed; `.ci/run` then passed in a clean clone with an empty HOME at `eee132b` (58 minutes beside a whole
+  `signoff` run)
 - On the routed layout of the frozen RTL (run `route-3`, whole `signoff` run): the `rtl` check matches every
   register (FP-10), every port has its buffer (FP-7), shift mode meets hold at SS (FP-6), DRC and LVS pass;
   scan flush, four-state test of the netlist and placement report (0.000 um) pass
