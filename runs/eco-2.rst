@@ -232,3 +232,21 @@ of this run; ``make check-clock`` passes at every corner in both modes (``eco-2/
 ``make check-handoff`` stops at the flat port timing: the SPEF of the views leaves 235 drivers unannotated
 (122 of them without a load) and 25 partly annotated, the unrouted nets among them, so the model's port
 timing was not compared on this layout.
+
+Whole signoff run
+=================
+
+``signoff run signoff/esf.toml --record`` on this final layout took 96 minutes beside the views, the own
+checks and a CI dry run, and gave SIGNOFF FAIL, 23 checks passed (``eco-2/signoff_fail.txt``):
+
+- ``routing`` and ``lvs``: 138 of about 121,200 signal nets open, the unrouted nets above among them.
+- ``parasitics``: the same 138 nets have no or partial parasitics at SS, TT and FF.
+- ``slack``: setup -5.1 ps at SS in ``func`` (one of 41,568 endpoints, ``u_spill.stream_pointer[2]`` to
+  ``u_spill.u_keystream.read_pointer[4]``); hold passes in both modes at every corner, so the pending hold
+  rows, written for the layout without the ECO, had nothing failing under them.
+- ``electrical``: 26 pins over the 320 ps slew limit at SS (up to 341.2 ps), none at TT and FF; no
+  capacitance miss, so that pending row had nothing failing under it.
+
+DRC (the sample of 131 of 651 windows), power, IR drop, clocks, equiv, gatesim, rtl and the rest passed. The
+figures were not kept in ``runs/signoff.csv``, which stays at the whole run of ``route-3`` without the ECO, the
+layout without opens.
