@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 set eco_in $::env(ESF_ECO_IN)
 set eco_out [expr {[info exists ::env(ESF_ECO_OUT)] ? $::env(ESF_ECO_OUT) : ""}]
 set spef [expr {[info exists ::env(ESF_ECO_SPEF)] ? $::env(ESF_ECO_SPEF) : ""}]
-if {$step ni {extract clock repair setup hold report route}} {
-  error "eco: ESF_ECO_STEP is $step, not extract, clock, repair, setup, hold, report or route"
+if {$step ni {extract opens mend clock repair setup hold report route}} {
+  error "eco: ESF_ECO_STEP is $step, not extract, opens, mend, clock, repair, setup, hold, report or route"
 }
 
 # Extract the routed layout
@@ -23,6 +23,146 @@ if {$step eq "extract"} {
   extract_parasitics -ext_model_file $esf_platform/rcx_patterns.rules
   write_spef $spef
   puts "esf: wrote [file tail $spef]"
+  exit 0
+}
+
+# One guide over a net's pins' bounding box, 2 um larger on each side, on every signal layer from M2 to M7
+proc box_guide {net} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set layers [lmap name {M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes [$bpin getBBox]
+    }
+  }
+  set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin)}]
+  set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin)}]
+  set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}]
+  set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]
+  set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+  for {set k 0} {$k < [llength $layers]} {incr k} {
+    set via [lindex $layers [expr {min($k + 1, [llength $layers] - 1)}]]
+    odb::dbGuide_create $net [lindex $layers $k] $via $rect 0
+  }
+}
+
+# Route in detail the nets without wires
+# DRT-1231 (a pin without access point) can stop the router on nets that the ECO did not touch: their wires
+# are dropped as well and the router runs once more.
+proc route_nets {report} {
+  set block [ord::get_db_block]
+  if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set dropped 0
+    foreach word [regexp -all -inline {[^\s'"]+} $message] {
+      set net [$block findNet $word]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    if {!$dropped} {
+      error "eco: DRT-1231 names no routed net: $message"
+    }
+    puts "esf: 5_3_eco: detailed_route stopped with DRT-1231; $dropped more nets dropped, routing again"
+    detailed_route -output_drc $report -verbose 1
+  }
+}
+
+# Nets of two or more pins without a wire
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# List the open nets of a routed database
+# Nets of two or more pins without a wire, and nets whose driver the extraction annotates only in part (a wire
+# that misses a pin). The names go to ESF_ECO_OPENS, one a line; an empty file means none.
+if {$step eq "opens"} {
+  read_db $eco_in
+  set block [ord::get_db_block]
+  set names [unrouted_nets]
+  set unrouted [llength $names]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $esf_platform/rcx_patterns.rules
+  write_spef $::env(ESF_ECO_OPENS).spef
+  read_spef $::env(ESF_ECO_OPENS).spef
+  file delete $::env(ESF_ECO_OPENS).spef
+  with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found ([0-9]+) unannotated drivers} $report -> unannotated]
+      || ![regexp {Found ([0-9]+) partially unannotated drivers} $report -> partial]} {
+    error "eco: no parasitic annotation report"
+  }
+  # The drivers follow their section's heading; those of the partial section are the open nets
+  set section ""
+  set open 0
+  foreach line [split $report \n] {
+    set text [string trim $line]
+    if {[regexp {^Found [0-9]+ (partially )?unannotated drivers} $text -> part]} {
+      set section [expr {$part eq "" ? "none" : "partial"}]
+      continue
+    }
+    if {$text eq "" || $section ne "partial"} {
+      continue
+    }
+    set pin [get_pins -quiet $text]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $text]}]
+    if {![llength $net]} {
+      error "eco: the annotation report names $text, which is neither pin nor net"
+    }
+    set name [get_full_name $net]
+    if {$name ni $names} {
+      lappend names $name
+      incr open
+    }
+  }
+  set channel [open $::env(ESF_ECO_OPENS) w]
+  foreach name $names {
+    puts $channel $name
+  }
+  close $channel
+  puts "esf: 5_3_eco: $unrouted nets of two or more pins without a wire, $open more partly annotated ($unannotated drivers unannotated, $partial partly)"
+  exit 0
+}
+
+# Route again the nets that the opens step listed
+# Run eco-2's incremental detailed route left 22 nets of unchanged cells without wires, and sign-off's LVS found
+# 25 more nets open, without any message from the router. Each listed net loses its wire, keeps its guides (a
+# box guide where it has none) and is routed again.
+if {$step eq "mend"} {
+  read_db $eco_in
+  set block [ord::get_db_block]
+  esf_set_layers
+  set channel [open $::env(ESF_ECO_OPENS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the opens list names $name, which is no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength [$net getGuides]]} {
+      box_guide $net
+    }
+  }
+  puts "esf: 5_3_eco: [llength $names] open nets routed again"
+  route_nets $esf_build/reports/5_3_eco_mend_drc.rpt
+  write_db $eco_out
+  puts "esf: saved [file tail $eco_out]"
   exit 0
 }
 
@@ -515,32 +655,13 @@ global_route -end_incremental
 # Guides for the changed nets that the global router left without any
 # In a trial on run eco-2's database the incremental global route left 91 of the 2,828 changed nets without
 # guides, among them nets of repair_design's wire buffers, with grt::add_net_to_route as without it; their
-# cause is not found. Each such net gets one guide over its pins' bounding box, 2 um larger on each side, on
-# every signal layer from M2 to M7.
-set tech [[ord::get_db] getTech]
-set layers [lmap name {M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set die [$block getDieArea]
+# cause is not found. Each such net gets one guide over its pins' bounding box (box_guide).
 set boxed 0
 foreach net [dict keys $changed] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} {
     continue
   }
-  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      lappend boxes [$bpin getBBox]
-    }
-  }
-  set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin)}]
-  set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin)}]
-  set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin)}]
-  set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin)}]
-  set rect [odb::new_Rect $x0 $y0 $x1 $y1]
-  for {set k 0} {$k < [llength $layers]} {incr k} {
-    set via [lindex $layers [expr {min($k + 1, [llength $layers] - 1)}]]
-    odb::dbGuide_create $net [lindex $layers $k] $via $rect 0
-  }
+  box_guide $net
   incr boxed
 }
 puts "esf: 5_3_eco: $boxed changed nets without guides from the global router given a box guide"
@@ -568,35 +689,9 @@ if {[info exists ::env(ESF_ECO_ROUTE)] && $::env(ESF_ECO_ROUTE) eq "0"} {
 }
 
 # Route the changed nets
-# DRT-1231 (a pin without access point) can stop the router on nets that the ECO did not touch: their wires
-# are dropped as well and the router runs once more.
-if {[catch {detailed_route -output_drc $esf_build/reports/5_3_eco_drc.rpt -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set dropped 0
-  foreach word [regexp -all -inline {[^\s'"]+} $message] {
-    set net [$block findNet $word]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
-  if {!$dropped} {
-    error "eco: DRT-1231 names no routed net: $message"
-  }
-  puts "esf: 5_3_eco: detailed_route stopped with DRT-1231; $dropped more nets dropped, routing again"
-  detailed_route -output_drc $esf_build/reports/5_3_eco_drc.rpt -verbose 1
-}
-# Every net of two or more pins must have wires
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "eco: [llength $unrouted] nets of two or more pins have no wire after routing: [lrange $unrouted 0 9]"
-}
+# The opens step (a session of its own, since extraction drops the router's patches) lists the nets that are
+# left without a wire or open, and the mend step routes them again.
+route_nets $esf_build/reports/5_3_eco_drc.rpt
+puts "esf: 5_3_eco: [llength [unrouted_nets]] nets of two or more pins without a wire after routing"
 write_db $eco_out
 puts "esf: saved [file tail $eco_out]"

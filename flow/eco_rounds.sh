@@ -20,7 +20,7 @@ step() {
   echo "esf: eco $name"
   threads=${ECO_THREADS:-4}
   case $name in
-    *_route) threads=${ECO_ROUTE_THREADS:-8} ;;
+    *_route | *_mend*) threads=${ECO_ROUTE_THREADS:-8} ;;
   esac
   if ! env ESF_ECO_ROUND="$round" "$@" "$OPENROAD" -no_init -exit -threads "$threads" flow/eco.tcl > "$ESF_BUILD/logs/eco_$name.log" 2>&1; then
     tail -30 "$ESF_BUILD/logs/eco_$name.log"
@@ -101,6 +101,27 @@ while [ "$round" -le "$rounds" ]; do
     step "r${round}_route" $route_args ESF_ECO_DROP_NETS="$broken"
   fi
   db=$r.odb
+
+  # List the nets that routing left without a wire or open, and route them again, at most twice
+  # Run eco-2's route left 113 nets without a wire and 25 more open (138 opens in sign-off's LVS), and the
+  # router said nothing of 22 of them.
+  if [ "${ECO_ROUTE:-1}" != 0 ]; then
+    mend=0
+    while :; do
+      step "r${round}_opens$mend" ESF_ECO_STEP=opens ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OPENS="${r}_opens.txt"
+      if [ ! -s "${r}_opens.txt" ]; then
+        break
+      fi
+      mend=$((mend + 1))
+      if [ "$mend" -gt 2 ]; then
+        echo "esf: eco: $(wc -l < "${r}_opens.txt") nets still open after two mends: $(head -5 "${r}_opens.txt" | tr '\n' ' ')" >&2
+        exit 1
+      fi
+      step "r${round}_mend$mend" ESF_ECO_STEP=mend ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_mend$mend.odb" \
+        ESF_ECO_OPENS="${r}_opens.txt"
+      db=${r}_mend$mend.odb
+    done
+  fi
   if [ "${ECO_ROUTE:-1}" = 0 ]; then
     # Estimate slack after the edits, before legalisation and routing
     for view in func:ss func:ff; do
