@@ -121,7 +121,7 @@ if {$step eq "opens"} {
     if {![llength $net]} {
       error "eco: the annotation report names $text, which is neither pin nor net"
     }
-    set name [get_full_name $net]
+    set name [[sta::sta_to_db_net $net] getName]
     if {$name ni $names} {
       lappend names $name
       incr open
