@@ -29,77 +29,149 @@ step() {
   grep -h "^esf:" "$ESF_BUILD/logs/eco_$name.log" || true
 }
 
+# The nets of the pins that a router log names as without access point (DRT-1231), one a line
+pin_nets() {
+  cat > "$work/pin_nets.tcl" <<'TCL'
+read_db $::env(ESF_ECO_IN)
+set block [ord::get_db_block]
+foreach name [split [string trim $::env(ESF_ECO_PINS)] " "] {
+  if {$name eq ""} {
+    continue
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_rounds: no net on pin $name"
+  }
+  puts "esf-net: [[$iterm getNet] getName]"
+}
+TCL
+  env ESF_ECO_IN="$1" ESF_ECO_PINS="$2" "$OPENROAD" -no_init -exit "$work/pin_nets.tcl" > "$work/pin_nets.log" 2>&1 ||
+    { tail -5 "$work/pin_nets.log" >&2; return 1; }
+  sed -n 's/^esf-net: //p' "$work/pin_nets.log"
+}
+
+# The nets that a router log names: DRT-0206 (checkConnectivity) nets, and the nets of DRT-1231 pins
+# DRT-0206 stopped run route-3's ECO and the first try of run eco-2's in the router's fourth pass, on nets that
+# the ECO had not changed; DRT-1231 (a pin without access point, u_refill.u_first_addr.seg_low[2]/SE, a
+# flop that the ECO had not changed) stopped run eco-3's in the third pass. The router writes nothing back when
+# it stops, so the step runs again with these nets' wires dropped as well.
+log_nets() {
+  log=$1
+  db_in=$2
+  sed -n 's/^Error: checkConnectivity break, net \(.*\)$/\1/p' "$log"
+  pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$/\1/p' "$log" | sort -u | tr '\n' ' ')
+  if [ -n "$pins" ]; then
+    pin_nets "$db_in" "$pins"
+  fi
+}
+
+# Run a routing step, and again with the nets that stopped it dropped, at most three tries
+# route_step NAME INPUT.odb ARGS...: the route step takes the nets of earlier tries in ESF_ECO_DROP_NETS; for
+# the mend step they join its list of open nets (ROUTE_STEP_OPENS).
+route_step() {
+  name=$1
+  db_in=$2
+  shift 2
+  dropped=${ECO_DROP_NETS:-}
+  try=1
+  while :; do
+    if (step "$name" "$@" ESF_ECO_DROP_NETS="$dropped"); then
+      return 0
+    fi
+    log=$ESF_BUILD/logs/eco_$name.log
+    more=$(log_nets "$log" "$db_in" | sort -u | tr '\n' ' ')
+    if ! grep -q "DRT-0206\|DRT-1231" "$log" || [ -z "$(echo $more)" ] || [ "$try" -ge 3 ]; then
+      return 1
+    fi
+    cp "$log" "$ESF_BUILD/logs/eco_${name}_try$try.log"
+    dropped="$dropped $more"
+    if [ -n "${ROUTE_STEP_OPENS:-}" ]; then
+      printf '%s\n' $more >> "$ROUTE_STEP_OPENS"
+    fi
+    echo "esf: eco: try $try of $name stopped on $more; routing again with their wires dropped"
+    try=$((try + 1))
+  done
+}
+
+# ECO_RESUME=route starts the first round at its routing step, from the hold steps' database of an earlier run
+# of this script (a routing step that stopped), and ECO_DROP_NETS names nets whose wires its first try drops
+# (those that stopped the earlier run's router); a clean run leaves both unset.
+resume=${ECO_RESUME:-}
+if [ -n "$resume" ] && [ "$resume" != route ]; then
+  echo "eco_rounds.sh: ECO_RESUME is $resume, not route" >&2
+  exit 2
+fi
+
 db=$routed
 round=1
 while [ "$round" -le "$rounds" ]; do
   r=$work/round$round
+  if [ "$round" -eq 1 ] && [ "$resume" = route ]; then
+    for file in "${r}_cells.txt" "${r}_cells.txt.nets" "${r}_hold5.odb"; do
+      if [ ! -s "$file" ]; then
+        echo "eco_rounds.sh: ECO_RESUME=route needs $file" >&2
+        exit 2
+      fi
+    done
+    previous=${r}_hold5.odb
+    echo "esf: eco: resumed at the routing step from $(basename "$previous")"
+  else
 
-  # Extract again after the first round
-  if [ "$round" -gt 1 ]; then
-    spef=$r.spef
-    step "r${round}_extract" ESF_ECO_STEP=extract ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_SPEF="$spef"
-  fi
-
-  # Delay the earliest clock sinks in the first round
-  rm -f "${r}_cells.txt" "${r}_cells.txt.nets"
-  if [ "$round" -eq 1 ]; then
-    step "r${round}_clock" ESF_ECO_STEP=clock ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_clock.odb" \
-      ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}"
-    db=${r}_clock.odb
-  fi
-
-  # Repair port buffers, slew and capacitance at SS, then setup by sizing in a session of its own
-  step "r${round}_repair" ESF_ECO_STEP=repair ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_design.odb" \
-    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_PORT_DISTANCE="${ECO_PORT_DISTANCE:-40}" \
-    ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
-  sized=${r}_design.odb
-  for pass in 1 2 3 4; do
-    step "r${round}_setup$pass" ESF_ECO_STEP=setup ESF_ECO_PASS="setup$pass" ESF_CORNERS=ss ESF_ECO_IN="$sized" \
-      ESF_ECO_OUT="${r}_setup$pass.odb" ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" \
-      ESF_SETUP_MARGIN="${ECO_SETUP_MARGIN:-15}" ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-10}" \
-      ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
-    sized=${r}_setup$pass.odb
-    if grep -q "^esf: 5_3_eco: setup met" "$ESF_BUILD/logs/eco_r${round}_setup$pass.log"; then
-      break
+    # Extract again after the first round
+    if [ "$round" -gt 1 ]; then
+      spef=$r.spef
+      step "r${round}_extract" ESF_ECO_STEP=extract ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_SPEF="$spef"
     fi
-  done
-  cp "$sized" "${r}_repair.odb"
 
-  # Mend hold in each mode and corner, one session each, as sign-off times them
-  # Functional FF comes again last: a delay buffer speeds up the other loads of its driver, which left
-  # -5.1 ps there after the shift steps in a trial.
-  previous=${r}_repair.odb
-  pass=0
-  for view in func:ff func:ss shift:ss shift:ff func:ff; do
-    pass=$((pass + 1))
-    mode=${view%:*}
-    corner=${view#*:}
-    if [ "$corner" = ff ]; then margin=$ECO_HOLD_MARGIN_FF; else margin=$ECO_HOLD_MARGIN_SS; fi
-    step "r${round}_hold${pass}_${mode}_$corner" ESF_ECO_STEP=hold ESF_CORNERS="$corner" ESF_ECO_MODE="$mode" \
-      ESF_ECO_PASS="$pass" ESF_HOLD_MARGIN="$margin" ESF_ECO_IN="$previous" ESF_ECO_OUT="${r}_hold$pass.odb" \
+    # Delay the earliest clock sinks in the first round
+    rm -f "${r}_cells.txt" "${r}_cells.txt.nets"
+    if [ "$round" -eq 1 ]; then
+      step "r${round}_clock" ESF_ECO_STEP=clock ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_clock.odb" \
+        ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}"
+      db=${r}_clock.odb
+    fi
+
+    # Repair port buffers, slew and capacitance at SS, then setup by sizing in a session of its own
+    step "r${round}_repair" ESF_ECO_STEP=repair ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_design.odb" \
+      ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_PORT_DISTANCE="${ECO_PORT_DISTANCE:-40}" \
+      ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
+    sized=${r}_design.odb
+    for pass in 1 2 3 4; do
+      step "r${round}_setup$pass" ESF_ECO_STEP=setup ESF_ECO_PASS="setup$pass" ESF_CORNERS=ss ESF_ECO_IN="$sized" \
+        ESF_ECO_OUT="${r}_setup$pass.odb" ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" \
+        ESF_SETUP_MARGIN="${ECO_SETUP_MARGIN:-15}" ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-10}" \
+        ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
+      sized=${r}_setup$pass.odb
+      if grep -q "^esf: 5_3_eco: setup met" "$ESF_BUILD/logs/eco_r${round}_setup$pass.log"; then
+        break
+      fi
+    done
+    cp "$sized" "${r}_repair.odb"
+
+    # Mend hold in each mode and corner, one session each, as sign-off times them
+    # Functional FF comes again last: a delay buffer speeds up the other loads of its driver, which left
+    # -5.1 ps there after the shift steps in a trial.
+    previous=${r}_repair.odb
+    pass=0
+    for view in func:ff func:ss shift:ss shift:ff func:ff; do
+      pass=$((pass + 1))
+      mode=${view%:*}
+      corner=${view#*:}
+      if [ "$corner" = ff ]; then margin=$ECO_HOLD_MARGIN_FF; else margin=$ECO_HOLD_MARGIN_SS; fi
+      step "r${round}_hold${pass}_${mode}_$corner" ESF_ECO_STEP=hold ESF_CORNERS="$corner" ESF_ECO_MODE="$mode" \
+        ESF_ECO_PASS="$pass" ESF_HOLD_MARGIN="$margin" ESF_ECO_IN="$previous" ESF_ECO_OUT="${r}_hold$pass.odb" \
+        ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
+      previous=${r}_hold$pass.odb
+    done
+
+    # Setup at SS after the hold steps, before routing
+    step "r${round}_check_ss" ESF_ECO_STEP=report ESF_CORNERS=ss ESF_ECO_MODE=func ESF_ECO_IN="$previous" \
       ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
-    previous=${r}_hold$pass.odb
-  done
-
-  # Setup at SS after the hold steps, before routing
-  step "r${round}_check_ss" ESF_ECO_STEP=report ESF_CORNERS=ss ESF_ECO_MODE=func ESF_ECO_IN="$previous" \
-    ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
+  fi
 
   # Legalise and route the changed nets
-  # DRT-0206 (checkConnectivity) stopped run route-3's ECO in the router's fourth pass, on three nets that the
-  # ECO had not changed, after 2 h 20 min, and the router writes nothing back when it stops. The step then runs
-  # once more with the wires of the nets that the log names dropped as well (ESF_ECO_DROP_NETS).
   route_args="ESF_ECO_STEP=route ESF_CORNERS=ss ESF_ECO_IN=$previous ESF_ECO_OUT=$r.odb ESF_ECO_BASE_CELLS=${r}_cells.txt ESF_ECO_ROUTE=${ECO_ROUTE:-1}"
-  if ! (step "r${round}_route" $route_args); then
-    log=$ESF_BUILD/logs/eco_r${round}_route.log
-    broken=$(sed -n 's/^Error: checkConnectivity break, net \(.*\)$/\1/p' "$log" | sort -u | tr '\n' ' ')
-    if ! grep -q "DRT-0206" "$log" || [ -z "$broken" ]; then
-      exit 1
-    fi
-    cp "$log" "$ESF_BUILD/logs/eco_r${round}_route_drt0206.log"
-    echo "esf: eco: DRT-0206 on $broken; routing again with their wires dropped"
-    step "r${round}_route" $route_args ESF_ECO_DROP_NETS="$broken"
-  fi
+  route_step "r${round}_route" "$previous" $route_args || exit 1
   db=$r.odb
 
   # List the nets that routing left without a wire or open, and route them again, at most twice
@@ -117,8 +189,8 @@ while [ "$round" -le "$rounds" ]; do
         echo "esf: eco: $(wc -l < "${r}_opens.txt") nets still open after two mends: $(head -5 "${r}_opens.txt" | tr '\n' ' ')" >&2
         exit 1
       fi
-      step "r${round}_mend$mend" ESF_ECO_STEP=mend ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_mend$mend.odb" \
-        ESF_ECO_OPENS="${r}_opens.txt"
+      ROUTE_STEP_OPENS=${r}_opens.txt route_step "r${round}_mend$mend" "$db" ESF_ECO_STEP=mend ESF_CORNERS=ss ESF_ECO_IN="$db" \
+        ESF_ECO_OUT="${r}_mend$mend.odb" ESF_ECO_OPENS="${r}_opens.txt" || exit 1
       db=${r}_mend$mend.odb
     done
   fi
