@@ -130,6 +130,16 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - router: 0 violations; LVS: 138 of 121,186 nets open
      - 1,526 new, resized or moved cells; 2,781 nets routed again
+   * - ``eco-3``
+     - the routed layout of ``route-3``; ECO of commits ``64bc44f`` (sessions, first routing try) and ``5399248``
+       (resumed routing step)
+     - ECO routed (second try, after DRT-1231), no open net, final layout; release 1.0 run
+     - +4.1 ps before routing, -45.0 ps on the final layout (flow's extraction)
+     - -262.5 ps on the final layout (flow's extraction)
+     - +3.0 ps before routing; +1.3 ps at FF in func and +0.8 ps in shift on the final layout (flow's extraction)
+     - none
+     - router: 0 violations; opens step: no open net
+     - 2,081 new, resized or moved cells; 3,613 nets routed again
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -153,6 +163,9 @@ Records:
   tree builder below the taps only; latest sink 360.5 ps at SS on global routes, with excerpts in ``tree-4/``.
 - ``eco-2.rst``: the second ECO on the routed layout of ``route-3``, what changed in it and why, its steps, the
   routing step's two tries, the final layout and its opens; the picture and excerpts in ``eco-2/``.
+- ``eco-3.rst``: the third ECO on the routed layout of ``route-3``: box guides, the opens and mend steps, the
+  routing step's stop on DRT-1231 and its resumed try, the final layout and the release run; the picture and
+  excerpts in ``eco-3/``.
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,
   with the two faults of the clock estimates that it showed and the clock on the extracted layout; excerpts
   and the placement picture in ``route-3/``.

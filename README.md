@@ -9,19 +9,18 @@ The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 1
 The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die 302.778 x 205.740 um
 (62,293.5 um2), core 289.818 x 192.780 um.
 
-The block is not signed off. Run `route-3` takes the frozen RTL through placement, the tap tree, global and
-detailed routing (no violation); its routed layout without the ECO is the best routed layout, and its whole
-`signoff` run gave SIGNOFF FAIL on setup (-45.1 ps at SS), hold (-20.7 ps at FF), slew and capacitance (25
-checks passed). Run `eco-2` is the ECO on that layout: on the flow's extraction it took setup to -5.1 ps at one
-endpoint, hold at FF to +2.0 ps, the slew misses from 897 to 26 and the clock skew at SS to 76.5 ps, but its
-routing step left 113 nets without wires (138 opens in sign-off's LVS), so its layout is not usable. The fix
-of that step is written and not yet run. `signoff/pending` lists every open item with its figure.
+The block is not signed off. Release 1.0 is made from the final layout of run `eco-3`: the ECO on the routed
+layout of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no violation),
+which sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to their pins,
+and routed its 3,613 changed nets again with no violation and no open net. On the flow's extraction its final layout misses setup at SS by 45.0 ps (TNS -262.5 ps, from -2.29 ns without the ECO) and the slew limit at 3 pins, and meets hold at every corner in both modes (run record `eco-3`). The release run, one
+`make signoff SIGNOFF_ARGS="--release --record"` from a clean checkout of the release 1.0 commit, gives the
+verdict and the sign-off figures in its run record. `signoff/pending` lists every open item with its figure.
 
-![Final layout of run route-3](runs/route-3/6_final.png)
+![Final layout of run eco-3](runs/eco-3/6_final.png)
 
-Final layout of run `route-3` without the ECO (RTL freeze `87fe322`, `make final-image`): SRAM macros in grey,
-the 128-slice register stack in red, flops in blue, clock gates in green, other cells in light grey, pins in
-orange.
+Final layout of run `eco-3`, the release 1.0 layout (RTL freeze `87fe322`, `make final-image`): SRAM macros in
+grey, the 128-slice register stack in red, flops in blue, clock gates in green, other cells in light grey,
+pins in orange.
 
 ## Targets and results
 
@@ -136,18 +135,18 @@ Closed:
 
 Open (`signoff/pending` gives each item with its figure and reason):
 
-- The ECO (run `eco-2`, on the routed layout of run `route-3`): with every changed net estimated afresh, setup
-  sized in sessions of their own and port buffers moved to their pins, it reached +4.1 ps of setup at SS and
-  +3.0 ps of hold at FF before routing, and its routing step routed with no violation on its second try (the
-  first stopped with DRT-0206 in the router's fourth pass, as the first ECO of run `route-3` had). But 113 nets
-  of the final layout have no wire (138 opens in sign-off's LVS): the incremental global route gave no guides
-  to 91 nets made in earlier sessions, and the router left them unrouted without a message. The routing step
-  now gives such nets a box guide and stops on a changed net without guides or a net without wires; it has run
-  up to detailed routing only. Opens
-  on nets whose cells did not change, such as `_044401_`, and the DRT-0206 stops have no cause found yet.
-- On the ECO's layout, one setup path misses by 5.1 ps at SS (`u_spill.stream_pointer[2]` to
-  `u_spill.u_keystream.read_pointer[4]`, all SLVT, capture clocked 54 ps before launch) and 26 pins miss the
-  slew limit by up to 21.2 ps, both on the flow's extraction with the unrouted nets left out.
+- The ECO's routing (runs `eco-2` and `eco-3`): run `eco-2`'s final layout had 138 open nets (113 without a
+  wire: 91 that the incremental global route gave no guides, 22 of unchanged cells that the router dropped
+  without a message; 25 partly connected). The routing step now gives unguided nets a box guide, an opens
+  step lists the nets without a wire or partly annotated after routing (138 on `eco-2`'s layout, none on
+  `route-3`'s), and a mend step routes them again. Run `eco-3`'s first routing try stopped with DRT-1231 on an
+  unchanged flop's SE pin after 1 h 30 min; the rounds script now takes the nets of such pins from the
+  router's log and routes again with their wires dropped, and the resumed try routed with no violation and
+  no open net. The causes of DRT-0206, DRT-1231 and the dropped nets on unchanged cells are not found.
+- Setup at SS: the setup sessions end at +4.1 ps by their own estimate, below the 10 ps target, because the
+  path `u_spill.stream_pointer[2]` to `u_spill.u_keystream.read_pointer[4]` (all SLVT, capture clocked 54 ps
+  before launch) sizes no further; routing took it to -5.1 ps in run `eco-2`. A useful-skew step for such
+  flops crashed OpenROAD in its trial (signal 11 after the sizing pass) and is not in the flow.
 - Clock skew at SS without the ECO: 83.5 ps (limit 80 ps, run `route-3`) because one SRAM clock pin comes 8 ps
   ahead of every other sink; with the ECO's delay buffer every corner passes (76.5 ps at SS, run `eco-2`).
 - Hand-off models on the layout without the ECO: the clock-to-output of `m_axi_wlast` and `spill_desc_ready`
@@ -159,7 +158,6 @@ Open (`signoff/pending` gives each item with its figure and reason):
 - Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3`, and the ECO's routing of
   2,781 changed nets walked the whole block again: 1 h 10 min and a 41.7 GB peak for its second try, 2 h 44 min
   for both tries (run `eco-2`).
-- Release 1.0 has not been made: it waits for a routed layout without opens.
 - Four-state reset test: on the netlist, a core reset alone from power-up leaves the unreset APB half of the
   bridge free to send an access that it may hold, which can set `ERR_STATUS.CMD` and so `irq`. The RTL run does
   not show this, because an unknown `if` condition takes the `else` branch there. The test leaves `irq` out in
