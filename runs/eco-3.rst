@@ -186,8 +186,45 @@ Figures of the final layout of this run on the flow's extraction (``flow/eco.tcl
 
 The worst setup path (``eco-3/final_ss.txt``) runs from ``u_mac.power_q[107]`` through the fanout tree of the
 multiplier's operand into the partial-product XOR tree of ``u_mac.u_gfmul.pipelined.partial_high_upper_q``.
-On it ``fanout46499`` (BUFx2, SLVT) takes 174.2 ps behind ``load_slew58076`` and ``wire58075``, the buffers
-that the repair step's 10% slew margin added; the setup sessions had estimated this path above their +4.1 ps
-closing figure. Why routing made this one stage 174 ps is not yet read from the routed net; a second ECO round
-on the extracted layout (``ECO_ROUNDS=2``) would size it on its real parasitics, and has not run. The ECO's
-setup target of 10 ps did not cover the 49 ps lost here, against 9.2 ps in run ``eco-2``.
+On it ``fanout46499`` (BUFx2, SLVT, 16 loads, 33.7 fF) takes 174.2 ps behind ``load_slew58076`` and
+``wire58075``, buffers that the repair step's 10% slew margin added. The same path on the hold steps'
+database with the ECO's estimates (a probe session of the report step) read +16.8 ps, with 104.9 ps at
+``fanout46499``: the net of ``wire58075`` (``net58069``, six loads 40 to 55 um east of its driver) was estimated
+at 19.3 fF and extracts at 30.4 fF after routing, and the stage through it grew by 69.3 ps. The sizing sessions
+had left the BUFx2 on 35 fF, since the path then had more slack than the 15 ps sizing margin. The ECO's setup
+target of 10 ps did not cover the 61.8 ps lost on this path, against 9.2 ps on run ``eco-2``'s worst path.
+A second ECO round on the extracted layout (``ECO_ROUNDS=2``) would size it on its routed parasitics; it has
+not run.
+
+Own checks on the final layout
+==============================
+
+Run by ``make signoff`` beside the whole run, from a clean checkout of commit ``b5553b1``:
+
+- ``make check-clock``: latest ``clk`` sink 350.0 ps at SS (``u_refill.hold_data_q[26]/CLK``), which the
+  check fails against its 350 ps limit, skew 78.4 ps; TT 280.4 ps and 67.1 ps, FF 247.4 ps and 64.7 ps pass;
+  ``pclk`` 306.2 ps with 4.0 ps of skew at SS (``eco-3/clock_check.txt``).
+- ``make check-handoff``: every view reads back, and the models lie within 4.6 ps of the flat block at every
+  port group at SS and FF (``eco-3/handoff_readback.txt``); on run ``route-3``'s layout without the ECO,
+  ``m_axi_wlast`` had missed by 23.7 ps, with its port buffer 129 um from its pin.
+- ``make check-scan`` (16 chains of 1,183 to 1,185 flops, no bit wrong), ``make check-fourstate-netlist``
+  (all four sequences), ``make placement-report`` (0.000 um) and every check on its bad input pass.
+
+Whole signoff run
+=================
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``b5553b1``, with the build folder of
+this run, took 88 minutes and gave SIGNOFF OPEN, 25 checks passed; open: slack and electrical, both on the
+pending list:
+
+- ``slack``: setup -45.0 ps at SS in ``func`` (14 of 41,568 endpoints, -262.5 ps in all), the path above;
+  hold passes at every corner in both modes (+1.3 ps).
+- ``electrical``: 3 pins over the 320 ps slew limit at SS in both modes (up to 330.5 ps at ``fanout46784/A``);
+  no capacitance miss.
+
+DRC (258 rules on signoff's sample of windows), LVS (0 of 121,754 nets open), routing (0 opens, 0 shorts),
+parasitics, rtl (every compare point), equiv, gatesim, clocks (clock-pin slew 41.1 ps at TT, port registers
+within 23.5 ps of the mean arrival at SS), IR drop (VDD 1.50%, VSS 1.39%), power (121.1 mW at TT) and the
+rest passed. ``runs/signoff.csv`` carries this run's figures. A first start with ``--release --record`` was
+refused (SIGNOFF ERROR: a release compares its figures with the record, which another run writes), so the
+release run waits for this record.

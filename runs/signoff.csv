@@ -4,16 +4,16 @@ esf,bench_refill_seg_cycles,130
 esf,bench_seg_cycles,130
 esf,bench_spill_seg_cycles,130
 esf,bench_verify_cycles,8
-esf,cell_area_um2,18021.7
+esf,cell_area_um2,18241.1
 esf,core_area_um2,55871.1
 esf,die_area_um2,62293.5
 esf,excepted_endpoints,206
 esf,exceptions,8
-esf,hold_slack_ns,-0.020681
+esf,hold_slack_ns,0.001275
 esf,max_delays_ns,10.9375
 esf,period_ns,0.9375
-esf,power_mw,120.611
-esf,setup_slack_ns,-0.045062
+esf,power_mw,121.068
+esf,setup_slack_ns,-0.045
 esf,synth_cells,110318
 esf,timed_endpoints,84256
-esf,wire_length_um,1.21569e+06
+esf,wire_length_um,1.21908e+06

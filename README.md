@@ -9,25 +9,31 @@ The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 1
 The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die 302.778 x 205.740 um
 (62,293.5 um2), core 289.818 x 192.780 um.
 
-The block is not signed off. Release 1.0 is made from the final layout of run `eco-3`: the ECO on the routed
-layout of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no violation),
-which sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to their pins,
-and routed its 3,613 changed nets again with no violation and no open net. On the flow's extraction its final layout misses setup at SS by 45.0 ps (TNS -262.5 ps, from -2.29 ns without the ECO) and the slew limit at 3 pins, and meets hold at every corner in both modes (run record `eco-3`). The release run, one
-`make signoff SIGNOFF_ARGS="--release --record"` from a clean checkout of the release 1.0 commit, gives the
-verdict and the sign-off figures in its run record. `signoff/pending` lists every open item with its figure.
+The block is not signed off. Release 1.0 is to be made from the final layout of run `eco-3`: the ECO on the
+routed layout of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no
+violation), which sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to
+their pins, and routed its 3,613 changed nets again with no violation and no open net. On the flow's
+extraction its final layout misses setup at SS by 45.0 ps (TNS -262.5 ps, from -2.29 ns without the ECO) and
+the slew limit at 3 pins, and meets hold at every corner in both modes (run record `eco-3`). Its whole
+`signoff` run with `--record` (commit `b5553b1`) gave SIGNOFF OPEN: 25 checks passed, LVS and DRC among them,
+and the open ones, setup at SS and slew, are on the pending list; `make check-clock` reports the latest `clk` sink at
+350.0 ps at SS against its 350 ps limit and fails. The
+release run, `signoff run signoff/esf.toml --release` from a clean checkout of the release 1.0 commit, has
+not been made: signoff's record check compares a release run's figures with `runs/signoff.csv`, one run
+cannot both record and release, and the record of this layout lands with this commit. `signoff/pending`
+lists every open item with its figure.
 
 ![Final layout of run eco-3](runs/eco-3/6_final.png)
 
-Final layout of run `eco-3`, the release 1.0 layout (RTL freeze `87fe322`, `make final-image`): SRAM macros in
+Final layout of run `eco-3` (RTL freeze `87fe322`, `make final-image`): SRAM macros in
 grey, the 128-slice register stack in red, flops in blue, clock gates in green, other cells in light grey,
 pins in orange.
 
 ## Targets and results
 
-Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures of
-`route-3` are of its routed layout without the ECO (whole `signoff` run at `8e3d524`, carried by
-`runs/signoff.csv`); rows marked `eco-2` are of the ECO's layout, on the flow's extraction, with its 113
-unrouted nets left without wire parasitics (run record `eco-2`).
+Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures are
+those of run `eco-3`'s final layout, from its whole `signoff` run with `--record` at `b5553b1` (SIGNOFF OPEN, 25
+checks passed; open: slack, electrical), which `runs/signoff.csv` carries.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,26 +50,26 @@ unrouted nets left without wire parasitics (run record `eco-2`).
 | Aspect ratio | about 1.5:1 | 1.503 | `route-3` |
 | Pin edges, clock pin at the southwest corner | per interface | pass | `route-3`, `make check-floorplan` |
 | Scan | 16 chains, every flop | 16 chains, 18,949 flops, 6 lockup latches | `route-3`, `make check-place` |
-| SLVT share of cells | 35% or less | 7.3% (8,655 of 119,307 cells) | `route-3`, global route |
+| SLVT share of cells | 35% or less | 7.3% (8,655 of 119,307 cells) at global route; 7.6% (9,188 of 120,406) in the final netlist | `route-3`; `eco-3` |
 | Slice register displacement after the last repair | 2 um or less | 0.000 um (2,488 registers) | `route-3`, global route |
 | Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.8 ps | `route-3` |
 | Setup slack at SS after global routing | -47 ps or better | +14.5 ps after repair (hold -20.3 ps at FF, left to the ECO) | `route-3` |
 | Detailed routing | no violation | 0 violations, every net routed; 2 h 52 min, peak 40.4 GB (8 threads) | `route-3` |
-| Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps before the ECO; -5.1 ps at one endpoint after the ECO (+4.1 ps before it routed again) | `route-3`; `eco-2`, `make eco` at `067083a` |
+| Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps without the ECO; -45.0 ps after the ECO (+4.1 ps before it routed again; one wire buffer's net extracted at 30.4 fF against 19.3 fF estimated) | `route-3`; `eco-3`, `make eco` at `64bc44f` and `5399248` |
 | Global-route overflow | none | none (25.66% of resources) | `route-3` |
-| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 347.3 ps and 83.5 ps (not met) without the ECO; 348.6 ps and 76.5 ps with the ECO's delay buffer (TT 280.3 ps and 66.6 ps, FF 247.2 ps and 64.3 ps) | `route-3` and `eco-2`, `make check-clock` on each final layout |
-| Setup slack, routed (signoff, extracted) | 0 ps or more | -45.1 ps at SS, func (170 endpoints): not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Hold slack, routed (signoff, extracted) | 0 ps or more | -20.7 ps at FF and -4.5 ps at TT in both modes; shift at SS passes: not met | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Slew, capacitance, port buffers | Liberty's limits | 897 pins over 320 ps at SS, 3 pins over 23.04 fF: not met; every port buffered. After the ECO: 26 slew misses at SS (up to 341.2 ps), no capacitance miss | `route-3` without the ECO, whole `signoff` run, `8e3d524`; `eco-2`, flow extraction |
-| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 41.1 ps; 23.9 ps at SS | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `route-3` without the ECO, `make check-scan` |
-| Static IR drop per rail | 3% or less | VDD 1.49%, VSS 1.39% | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Power at the workload (TT, func) | none set | 120.6 mW | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| DRC, LVS | clean | pass: DRC on 131 of 651 windows (signoff's sample); LVS of the ECO's layout: 138 of 121,186 nets open | `route-3` without the ECO, whole `signoff` run, `8e3d524`; `eco-2`, whole `signoff` run, `eee132b` |
-| Routing check | clean | 0 opens of 120,653 nets, 0 shorts, 0 router violations | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 58,746 by 20,000 random cycles) | `route-3` without the ECO, whole `signoff` run, `8e3d524` |
-| Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `route-3` without the ECO, `make check-fourstate-netlist` |
-| Hand-off views read back | every view; models within 10 ps of the flat block | all views read; models within 9.7 ps but at `m_axi_wlast` (+16.8 ps at SS, +23.7 ps at FF) and `spill_desc_ready` (+11.2 ps, +16.3 ps): not met | `route-3` without the ECO, `make check-handoff` |
+| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 350.0 ps (fails, at the limit) and 78.4 ps; TT 280.4 ps and 67.1 ps, FF 247.4 ps and 64.7 ps pass; 347.3 ps and 83.5 ps without the ECO | `eco-3`, `make check-clock`; `route-3` |
+| Setup slack, routed (signoff, extracted) | 0 ps or more | -45.0 ps at SS, func (14 of 41,568 endpoints, -262.5 ps in all): not met | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Hold slack, routed (signoff, extracted) | 0 ps or more | +1.3 ps, met at every corner in both modes | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Slew, capacitance, port buffers | Liberty's limits | 3 pins over 320 ps at SS (up to 330.5 ps at `fanout46784/A`): not met; no capacitance miss; every port buffered | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 41.1 ps; 23.5 ps at SS | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `eco-3`, `make check-scan` in `make signoff` |
+| Static IR drop per rail | 3% or less | VDD 1.50%, VSS 1.39% | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Power at the workload (TT, func) | none set | 121.1 mW | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| DRC, LVS | clean | pass (DRC: 258 rules on signoff's sample of windows; LVS: 0 of 121,754 nets open) | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Routing check | clean | 0 opens of 121,752 signal nets, 0 shorts, 0 router violations | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 19,177 registers by 64 random runs of 20,000 cycles) | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `eco-3`, `make check-fourstate-netlist` in `make signoff` |
+| Hand-off views read back | every view; models within 10 ps of the flat block | every view reads back; every port group within 4.6 ps at SS and FF | `eco-3`, `make check-handoff` in `make signoff` |
 
 The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
 (design review DR-10). At `DIGIT_W` = 64 the synthesis of RTL `570a062` gives 90,893 cells (`make synth DIGIT_W=64`;
@@ -143,18 +149,15 @@ Open (`signoff/pending` gives each item with its figure and reason):
   unchanged flop's SE pin after 1 h 30 min; the rounds script now takes the nets of such pins from the
   router's log and routes again with their wires dropped, and the resumed try routed with no violation and
   no open net. The causes of DRT-0206, DRT-1231 and the dropped nets on unchanged cells are not found.
+- Setup at SS on the release layout: -45.0 ps at 14 endpoints (run `eco-3`), on the multiplier's operand
+  fanout, where a wire buffer of the ECO's slew repair drives a net that extracts at 30.4 fF against its
+  19.3 fF estimate; a second ECO round on the extracted layout has not run. Slew: 3 pins over 320 ps at SS.
+- Clock insertion at SS: 350.0 ps at the latest `clk` sink against the 350 ps limit of the own check (skew
+  78.4 ps passes), run `eco-3`.
 - Setup at SS: the setup sessions end at +4.1 ps by their own estimate, below the 10 ps target, because the
   path `u_spill.stream_pointer[2]` to `u_spill.u_keystream.read_pointer[4]` (all SLVT, capture clocked 54 ps
   before launch) sizes no further; routing took it to -5.1 ps in run `eco-2`. A useful-skew step for such
   flops crashed OpenROAD in its trial (signal 11 after the sizing pass) and is not in the flow.
-- Clock skew at SS without the ECO: 83.5 ps (limit 80 ps, run `route-3`) because one SRAM clock pin comes 8 ps
-  ahead of every other sink; with the ECO's delay buffer every corner passes (76.5 ps at SS, run `eco-2`).
-- Hand-off models on the layout without the ECO: the clock-to-output of `m_axi_wlast` and `spill_desc_ready`
-  misses the 10 ps tolerance (up to +23.7 ps late at FF, run `route-3`): their port buffers stood 129 um and
-  147 um from their pins; the ECO moves such buffers to their pins. On the ECO's layout the read-back stops at
-  its SPEF, which leaves the unrouted nets' drivers unannotated.
-- Setup (-45.1 ps at SS), hold (-20.7 ps at FF), 897 slew and 3 capacitance misses on the routed layout without
-  the ECO, the layout that `runs/signoff.csv` carries.
 - Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3`, and the ECO's routing of
   2,781 changed nets walked the whole block again: 1 h 10 min and a 41.7 GB peak for its second try, 2 h 44 min
   for both tries (run `eco-2`).
