@@ -9,19 +9,17 @@ The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 1
 The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die 302.778 x 205.740 um
 (62,293.5 um2), core 289.818 x 192.780 um.
 
-The block is not signed off. Release 1.0 is to be made from the final layout of run `eco-3`: the ECO on the
-routed layout of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no
-violation), which sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to
-their pins, and routed its 3,613 changed nets again with no violation and no open net. On the flow's
+The block is not signed off. Release 1.0 is the final layout of run `eco-3`: the ECO on the routed layout
+of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no violation), which
+sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to their pins, and
+routed its 3,613 changed nets again with no violation and no open net (run record `eco-3`). On the flow's
 extraction its final layout misses setup at SS by 45.0 ps (TNS -262.5 ps, from -2.29 ns without the ECO) and
-the slew limit at 3 pins, and meets hold at every corner in both modes (run record `eco-3`). Its whole
-`signoff` run with `--record` (commit `b5553b1`) gave SIGNOFF OPEN: 25 checks passed, LVS and DRC among them,
-and the open ones, setup at SS and slew, are on the pending list; `make check-clock` reports the latest `clk` sink at
-350.0 ps at SS against its 350 ps limit and fails. The
-release run, `signoff run signoff/esf.toml --release` from a clean checkout of the release 1.0 commit, has
-not been made: signoff's record check compares a release run's figures with `runs/signoff.csv`, one run
-cannot both record and release, and the record of this layout lands with this commit. `signoff/pending`
-lists every open item with its figure.
+the slew limit at 3 pins, and meets hold at every corner in both modes. Its whole `signoff` run with
+`--record` (commit `b5553b1`) gave SIGNOFF OPEN: 25 checks passed, LVS and DRC among them, and the open ones,
+setup at SS and slew, are on the pending list; `make check-clock` reports the latest `clk` sink at 350.0 ps
+at SS against its 350 ps limit and fails. The release run is one `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout of the release 1.0 commit; its record follows in `runs/`. `signoff/pending` lists every
+open item with its figure.
 
 ![Final layout of run eco-3](runs/eco-3/6_final.png)
 
