@@ -71,8 +71,7 @@ $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
 # (flow/eco_rounds.sh), at most ECO_ROUNDS. eco-trial stops its first round before detailed routing and writes
 # 5_3_eco_trial.odb. The hold margins (ps) are the optimism of the flow's own extraction against sign-off's,
 # measured by make correlation on run route-2 (runs/correlation.rst).
-# Release 1.0 (run eco-3) ran one round.
-ECO_ROUNDS         ?= 1
+ECO_ROUNDS         ?= 2
 ECO_THREADS        ?= 4
 # The router's peak does not follow its thread count (run route-3: 40.6 GB on 4 threads in the ECO, 41.3 GB on
 # 8 in the full route), and the ECO's routing step took 2 h 20 min on 4, so that step runs on 8.
@@ -92,9 +91,14 @@ ECO_HOLD_MARGIN_SS ?= 3
 # The first round delays clock sinks that lie more than ECO_SKEW_TARGET (ps) below the latest at SS, 4 ps
 # inside the 80 ps limit for the change of the extraction when the ECO routes again.
 ECO_SKEW_TARGET    ?= 76
+# The later rounds size the clock buffers ahead of the latest sinks until they lie at ECO_INSERTION_TARGET (ps)
+# or less at SS, 5 ps inside the 350 ps limit for the change of the extraction when the ECO routes again, and
+# delay the clock of registers that miss setup up to that arrival.
+ECO_INSERTION_TARGET ?= 345
 ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ECO_THREADS) \
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
-  ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_INSERTION_TARGET=$(ECO_INSERTION_TARGET) ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) \
+  ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 

@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 set eco_in $::env(ESF_ECO_IN)
 set eco_out [expr {[info exists ::env(ESF_ECO_OUT)] ? $::env(ESF_ECO_OUT) : ""}]
 set spef [expr {[info exists ::env(ESF_ECO_SPEF)] ? $::env(ESF_ECO_SPEF) : ""}]
-if {$step ni {extract opens mend clock repair setup hold report route}} {
-  error "eco: ESF_ECO_STEP is $step, not extract, opens, mend, clock, repair, setup, hold, report or route"
+if {$step ni {extract opens mend clock trim skew repair setup hold report route}} {
+  error "eco: ESF_ECO_STEP is $step, not extract, opens, mend, clock, trim, skew, repair, setup, hold, report or route"
 }
 
 # Extract the routed layout
@@ -362,6 +362,233 @@ if {$step eq "clock"} {
       [expr {$floor - $arrival}] $count]
   }
   puts "esf: 5_3_eco: $inserted clock delay buffers"
+  write_db $eco_out
+  puts "esf: saved [file tail $eco_out]"
+  exit 0
+}
+
+# Speed up the latest clock sinks
+# Insertion counts over every flop, latch, clock gate and SRAM clock pin of clk at SS, as the clock check does.
+# While the latest lies above ESF_INSERTION_TARGET (ps), the clock buffer that drives it, through a clock
+# gate where there is one, takes the next larger size; a size that does not make that sink earlier, or that
+# takes the skew over ESF_SKEW_TARGET (ps), is taken back. Run eco-3's routing took the latest sink from 347.3 ps to 350.0 ps (u_refill.hold_data_q[26], behind
+# a clock gate on leaf clkbuf_leaf_8_clk_tap_0_0), so the later rounds trim on the routed extraction.
+proc clock_arrivals {} {
+  global block
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set clocked 1
+    if {[$master isBlock]} {
+      set pin_name clk
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      set pin_name CLK
+    } elseif {[string match ICG* [$master getName]]} {
+      set pin_name CLK
+      set clocked 0
+    } else {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+    if {![llength $pin] || [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0] rise max]
+    if {$path ne "NULL" && $path ne ""} {
+      lappend arrivals [list [sta::time_sta_ui [$path arrival]] [get_full_name $pin] [$inst findITerm $pin_name] $clocked]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "eco: no clk sink is timed"
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc sink_arrival {name} {
+  sta::worst_slack_cmd max
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $name] vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Skew over the clocked elements (no clock gates), as the clock check counts it
+proc clock_skew {arrivals} {
+  set clocked [lsearch -all -inline -index 3 $arrivals 1]
+  return [expr {[lindex $clocked end 0] - [lindex $clocked 0 0]}]
+}
+
+# The clock buffers ahead of a clock pin, nearest first, through clock gates
+proc clock_drivers {iterm} {
+  set buffers {}
+  for {set depth 0} {$depth < 6 && [llength $buffers] < 3} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      lappend buffers $inst
+      set iterm [$inst findITerm A]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+if {$step eq "trim"} {
+  write_base_cells
+  set target $::env(ESF_INSERTION_TARGET)
+  set sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set db [ord::get_db]
+  set arrivals [clock_arrivals]
+  puts [format "esf: 5_3_eco: clk sinks from %.1f ps at %s to %.1f ps at %s" {*}[lrange [lindex $arrivals 0] 0 1] \
+    {*}[lrange [lindex $arrivals end] 0 1]]
+  set over 0
+  foreach entry $arrivals {
+    if {[lindex $entry 0] > $target} {
+      incr over
+    }
+  }
+  puts [format "esf: 5_3_eco: %d clk sinks above %s ps, skew %.1f ps" $over $target [clock_skew $arrivals]]
+  set skew_target $::env(ESF_SKEW_TARGET)
+
+  # Size up the buffers ahead of the latest sink, one at a time
+  set done {}
+  set resized 0
+  for {set pass 0} {$pass < 24} {incr pass} {
+    lassign [lindex $arrivals end] latest name iterm
+    if {$latest <= $target} {
+      break
+    }
+    set improved 0
+    foreach inst [clock_drivers $iterm] {
+      if {[dict exists $done [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master -> size suffix]} {
+        continue
+      }
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        dict set done [$inst getName] 1
+        continue
+      }
+      set larger [$db findMaster [lindex $sizes [expr {$index + 1}]]$suffix]
+      if {$larger eq "NULL"} {
+        error "eco: no master [lindex $sizes [expr {$index + 1}]]$suffix"
+      }
+      $inst swapMaster $larger
+      set trial [clock_arrivals]
+      set after [lindex [lsearch -inline -index 1 -exact $trial $name] 0]
+      set skew [clock_skew $trial]
+      if {$after < $latest - 0.5 && $skew <= $skew_target} {
+        puts [format "esf: 5_3_eco: %s from %s to %s: %s from %.1f to %.1f ps, skew %.1f ps" [$inst getName] $master \
+          [$larger getName] $name $latest $after $skew]
+        set arrivals $trial
+        incr resized
+        set improved 1
+        break
+      }
+      $inst swapMaster [$db findMaster $master]
+      dict set done [$inst getName] 1
+      puts [format "esf: 5_3_eco: %s to %s left %s at %.1f ps with %.1f ps of skew; taken back" [$inst getName] \
+        [$larger getName] $name $after $skew]
+    }
+    if {!$improved} {
+      puts [format "esf: 5_3_eco: %s at %.1f ps has no clock buffer left to size" $name $latest]
+      set arrivals [clock_arrivals]
+      break
+    }
+  }
+  puts [format "esf: 5_3_eco: %d clock buffers sized; clk sinks from %.1f ps at %s to %.1f ps at %s, skew %.1f ps" \
+    $resized {*}[lrange [lindex $arrivals 0] 0 1] {*}[lrange [lindex $arrivals end] 0 1] [clock_skew $arrivals]]
+  report_stage 5_3_eco_${corner}_${round_tag}_trim
+  write_db $eco_out
+  puts "esf: saved [file tail $eco_out]"
+  exit 0
+}
+
+# Delay the clock of endpoints that miss setup
+# On run eco-3's routed extraction the 14 endpoints under 0 ps were registers of the multiplier's partial
+# products behind net58069, whose wire buffer stands 40 um from its loads (71.5 ps of wire, a 215 ps transition
+# at fanout46499/A). Sizing in a session read +5.2 ps there and the next session -36.8 ps, since repair_timing
+# estimates a resized cell's nets from their placement. A register under ESF_SETUP_TARGET (ps) gets delay
+# buffers ahead of its clock pin, one at a time and at most three, while the paths that it launches keep the
+# target as well, its D pin keeps 40 ps of hold at SS for the FF hold steps, and its clock stays at or below
+# ESF_INSERTION_TARGET (ps), judged by the delay that its last buffer added.
+proc pin_slack {name side} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 1e6
+  }
+  set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
+if {$step eq "skew"} {
+  write_base_cells
+  set target $::env(ESF_SETUP_TARGET)
+  set insertion_target $::env(ESF_INSERTION_TARGET)
+  sta::worst_slack_cmd max
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $target -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins [get_full_name $pin]]]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "D"} {
+      continue
+    }
+    dict set registers [get_full_name $cell] 1
+  }
+  puts "esf: 5_3_eco: [dict size $registers] registers with a D pin under $target ps of setup"
+  set inserted 0
+  foreach register [dict keys $registers] {
+    set before [pin_slack $register/D max]
+    set reason "met"
+    set step_delay 20.0
+    for {set k 0} {$k < 3} {incr k} {
+      set setup [pin_slack $register/D max]
+      if {$setup >= $target} {
+        set reason "met"
+        break
+      }
+      set launch [expr {min([pin_slack $register/QN max], [pin_slack $register/Q max])}]
+      set hold [pin_slack $register/D min]
+      set arrival [sink_arrival $register/CLK]
+      if {$launch < $target + 25.0} {
+        set reason [format "launch slack %.1f ps" $launch]
+        break
+      }
+      if {$hold < 40.0} {
+        set reason [format "hold %.1f ps at D" $hold]
+        break
+      }
+      if {$arrival + $step_delay > $insertion_target} {
+        set reason [format "clock at %.1f ps" $arrival]
+        break
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $register/CLK] \
+        -buffer_name eco_skew_${round_tag}_$inserted -net_name eco_skew_net_${round_tag}_$inserted
+      incr inserted
+      set step_delay [expr {[sink_arrival $register/CLK] - $arrival}]
+    }
+    puts [format "esf: 5_3_eco: %s: setup %.1f to %.1f ps with %d delay buffers (%s)" $register $before \
+      [pin_slack $register/D max] $k $reason]
+  }
+  puts "esf: 5_3_eco: $inserted clock delay buffers for setup"
+  report_stage 5_3_eco_${corner}_${round_tag}_skew
   write_db $eco_out
   puts "esf: saved [file tail $eco_out]"
   exit 0

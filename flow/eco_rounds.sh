@@ -39,6 +39,9 @@ foreach name [split [string trim $::env(ESF_ECO_PINS)] " "] {
     continue
   }
   set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco_rounds: no net on pin $name"
   }
@@ -93,28 +96,58 @@ route_step() {
   done
 }
 
-# ECO_RESUME=route starts the first round at its routing step, from the hold steps' database of an earlier run
-# of this script (a routing step that stopped), and ECO_DROP_NETS names nets whose wires its first try drops
-# (those that stopped the earlier run's router); a clean run leaves both unset.
+# ECO_RESUME resumes the rounds of an earlier run of this script in the same build folder. ECO_RESUME=roundN
+# starts at round N, from the final database of round N-1; ECO_RESUME=roundN:route starts round N at its routing
+# step, from its hold steps' database (a routing step that stopped); ECO_RESUME=route is round1:route.
+# ECO_DROP_NETS names nets whose wires the first routing try drops (those that stopped the earlier run's
+# router). A clean run leaves both unset.
 resume=${ECO_RESUME:-}
-if [ -n "$resume" ] && [ "$resume" != route ]; then
-  echo "eco_rounds.sh: ECO_RESUME is $resume, not route" >&2
+case $resume in
+  '') resume_round=1; resume_at= ;;
+  route) resume_round=1; resume_at=route ;;
+  round[1-9]) resume_round=${resume#round}; resume_at= ;;
+  round[1-9]:route) resume_round=${resume%:route}; resume_round=${resume_round#round}; resume_at=route ;;
+  *)
+    echo "eco_rounds.sh: ECO_RESUME is $resume, not route, roundN or roundN:route" >&2
+    exit 2
+    ;;
+esac
+if [ "$resume_round" -gt "$rounds" ]; then
+  echo "eco_rounds.sh: ECO_RESUME starts at round $resume_round, beyond ECO_ROUNDS ($rounds)" >&2
   exit 2
 fi
 
+# The final database of a round: the one that its last step wrote (ROUND.last), or for a round that ended
+# before this file was written, ROUND.odb when its opens step listed no net
+round_final() {
+  if [ -s "$1.last" ]; then
+    cat "$1.last"
+  elif [ -f "$1_opens.txt" ] && [ ! -s "$1_opens.txt" ] && [ -s "$1.odb" ]; then
+    echo "$1.odb"
+  else
+    echo "eco_rounds.sh: no final database of $(basename "$1") to resume from" >&2
+    return 1
+  fi
+}
+
 db=$routed
-round=1
+round=$resume_round
+if [ "$round" -gt 1 ]; then
+  db=$(round_final "$work/round$((round - 1))") || exit 2
+  echo "esf: eco: resumed at round $round from $(basename "$db")"
+fi
 while [ "$round" -le "$rounds" ]; do
   r=$work/round$round
-  if [ "$round" -eq 1 ] && [ "$resume" = route ]; then
+  rm -f "$r.last"
+  if [ "$round" -eq "$resume_round" ] && [ "$resume_at" = route ]; then
     for file in "${r}_cells.txt" "${r}_cells.txt.nets" "${r}_hold5.odb"; do
       if [ ! -s "$file" ]; then
-        echo "eco_rounds.sh: ECO_RESUME=route needs $file" >&2
+        echo "eco_rounds.sh: ECO_RESUME=$resume needs $file" >&2
         exit 2
       fi
     done
     previous=${r}_hold5.odb
-    echo "esf: eco: resumed at the routing step from $(basename "$previous")"
+    echo "esf: eco: resumed round $round at the routing step from $(basename "$previous")"
   else
 
     # Extract again after the first round
@@ -129,6 +162,20 @@ while [ "$round" -le "$rounds" ]; do
       step "r${round}_clock" ESF_ECO_STEP=clock ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_clock.odb" \
         ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}"
       db=${r}_clock.odb
+    fi
+
+    # Trim the latest clock sinks on the routed extraction of the later rounds
+    if [ "$round" -gt 1 ]; then
+      step "r${round}_trim" ESF_ECO_STEP=trim ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_trim.odb" \
+        ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_INSERTION_TARGET="${ECO_INSERTION_TARGET:-345}" \
+        ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}"
+      db=${r}_trim.odb
+
+      # Delay the clock of the endpoints that sizing cannot reach
+      step "r${round}_skew" ESF_ECO_STEP=skew ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_skew.odb" \
+        ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_INSERTION_TARGET="${ECO_INSERTION_TARGET:-345}" \
+        ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-10}"
+      db=${r}_skew.odb
     fi
 
     # Repair port buffers, slew and capacitance at SS, then setup by sizing in a session of its own
@@ -203,6 +250,7 @@ while [ "$round" -le "$rounds" ]; do
     echo "esf: eco: stopped before detailed routing (ECO_ROUTE=0) after round $round"
     break
   fi
+  echo "$db" > "$r.last"
   if [ "$(cat "$r.odb.changed")" = 0 ]; then
     echo "esf: eco: round $round changed nothing"
     break
