@@ -133,13 +133,22 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
    * - ``eco-3``
      - the routed layout of ``route-3``; ECO of commits ``64bc44f`` (sessions, first routing try) and ``5399248``
        (resumed routing step)
-     - ECO routed (second try, after DRT-1231), no open net, final layout; release 1.0 run
+     - ECO routed (second try, after DRT-1231), no open net, final layout; record run
      - +4.1 ps before routing, -45.0 ps on the final layout (flow's extraction)
      - -262.5 ps on the final layout (flow's extraction)
      - +3.0 ps before routing; +1.3 ps at FF in func and +0.8 ps in shift on the final layout (flow's extraction)
      - none
      - router: 0 violations; opens step: no open net
      - 2,081 new, resized or moved cells; 3,613 nets routed again
+   * - ``release-1.0``
+     - commit ``1046109`` (the layout of ``eco-3``), clean clone, ``make signoff SIGNOFF_ARGS=--release``
+     - release run: SIGNOFF FAIL (26 passed; slack and electrical fail, since a release allows nothing open)
+     - -45.0 ps
+     - -262.5 ps
+     - +1.3 ps
+     - none
+     - signoff: pass
+     - 120,406 cells, 18,241.1 um2
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -164,8 +173,10 @@ Records:
 - ``eco-2.rst``: the second ECO on the routed layout of ``route-3``, what changed in it and why, its steps, the
   routing step's two tries, the final layout and its opens; the picture and excerpts in ``eco-2/``.
 - ``eco-3.rst``: the third ECO on the routed layout of ``route-3``: box guides, the opens and mend steps, the
-  routing step's stop on DRT-1231 and its resumed try, the final layout and the release run; the picture and
+  routing step's stop on DRT-1231 and its resumed try, the final layout and its record run; the picture and
   excerpts in ``eco-3/``.
+- ``release-1.0.rst``: the release run of release 1.0 on the layout of ``eco-3``, its verdict and the own
+  checks; the log excerpt in ``release-1.0/``.
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,
   with the two faults of the clock estimates that it showed and the clock on the extracted layout; excerpts
   and the placement picture in ``route-3/``.

@@ -9,17 +9,17 @@ The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 1
 The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die 302.778 x 205.740 um
 (62,293.5 um2), core 289.818 x 192.780 um.
 
-The block is not signed off. Release 1.0 is the final layout of run `eco-3`: the ECO on the routed layout
-of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no violation), which
-sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to their pins, and
-routed its 3,613 changed nets again with no violation and no open net (run record `eco-3`). On the flow's
-extraction its final layout misses setup at SS by 45.0 ps (TNS -262.5 ps, from -2.29 ns without the ECO) and
-the slew limit at 3 pins, and meets hold at every corner in both modes. Its whole `signoff` run with
-`--record` (commit `b5553b1`) gave SIGNOFF OPEN: 25 checks passed, LVS and DRC among them, and the open ones,
-setup at SS and slew, are on the pending list; `make check-clock` reports the latest `clk` sink at 350.0 ps
-at SS against its 350 ps limit and fails. The release run is one `make signoff SIGNOFF_ARGS=--release` from
-a clean checkout of the release 1.0 commit; its record follows in `runs/`. `signoff/pending` lists every
-open item with its figure.
+The block is not signed off. Release 1.0 is commit `1046109`, the final layout of run `eco-3`: the ECO on
+the routed layout of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no
+violation), which sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to
+their pins, and routed its 3,613 changed nets again with no violation and no open net (run record `eco-3`).
+Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `1046109` (run record
+`release-1.0`), gave SIGNOFF FAIL: 26 checks passed, LVS and DRC among them, and slack (setup -45.0 ps at SS,
+TNS -262.5 ps) and electrical (3 pins over the slew limit at SS) failed, since a release allows nothing open;
+both stand on the pending list. Hold is met at every corner in both modes. The release run's figures equal
+those of the record run of the same layout at `b5553b1`, which `runs/signoff.csv` carries. `make
+check-clock` reports the latest `clk` sink at 350.0 ps at SS against its 350 ps limit and fails; every other
+own check passes. `signoff/pending` lists every open item with its figure.
 
 ![Final layout of run eco-3](runs/eco-3/6_final.png)
 
@@ -30,8 +30,9 @@ pins in orange.
 ## Targets and results
 
 Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures are
-those of run `eco-3`'s final layout, from its whole `signoff` run with `--record` at `b5553b1` (SIGNOFF OPEN, 25
-checks passed; open: slack, electrical), which `runs/signoff.csv` carries.
+those of run `eco-3`'s final layout, from the release run of release 1.0 at `1046109` (SIGNOFF FAIL, 26 checks
+passed; failed: slack, electrical), equal to those of its record run at `b5553b1` that `runs/signoff.csv`
+carries.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,16 +57,16 @@ checks passed; open: slack, electrical), which `runs/signoff.csv` carries.
 | Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps without the ECO; -45.0 ps after the ECO (+4.1 ps before it routed again; one wire buffer's net extracted at 30.4 fF against 19.3 fF estimated) | `route-3`; `eco-3`, `make eco` at `64bc44f` and `5399248` |
 | Global-route overflow | none | none (25.66% of resources) | `route-3` |
 | Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 350.0 ps (fails, at the limit) and 78.4 ps; TT 280.4 ps and 67.1 ps, FF 247.4 ps and 64.7 ps pass; 347.3 ps and 83.5 ps without the ECO | `eco-3`, `make check-clock`; `route-3` |
-| Setup slack, routed (signoff, extracted) | 0 ps or more | -45.0 ps at SS, func (14 of 41,568 endpoints, -262.5 ps in all): not met | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
-| Hold slack, routed (signoff, extracted) | 0 ps or more | +1.3 ps, met at every corner in both modes | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
-| Slew, capacitance, port buffers | Liberty's limits | 3 pins over 320 ps at SS (up to 330.5 ps at `fanout46784/A`): not met; no capacitance miss; every port buffered | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
-| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 41.1 ps; 23.5 ps at SS | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Setup slack, routed (signoff, extracted) | 0 ps or more | -45.0 ps at SS, func (14 of 41,568 endpoints, -262.5 ps in all): not met | `eco-3`, release run, `1046109` |
+| Hold slack, routed (signoff, extracted) | 0 ps or more | +1.3 ps, met at every corner in both modes | `eco-3`, release run, `1046109` |
+| Slew, capacitance, port buffers | Liberty's limits | 3 pins over 320 ps at SS (up to 330.5 ps at `fanout46784/A`): not met; no capacitance miss; every port buffered | `eco-3`, release run, `1046109` |
+| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 41.1 ps; 23.5 ps at SS | `eco-3`, release run, `1046109` |
 | Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `eco-3`, `make check-scan` in `make signoff` |
-| Static IR drop per rail | 3% or less | VDD 1.50%, VSS 1.39% | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
-| Power at the workload (TT, func) | none set | 121.1 mW | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
-| DRC, LVS | clean | pass (DRC: 258 rules on signoff's sample of windows; LVS: 0 of 121,754 nets open) | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
-| Routing check | clean | 0 opens of 121,752 signal nets, 0 shorts, 0 router violations | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
-| RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 19,177 registers by 64 random runs of 20,000 cycles) | `eco-3`, whole `signoff` run with `--record`, `b5553b1` |
+| Static IR drop per rail | 3% or less | VDD 1.50%, VSS 1.39% | `eco-3`, release run, `1046109` |
+| Power at the workload (TT, func) | none set | 121.1 mW | `eco-3`, release run, `1046109` |
+| DRC, LVS | clean | pass (DRC: 258 rules on signoff's sample of windows; LVS: 0 of 121,754 nets open) | `eco-3`, release run, `1046109` |
+| Routing check | clean | 0 opens of 121,752 signal nets, 0 shorts, 0 router violations | `eco-3`, release run, `1046109` |
+| RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 19,177 registers by 64 random runs of 20,000 cycles) | `eco-3`, release run, `1046109` |
 | Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `eco-3`, `make check-fourstate-netlist` in `make signoff` |
 | Hand-off views read back | every view; models within 10 ps of the flat block | every view reads back; every port group within 4.6 ps at SS and FF | `eco-3`, `make check-handoff` in `make signoff` |
 
@@ -134,6 +135,8 @@ Closed:
 - On the routed layout of the frozen RTL (run `route-3`, whole `signoff` run): the `rtl` check matches every
   register (FP-10), every port has its buffer (FP-7), shift mode meets hold at SS (FP-6), DRC and LVS pass;
   scan flush, four-state test of the netlist and placement report (0.000 um) pass
+- Release 1.0 (`1046109`, the final layout of run `eco-3`): its release run from a clean clone, SIGNOFF FAIL
+  on the two pending items (run record `release-1.0`); integration notes with the figures of run `eco-3`
 - Hand-off models with the derates and an early model per corner: within 10 ps of the flat block at every
   input and at three of five output groups (run `route-3`)
 
@@ -149,7 +152,8 @@ Open (`signoff/pending` gives each item with its figure and reason):
   no open net. The causes of DRT-0206, DRT-1231 and the dropped nets on unchanged cells are not found.
 - Setup at SS on the release layout: -45.0 ps at 14 endpoints (run `eco-3`), on the multiplier's operand
   fanout, where a wire buffer of the ECO's slew repair drives a net that extracts at 30.4 fF against its
-  19.3 fF estimate; a second ECO round on the extracted layout has not run. Slew: 3 pins over 320 ps at SS.
+  19.3 fF estimate. Slew: 3 pins over 320 ps at SS. The second ECO round of commit `8b5af1a` (a trim of the
+  latest clock sinks and delay buffers ahead of the clock of registers that miss setup) has no record yet.
 - Clock insertion at SS: 350.0 ps at the latest `clk` sink against the 350 ps limit of the own check (skew
   78.4 ps passes), run `eco-3`.
 - Setup at SS: the setup sessions end at +4.1 ps by their own estimate, below the 10 ps target, because the
