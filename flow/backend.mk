@@ -71,7 +71,9 @@ $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
 # (flow/eco_rounds.sh), at most ECO_ROUNDS. eco-trial stops its first round before detailed routing and writes
 # 5_3_eco_trial.odb. The hold margins (ps) are the optimism of the flow's own extraction against sign-off's,
 # measured by make correlation on run route-2 (runs/correlation.rst).
-ECO_ROUNDS         ?= 2
+# Run eco-4's second round left two hold misses at FF (-2.2 ps) after its routing; a trial of a third round on
+# its extraction mended them with 8 delay buffers and changed nothing else.
+ECO_ROUNDS         ?= 3
 ECO_THREADS        ?= 4
 # The router's peak does not follow its thread count (run route-3: 40.6 GB on 4 threads in the ECO, 41.3 GB on
 # 8 in the full route), and the ECO's routing step took 2 h 20 min on 4, so that step runs on 8.
