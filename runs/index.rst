@@ -149,6 +149,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - signoff: pass
      - 120,406 cells, 18,241.1 um2
+   * - ``eco-4``
+     - the final layout of ``eco-3``; second ECO round of commit ``8b5af1a`` (``ECO_RESUME=round2``)
+     - ECO routed, no open net, final layout; record run at ``a0fd2bb``: SIGNOFF FAIL on hold
+     - +15.1 ps before routing, +15.2 ps on the final layout (signoff)
+     - 0 ps
+     - -2.2 ps at FF in func and shift, 2 endpoints (signoff)
+     - none
+     - router: 0 violations; signoff: pass
+     - 136 new, resized or moved cells; 230 nets routed again; 120,522 cells, 18,258.4 um2
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -175,6 +184,8 @@ Records:
 - ``eco-3.rst``: the third ECO on the routed layout of ``route-3``: box guides, the opens and mend steps, the
   routing step's stop on DRT-1231 and its resumed try, the final layout and its record run; the picture and
   excerpts in ``eco-3/``.
+- ``eco-4.rst``: the second ECO round on the layout of ``eco-3``: its trials, the trim and skew steps, routing,
+  the final layout and its record run; the picture and excerpts in ``eco-4/``.
 - ``release-1.0.rst``: the release run of release 1.0 on the layout of ``eco-3``, its verdict and the own
   checks; the log excerpt in ``release-1.0/``.
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,

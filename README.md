@@ -17,22 +17,29 @@ Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `1046
 `release-1.0`), gave SIGNOFF FAIL: 26 checks passed, LVS and DRC among them, and slack (setup -45.0 ps at SS,
 TNS -262.5 ps) and electrical (3 pins over the slew limit at SS) failed, since a release allows nothing open;
 both stand on the pending list. Hold is met at every corner in both modes. The release run's figures equal
-those of the record run of the same layout at `b5553b1`, which `runs/signoff.csv` carries. `make
+those of the record run of the same layout at `b5553b1` (run record `eco-3`). `make
 check-clock` reports the latest `clk` sink at 350.0 ps at SS against its 350 ps limit and fails; every other
-own check passes. `signoff/pending` lists every open item with its figure.
+own check passes.
+
+After the release, a second ECO round on that layout (run `eco-4`, commit `8b5af1a`) put delay buffers ahead
+of the clock of the multiplier registers that sizing could not reach, sized up one clock buffer ahead of the
+latest sink, and routed 230 changed nets again with no violation. Its whole `signoff` run with `--record`
+(commit `a0fd2bb`) gave SIGNOFF FAIL: setup is met at every corner (+15.2 ps at SS) and no pin is over the slew
+or capacitance limit, but hold misses at FF by 2.2 ps at two scan inputs, and `make check-clock` reads the
+latest `clk` sink at 350.6 ps at SS. That layout is not released. `signoff/pending` lists every open item with
+its figure.
 
 ![Final layout of run eco-3](runs/eco-3/6_final.png)
 
 Final layout of run `eco-3` (RTL freeze `87fe322`, `make final-image`): SRAM macros in
 grey, the 128-slice register stack in red, flops in blue, clock gates in green, other cells in light grey,
-pins in orange.
+pins in orange. The picture of run `eco-4`'s final layout is `runs/eco-4/6_final.png`.
 
 ## Targets and results
 
 Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures are
 those of run `eco-3`'s final layout, from the release run of release 1.0 at `1046109` (SIGNOFF FAIL, 26 checks
-passed; failed: slack, electrical), equal to those of its record run at `b5553b1` that `runs/signoff.csv`
-carries.
+passed; failed: slack, electrical), equal to those of its record run at `b5553b1`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -69,6 +76,21 @@ carries.
 | RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 19,177 registers by 64 random runs of 20,000 cycles) | `eco-3`, release run, `1046109` |
 | Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `eco-3`, `make check-fourstate-netlist` in `make signoff` |
 | Hand-off views read back | every view; models within 10 ps of the flat block | every view reads back; every port group within 4.6 ps at SS and FF | `eco-3`, `make check-handoff` in `make signoff` |
+
+After the release, run `eco-4` changed these figures (whole `signoff` run with `--record` at `a0fd2bb`, which
+`runs/signoff.csv` carries; own checks from the same `make signoff`):
+
+| Target | Limit | Run `eco-4` |
+|---|---|---|
+| Setup slack, routed (signoff, extracted) | 0 ps or more | +15.2 ps at SS, func: met |
+| Hold slack, routed (signoff, extracted) | 0 ps or more | -2.2 ps at FF in func and shift (2 of 41,503 endpoints, -3.5 ps in all): not met |
+| Slew, capacitance | Liberty's limits | no pin over at any corner (worst slew 316.8 ps at SS) |
+| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 350.6 ps (fails) and 78.9 ps; TT 280.6 ps and 67.2 ps, FF 247.5 ps and 64.8 ps pass |
+| Static IR drop per rail | 3% or less | VDD 1.47%, VSS 1.39% |
+| Power at the workload (TT, func) | none set | 121.2 mW |
+| DRC, LVS, routing check | clean | pass (LVS: 0 of 121,870 nets open; 0 router violations) |
+| Cells, cell area in the final netlist | none set | 120,522 cells, 18,258.4 um2 |
+| Hand-off views read back | models within 10 ps | every view reads back; every port group within 4.6 ps |
 
 The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
 (design review DR-10). At `DIGIT_W` = 64 the synthesis of RTL `570a062` gives 90,893 cells (`make synth DIGIT_W=64`;
@@ -137,6 +159,8 @@ Closed:
   scan flush, four-state test of the netlist and placement report (0.000 um) pass
 - Release 1.0 (`1046109`, the final layout of run `eco-3`): its release run from a clean clone, SIGNOFF FAIL
   on the two pending items (run record `release-1.0`); integration notes with the figures of run `eco-3`
+- On the layout of run `eco-4` (not released): setup met at every corner (+15.2 ps at SS) and no slew or
+  capacitance miss in the whole `signoff` run, by the later ECO rounds' skew and trim steps (FP-4, FP-8)
 - Hand-off models with the derates and an early model per corner: within 10 ps of the flat block at every
   input and at three of five output groups (run `route-3`)
 
@@ -152,14 +176,20 @@ Open (`signoff/pending` gives each item with its figure and reason):
   no open net. The causes of DRT-0206, DRT-1231 and the dropped nets on unchanged cells are not found.
 - Setup at SS on the release layout: -45.0 ps at 14 endpoints (run `eco-3`), on the multiplier's operand
   fanout, where a wire buffer of the ECO's slew repair drives a net that extracts at 30.4 fF against its
-  19.3 fF estimate. Slew: 3 pins over 320 ps at SS. The second ECO round of commit `8b5af1a` (a trim of the
-  latest clock sinks and delay buffers ahead of the clock of registers that miss setup) has no record yet.
+  19.3 fF estimate; slew: 3 pins over 320 ps at SS. Both are met on the layout of run `eco-4`, which is not
+  released.
+- Hold at FF on the layout of run `eco-4`: -2.2 ps at two scan inputs after the second round's routing (its
+  hold steps had left +3.0 ps). A third ECO round (`ECO_ROUNDS=3`, commit `0d25167`), tried on that layout's
+  extraction with its routing step off, mends both with 8 delay buffers; its routed result has no record.
 - Clock insertion at SS: 350.0 ps at the latest `clk` sink against the 350 ps limit of the own check (skew
-  78.4 ps passes), run `eco-3`.
-- Setup at SS: the setup sessions end at +4.1 ps by their own estimate, below the 10 ps target, because the
-  path `u_spill.stream_pointer[2]` to `u_spill.u_keystream.read_pointer[4]` (all SLVT, capture clocked 54 ps
-  before launch) sizes no further; routing took it to -5.1 ps in run `eco-2`. A useful-skew step for such
-  flops crashed OpenROAD in its trial (signal 11 after the sizing pass) and is not in the flow.
+  78.4 ps passes), run `eco-3`; 350.6 ps in run `eco-4`, at a register behind one of the second round's setup
+  delay buffers, whose new clock net routing made later than its estimate. The trim step of the later rounds
+  takes back any size that leaves the skew over 76 ps, even where the skew falls, so in the third round's
+  trial it changed nothing.
+- The ECO's setup sessions estimate the nets of each cell that they resize from its placement, which reads
+  up to 42 ps better than the next session's extraction (run `eco-4`'s trials). The later rounds' skew step,
+  which delays the clock of registers that sizing cannot reach (among them
+  `u_spill.u_keystream.read_pointer[4]`), works around this; the estimate itself is not mended.
 - Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3`, and the ECO's routing of
   2,781 changed nets walked the whole block again: 1 h 10 min and a 41.7 GB peak for its second try, 2 h 44 min
   for both tries (run `eco-2`).
