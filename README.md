@@ -160,7 +160,8 @@ Closed:
 - Release 1.0 (`1046109`, the final layout of run `eco-3`): its release run from a clean clone, SIGNOFF FAIL
   on the two pending items (run record `release-1.0`); integration notes with the figures of run `eco-3`
 - On the layout of run `eco-4` (not released): setup met at every corner (+15.2 ps at SS) and no slew or
-  capacitance miss in the whole `signoff` run, by the later ECO rounds' skew and trim steps (FP-4, FP-8)
+  capacitance miss in the whole `signoff` run, by the second ECO round (its skew step for setup, its repair
+  step for slew; FP-4, FP-8)
 - Hand-off models with the derates and an early model per corner: within 10 ps of the flat block at every
   input and at three of five output groups (run `route-3`)
 
