@@ -69,11 +69,12 @@ $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
 # ECO on the routed database for what the extracted layout still misses
 # Rounds of extraction, repair at SS, hold per mode and corner, legalisation and routing of the changed nets
 # (flow/eco_rounds.sh), at most ECO_ROUNDS. eco-trial stops its first round before detailed routing and writes
-# 5_3_eco_trial.odb. The hold margins (ps) are the optimism of the flow's own extraction against sign-off's,
-# measured by make correlation on run route-2 (runs/correlation.rst).
+# 5_3_eco_trial.odb. The hold margins (ps) start from the optimism of the flow's own extraction against
+# sign-off's, measured by make correlation on run route-2 (runs/correlation.rst).
 # Run eco-4's second round left two hold misses at FF (-2.2 ps) after its routing; a trial of a third round on
-# its extraction mended them with 8 delay buffers and changed nothing else.
-ECO_ROUNDS         ?= 3
+# its extraction mended them with 8 delay buffers and changed nothing else. The third round's routed layout
+# left clock insertion at 350.6 ps at SS (limit 350 ps); the fourth round trims it under the rules below.
+ECO_ROUNDS         ?= 4
 ECO_THREADS        ?= 4
 # The router's peak does not follow its thread count (run route-3: 40.6 GB on 4 threads in the ECO, 41.3 GB on
 # 8 in the full route), and the ECO's routing step took 2 h 20 min on 4, so that step runs on 8.
@@ -88,18 +89,24 @@ ECO_SETUP_TARGET   ?= 10
 ECO_SLEW_MARGIN    ?= 10
 # Port buffers farther than ECO_PORT_DISTANCE (um) from their pins move to them in the repair step
 ECO_PORT_DISTANCE  ?= 40
-ECO_HOLD_MARGIN_FF ?= 3
+# The hold steps mend every endpoint under ECO_HOLD_MARGIN_FF / _SS (ps). At FF the margin also covers the
+# change of the round's new nets when they are routed: run eco-4's hold steps left every endpoint at +3.0 ps
+# or more, and its routing took two of them to -2.2 ps (5.2 ps).
+ECO_HOLD_MARGIN_FF ?= 6
 ECO_HOLD_MARGIN_SS ?= 3
 # The first round delays clock sinks that lie more than ECO_SKEW_TARGET (ps) below the latest at SS, 4 ps
 # inside the 80 ps limit for the change of the extraction when the ECO routes again.
 ECO_SKEW_TARGET    ?= 76
 # The later rounds size the clock buffers ahead of the latest sinks until they lie at ECO_INSERTION_TARGET (ps)
-# or less at SS, 5 ps inside the 350 ps limit for the change of the extraction when the ECO routes again, and
-# delay the clock of registers that miss setup up to that arrival.
+# or less at SS, 5 ps inside the 350 ps limit for the change of the extraction when the ECO routes again
+# (run eco-4: a trimmed sink went from 344.7 ps in the session to 347.4 ps routed). They delay the clock of
+# registers that miss setup up to ECO_SKEW_INSERTION (ps), 10 ps inside the limit: such a buffer's new clock
+# net is estimated from its placement, and routing took one register of run eco-4 from 345 ps to 350.6 ps.
 ECO_INSERTION_TARGET ?= 345
+ECO_SKEW_INSERTION   ?= 340
 ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) ECO_THREADS=$(ECO_THREADS) \
   ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_SKEW_TARGET=$(ECO_SKEW_TARGET) \
-  ECO_INSERTION_TARGET=$(ECO_INSERTION_TARGET) ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) \
+  ECO_INSERTION_TARGET=$(ECO_INSERTION_TARGET) ECO_SKEW_INSERTION=$(ECO_SKEW_INSERTION) ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) \
   ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)

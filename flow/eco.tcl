@@ -370,9 +370,13 @@ if {$step eq "clock"} {
 # Speed up the latest clock sinks
 # Insertion counts over every flop, latch, clock gate and SRAM clock pin of clk at SS, as the clock check does.
 # While the latest lies above ESF_INSERTION_TARGET (ps), the clock buffer that drives it, through a clock
-# gate where there is one, takes the next larger size; a size that does not make that sink earlier, or that
-# takes the skew over ESF_SKEW_TARGET (ps), is taken back. Run eco-3's routing took the latest sink from 347.3 ps to 350.0 ps (u_refill.hold_data_q[26], behind
-# a clock gate on leaf clkbuf_leaf_8_clk_tap_0_0), so the later rounds trim on the routed extraction.
+# gate where there is one, takes the next larger size. A size is taken back when it does not make that sink
+# earlier, when another sink comes later than it was, or when the skew rises over ESF_SKEW_TARGET (ps) and over
+# the skew before the size: in a trial of the third round on run eco-4's layout, a BUFx6f for a setup delay
+# buffer took the latest sink from 350.6 ps to 342.2 ps and the skew from 78.9 ps to 78.4 ps, and was taken
+# back under the former rule (skew within ESF_SKEW_TARGET only). Run eco-3's routing took the latest sink from
+# 347.3 ps to 350.0 ps (u_refill.hold_data_q[26], behind a clock gate on leaf clkbuf_leaf_8_clk_tap_0_0), so
+# the later rounds trim on the routed extraction.
 proc clock_arrivals {} {
   global block
   sta::worst_slack_cmd max
@@ -444,6 +448,64 @@ proc clock_drivers {iterm} {
   return $buffers
 }
 
+# The clock pin of the clock gate ahead of a sink, or the sink's own, and the leaf buffer that drives it
+proc leaf_load {iterm} {
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver $candidate
+    }
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+  }
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    return {}
+  }
+  return [list $iterm $inst]
+}
+
+# Estimate nets from their placement, as estimate_changed_nets does
+# A net whose pins a step changes keeps the routed parasitics of its old pins until it is estimated again.
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+}
+
+# Distance (um) between the centres of two instances, Manhattan
+proc inst_distance {a b} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {(abs(([$box_a xMin] + [$box_a xMax]) - ([$box_b xMin] + [$box_b xMax])) +
+    abs(([$box_a yMin] + [$box_a yMax]) - ([$box_b yMin] + [$box_b yMax]))) / 2.0 / $units}]
+}
+
+# Slack at a pin (ps); 1e6 where the pin is missing or untimed
+proc pin_slack {name side} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 1e6
+  }
+  set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
+}
+
 if {$step eq "trim"} {
   write_base_cells
   set target $::env(ESF_INSERTION_TARGET)
@@ -461,15 +523,125 @@ if {$step eq "trim"} {
   puts [format "esf: 5_3_eco: %d clk sinks above %s ps, skew %.1f ps" $over $target [clock_skew $arrivals]]
   set skew_target $::env(ESF_SKEW_TARGET)
 
+  # Take out the setup delay buffers that are no longer needed
+  # The skew step of an earlier round put them ahead of registers that missed setup; the later rounds' setup
+  # sizing left some of those registers with more slack than the buffer's delay. On run eco-4's third round,
+  # 9 of the 18 sinks above 345 ps sat behind such buffers, u_mac.u_gfmul.pipelined.partial_high_q[105] with
+  # 74.3 ps of setup at D against 30.7 ps of buffer delay. A sink above ESF_INSERTION_TARGET (ps) loses its
+  # buffer when its D pin keeps ESF_SETUP_TARGET (ps) and 5 ps more without it.
+  set setup_target $::env(ESF_SETUP_TARGET)
+  set removed 0
+  foreach entry [lreverse $arrivals] {
+    lassign $entry arrival name iterm
+    if {$arrival <= $target} {
+      break
+    }
+    set buffer ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set buffer [$candidate getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match eco_skew_* [$buffer getName]]} {
+      continue
+    }
+    set register [regsub {/CLK$} $name ""]
+    set delay [expr {$arrival - [sink_arrival [$buffer getName]/A]}]
+    set setup [pin_slack $register/D max]
+    if {$setup - $delay < $setup_target + 5.0} {
+      puts [format "esf: 5_3_eco: %s keeps %s: %.1f ps of setup at D, %.1f ps of buffer delay" $register \
+        [$buffer getName] $setup $delay]
+      continue
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    foreach load [$out_net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $in_net
+      }
+    }
+    puts [format "esf: 5_3_eco: %s loses %s: %.1f ps of setup at D, %.1f ps of buffer delay" $register \
+      [$buffer getName] $setup $delay]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    est::estimate_parasitic_net [sta::find_net [$in_net getName]]
+    incr removed
+  }
+  if {$removed} {
+    set arrivals [clock_arrivals]
+  }
+  puts [format "esf: 5_3_eco: %d setup delay buffers taken out; clk sinks to %.1f ps at %s, skew %.1f ps" $removed \
+    {*}[lrange [lindex $arrivals end] 0 1] [clock_skew $arrivals]]
+
   # Size up the buffers ahead of the latest sink, one at a time
+  # A size that was taken back is tried again after the next accepted one, which may have been its driver's.
+  # The setup delay buffers on one net step up together: a larger one loads their common clock gate, and on
+  # run eco-4's third round one BUFx6f took its sink from 350.2 ps to 340.2 ps and a sibling from 349.9 ps to
+  # about 350.9 ps, so that sizing them one at a time never brought the latest sink down.
   set done {}
   set resized 0
-  for {set pass 0} {$pass < 24} {incr pass} {
+  set rehung 0
+  for {set pass 0} {$pass < 32} {incr pass} {
     lassign [lindex $arrivals end] latest name iterm
     if {$latest <= $target} {
       break
     }
     set improved 0
+
+    # Hang the sink's clock gate, or the sink, on a nearer leaf of the same branch
+    # Run eco-4's leaf clkbuf_leaf_8_clk_tap_0_0 stood at x = 103.5 um and drove four clock gates at x = 72 to
+    # 75 um, 30 um away, beside its sibling leaf clkbuf_leaf_9_clk_tap_0_0; their registers
+    # (u_refill.hold_data_q[26] and others) were the latest sinks once the setup delay buffers were sized.
+    # The nearest sibling leaf that stands at least 10 um nearer takes the pin; the move is judged as a size is.
+    set load [leaf_load $iterm]
+    if {[llength $load] && ![dict exists $done rehang:[[lindex $load 0] getInst]]} {
+      lassign $load pin leaf
+      set gate [$pin getInst]
+      dict set done rehang:$gate 1
+      set own [inst_distance $leaf $gate]
+      set nearest ""
+      set best [expr {$own - 10.0}]
+      foreach sibling [[[$leaf findITerm A] getNet] getITerms] {
+        set other [$sibling getInst]
+        if {$other eq $leaf || ![$sibling isInputSignal] || ![string match clkbuf_leaf_* [$other getName]]} {
+          continue
+        }
+        set distance [inst_distance $other $gate]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $other
+        }
+      }
+      if {$nearest ne ""} {
+        set old_net [$pin getNet]
+        set new_net [[$nearest findITerm Y] getNet]
+        $pin disconnect
+        $pin connect $new_net
+        estimate_nets [list $old_net $new_net]
+        set trial [clock_arrivals]
+        set after [lindex [lsearch -inline -index 1 -exact $trial $name] 0]
+        set skew [clock_skew $trial]
+        set skew_bound [expr {max($skew_target, [clock_skew $arrivals])}]
+        set what [format "%s/%s from %s (%.1f um) to %s (%.1f um)" [$gate getName] [[$pin getMTerm] getName] \
+          [$leaf getName] $own [$nearest getName] $best]
+        if {$after < $latest - 0.5 && [lindex $trial end 0] <= $latest && $skew <= $skew_bound} {
+          puts [format "esf: 5_3_eco: %s: %s from %.1f to %.1f ps, latest %.1f ps, skew %.1f ps" $what $name $latest \
+            $after [lindex $trial end 0] $skew]
+          set arrivals $trial
+          incr rehung
+          set done {}
+          dict set done rehang:$gate 1
+          continue
+        }
+        $pin disconnect
+        $pin connect $old_net
+        estimate_nets [list $old_net $new_net]
+        puts [format "esf: 5_3_eco: %s left %s at %.1f ps, the latest sink at %.1f ps, with %.1f ps of skew; taken\
+          back" $what $name $after [lindex $trial end 0] $skew]
+      }
+    }
+
     foreach inst [clock_drivers $iterm] {
       if {[dict exists $done [$inst getName]]} {
         continue
@@ -487,22 +659,39 @@ if {$step eq "trim"} {
       if {$larger eq "NULL"} {
         error "eco: no master [lindex $sizes [expr {$index + 1}]]$suffix"
       }
-      $inst swapMaster $larger
+      set group [list $inst]
+      if {[string match eco_skew_* [$inst getName]]} {
+        foreach sibling [[[$inst findITerm A] getNet] getITerms] {
+          set other [$sibling getInst]
+          if {$other ne $inst && [string match eco_skew_* [$other getName]] && [$sibling isInputSignal] &&
+              [[$other getMaster] getName] eq $master} {
+            lappend group $other
+          }
+        }
+      }
+      foreach member $group {
+        $member swapMaster $larger
+      }
       set trial [clock_arrivals]
       set after [lindex [lsearch -inline -index 1 -exact $trial $name] 0]
       set skew [clock_skew $trial]
-      if {$after < $latest - 0.5 && $skew <= $skew_target} {
-        puts [format "esf: 5_3_eco: %s from %s to %s: %s from %.1f to %.1f ps, skew %.1f ps" [$inst getName] $master \
-          [$larger getName] $name $latest $after $skew]
+      set skew_bound [expr {max($skew_target, [clock_skew $arrivals])}]
+      set names [join [lmap member $group {$member getName}] " "]
+      if {$after < $latest - 0.5 && [lindex $trial end 0] <= $latest && $skew <= $skew_bound} {
+        puts [format "esf: 5_3_eco: %s from %s to %s: %s from %.1f to %.1f ps, latest %.1f ps, skew %.1f ps" $names \
+          $master [$larger getName] $name $latest $after [lindex $trial end 0] $skew]
         set arrivals $trial
-        incr resized
+        incr resized [llength $group]
         set improved 1
+        set done {}
         break
       }
-      $inst swapMaster [$db findMaster $master]
-      dict set done [$inst getName] 1
-      puts [format "esf: 5_3_eco: %s to %s left %s at %.1f ps with %.1f ps of skew; taken back" [$inst getName] \
-        [$larger getName] $name $after $skew]
+      foreach member $group {
+        $member swapMaster [$db findMaster $master]
+        dict set done [$member getName] 1
+      }
+      puts [format "esf: 5_3_eco: %s to %s left %s at %.1f ps, the latest sink at %.1f ps, with %.1f ps of skew;\
+        taken back" $names [$larger getName] $name $after [lindex $trial end 0] $skew]
     }
     if {!$improved} {
       puts [format "esf: 5_3_eco: %s at %.1f ps has no clock buffer left to size" $name $latest]
@@ -510,8 +699,8 @@ if {$step eq "trim"} {
       break
     }
   }
-  puts [format "esf: 5_3_eco: %d clock buffers sized; clk sinks from %.1f ps at %s to %.1f ps at %s, skew %.1f ps" \
-    $resized {*}[lrange [lindex $arrivals 0] 0 1] {*}[lrange [lindex $arrivals end] 0 1] [clock_skew $arrivals]]
+  puts [format "esf: 5_3_eco: %d clock buffers sized, %d clock pins on a nearer leaf; clk sinks from %.1f ps at %s\
+    to %.1f ps at %s, skew %.1f ps" $resized $rehung {*}[lrange [lindex $arrivals 0] 0 1] {*}[lrange [lindex $arrivals end] 0 1] [clock_skew $arrivals]]
   report_stage 5_3_eco_${corner}_${round_tag}_trim
   write_db $eco_out
   puts "esf: saved [file tail $eco_out]"
@@ -525,15 +714,10 @@ if {$step eq "trim"} {
 # estimates a resized cell's nets from their placement. A register under ESF_SETUP_TARGET (ps) gets delay
 # buffers ahead of its clock pin, one at a time and at most three, while the paths that it launches keep the
 # target as well, its D pin keeps 40 ps of hold at SS for the FF hold steps, and its clock stays at or below
-# ESF_INSERTION_TARGET (ps), judged by the delay that its last buffer added.
-proc pin_slack {name side} {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    return 1e6
-  }
-  set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-  return [expr {[string is double -strict $slack] ? $slack : 1e6}]
-}
+# ESF_INSERTION_TARGET (ps), judged by the delay that its last buffer added. The rounds give this step a lower
+# bound than the trim step (ECO_SKEW_INSERTION in flow/backend.mk): the new clock net of a delay buffer is
+# estimated from its placement here, and in run eco-4 routing took such a register
+# (u_mac.u_gfmul.pipelined.partial_high_upper_q[12]) from the allowed 345 ps to 350.6 ps.
 
 if {$step eq "skew"} {
   write_base_cells

@@ -168,12 +168,12 @@ while [ "$round" -le "$rounds" ]; do
     if [ "$round" -gt 1 ]; then
       step "r${round}_trim" ESF_ECO_STEP=trim ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_trim.odb" \
         ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_INSERTION_TARGET="${ECO_INSERTION_TARGET:-345}" \
-        ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}"
+        ESF_SKEW_TARGET="${ECO_SKEW_TARGET:-76}" ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-10}"
       db=${r}_trim.odb
 
       # Delay the clock of the endpoints that sizing cannot reach
       step "r${round}_skew" ESF_ECO_STEP=skew ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_OUT="${r}_skew.odb" \
-        ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_INSERTION_TARGET="${ECO_INSERTION_TARGET:-345}" \
+        ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_INSERTION_TARGET="${ECO_SKEW_INSERTION:-340}" \
         ESF_SETUP_TARGET="${ECO_SETUP_TARGET:-10}"
       db=${r}_skew.odb
     fi
