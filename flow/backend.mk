@@ -32,7 +32,7 @@ define backend_step
 	  END { printf "esf: $(1): wall %s, peak %.1f GB\n", wall, peak / 1048576 }' $(BACKEND)/logs/$(1).time
 endef
 
-.PHONY: cts-tree cts route eco final views signoff-run check-clock check-scan check-clock-fail check-scan-fail
+.PHONY: cts-tree cts route eco final views signoff-run check-clock clock-late check-scan check-clock-fail check-scan-fail
 
 # Clock tree, then repair after it
 cts-tree: $(BACKEND)/4_1_cts.odb
@@ -184,6 +184,15 @@ check-clock: $(CLOCK_DB) $(CLOCK_SPEF)
 	  $(CLOCK_ENV) ESF_CORNERS=$$corner $(CLOCK_RUN) > $(BACKEND)/logs/check_clock_$$corner.log 2>&1 || status=1; \
 	  grep -E "^CHECK|^clock_tree:|^Error" $(BACKEND)/logs/check_clock_$$corner.log; \
 	done; exit $$status
+
+# The latest clock sinks at SS and the buffers ahead of them (flow/late_sinks.tcl), a report
+LATE_FLOOR ?= 338
+clock-late: $(CLOCK_DB) $(CLOCK_SPEF)
+	@mkdir -p $(BACKEND)/reports
+	@cd $(BACKEND_ROOT) && $(CLOCK_ENV) ESF_CORNERS=ss ESF_LATE_FLOOR=$(LATE_FLOOR) \
+	  ESF_LATE_OUT=$(BACKEND)/reports/clock_late_sinks.txt $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS) \
+	  flow/late_sinks.tcl > $(BACKEND)/logs/clock_late.log 2>&1 || { tail -20 $(BACKEND)/logs/clock_late.log; exit 1; }
+	@grep "^late_sinks:" $(BACKEND)/logs/clock_late.log
 
 # Show that the clock check fails on a bad tree (tests/cases/clock_tree_late_branch.tcl)
 # The case is checked at FF, where a tree within the limits passes, so that the failure is the case's own.

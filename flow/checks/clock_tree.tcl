@@ -37,6 +37,11 @@ if {[info exists ::env(ESF_CHECK_SPEF)] && $::env(ESF_CHECK_SPEF) ne ""} {
 } elseif {[$block findNet clk] ne "NULL" && [[$block findNet clk] getWire] ne "NULL"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $esf_platform/rcx_patterns.rules
+  # The extraction reaches the timer only through a SPEF
+  set spef_copy [file join $::env(ESF_BUILD) extracted_[pid].spef]
+  write_spef $spef_copy
+  read_spef $spef_copy
+  file delete $spef_copy
   set parasitics "extracted"
 } elseif {[grt::have_routes]} {
   esf_set_layers

@@ -107,6 +107,7 @@ The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps 
 | `make views`, `make handoff RUN=NAME` | Hand-off views, and the folder of views, GDS, netlist and placement report with its manifest (`flow/handoff.mk`) |
 | `make placement-report`, `make check-handoff` | Slice register placement report (fails above 2 um); read-back of every hand-off view |
 | `make check-clock`, `make check-scan` | Clock insertion and skew at SS, TT and FF in both modes; scan flush of the final netlist |
+| `make clock-late` | Report of the latest `clk` sinks at SS and the buffers and clock gates ahead of each |
 | `make check-fourstate`, `make check-fourstate-netlist`, `make check-fourstate-fail` | Four-state reset test in Icarus: no control output unknown after each reset, on the RTL and on the final netlist (with `scan_out` in shift mode); and its failure on an RTL copy without one reset |
 | `make slice-fanout`, `make correlation` | Registers that fan out into more than one group of slices; estimated against extracted timing on a routed database |
 | `make model` | The Murphi models of the ordering protocol and the counter cache (Rumur, about 5 minutes; not in CI) |
