@@ -186,12 +186,12 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Setup read +2.0 ps at global route and -100 ps on the extracted layout
      - fixed in the extraction and in the ECO; the global-route estimate is still 60 ps optimistic
      - The gap was measured path by path: 121 ps of it lay on nets of ten loads or more, whose loads the router strings one after another. The wire model is fitted to the extraction, the flow keeps nets at 16 loads, and the repair margins come from the measured gap. The ECO runs on every routed database; its sessions estimate every net whose pins changed since the routed database (``read_spef`` had given split nets the whole routed net), at 1.25 times the fitted wire values, since the extracted wire capacitance on the worst paths' nets was 1.23 times their placement estimate
-     - Run record ``correlation``; run ``route-3``: the flow's extraction and signoff agree to 0.1 ps (-45.1 ps), but global route still read +14.5 ps; run ``eco-2``: the first ECO's repaired database, read with those estimates, was at -14.7 ps, not 0.0 ps; run ``eco-3``: one wire buffer's net of the ECO extracted at 30.4 fF against its 19.3 fF estimate, and its path lost 61.8 ps from the last session to the routed layout (-45.0 ps); run ``eco-4``: a second ECO round on that extraction, with delay buffers ahead of the clock of the registers that sizing could not reach, met setup at +15.2 ps at SS on the routed layout in the whole ``signoff`` run
+     - Run record ``correlation``; run ``route-3``: the flow's extraction and signoff agree to 0.1 ps (-45.1 ps), but global route still read +14.5 ps; run ``eco-2``: the first ECO's repaired database, read with those estimates, was at -14.7 ps, not 0.0 ps; run ``eco-3``: one wire buffer's net of the ECO extracted at 30.4 fF against its 19.3 fF estimate, and its path lost 61.8 ps from the last session to the routed layout (-45.0 ps); run ``eco-4``: a second ECO round on that extraction, with delay buffers ahead of the clock of the registers that sizing could not reach, met setup at +15.2 ps at SS on the routed layout in the whole ``signoff`` run; run ``eco-5``: after two more rounds, +14.8 ps at SS in the whole ``signoff`` run, which passed
    * - FP-5
      - Hold repair after the tree put 19,803 hold buffers on scan inputs (+5.1% area), because chain neighbours hung on gate copies up to the tree's skew apart
      - fixed
      - Each chain is stitched again after the tree, leaf by leaf and gate copy by gate copy, and the hold margin comes from the measured gap
-     - Run ``tree-3``: 2,726 hold buffers; run ``eco-4``: two chain links miss hold at FF by up to 2.2 ps after the second ECO round's routing, open
+     - Run ``tree-3``: 2,726 hold buffers; run ``eco-4``: two chain links missed hold at FF by up to 2.2 ps after the second ECO round's routing; run ``eco-5``: the third round mended them, the fourth took the FF hold margin to 6 ps for routing's change of the new nets (5.2 ps in run ``eco-4``), and hold is met at every corner in both modes in the whole ``signoff`` run (+2.2 ps at FF)
    * - FP-6
      - In shift mode ``pclk`` reached its registers about 200 ps before ``clk``, and D-pin paths from ``pclk`` to ``clk`` missed hold by 217 ps at SS
      - fixed
@@ -209,9 +209,9 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run ``tree-3``: no SE pin among the slew misses at global route; run ``route-3``: the 897 slew misses of the routed layout lie on the multiplier's operand nets, none on an SE pin; run ``eco-4``: no slew or capacitance miss in the whole ``signoff`` run
    * - FP-9
      - Clock insertion was 356.6 ps at SS on the extracted layout against 350 ps
-     - skew met; insertion open (350.0 ps at SS on the release layout, 350.6 ps on run ``eco-4``'s)
-     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 347.3 ps at SS on the routed and extracted layout of the frozen RTL (run ``route-3``). Skew there was 83.5 ps because of one SRAM clock pin 8 ps ahead of every other sink; the ECO delays such sinks with a buffer ahead of the pin
-     - Runs ``tree-3``, ``tree-4`` and ``route-3``; run ``eco-2``: 348.6 ps and 76.5 ps at SS on a layout with open nets; run ``eco-3``: 350.0 ps and 78.4 ps at SS, TT and FF pass (``make check-clock``); run ``eco-4``: the second ECO round's trim step took the latest sink to 344.7 ps before routing, but one register behind its own setup delay buffer arrived at 350.6 ps after routing (78.9 ps of skew)
+     - fixed (342.6 ps at SS on run ``eco-5``'s layout); 350.0 ps on the release 1.0 layout
+     - Two port-wire buffers and the balancing between two trees are gone. The tree of run ``tree-3`` ran through the centre of the sinks and back, 391 ps at global route. Taps over a 4 x 3 grid fed by a repeated spine and ribs from the pin (run ``tree-4``) reach the latest sink at 347.3 ps at SS on the routed and extracted layout of the frozen RTL (run ``route-3``). Skew there was 83.5 ps because of one SRAM clock pin 8 ps ahead of every other sink; the ECO delays such sinks with a buffer ahead of the pin. The later ECO rounds trim the latest sinks on the routed extraction: they size the clock buffers ahead of them, take out setup delay buffers that later sizing made needless, and hang a clock gate on a nearer sibling leaf, each change kept only if the latest sink comes earlier and the skew does not rise over its bound; delay buffers for setup may take a clock to 340 ps only, for routing's change of their new nets
+     - Runs ``tree-3``, ``tree-4`` and ``route-3``; run ``eco-2``: 348.6 ps and 76.5 ps at SS on a layout with open nets; run ``eco-3``: 350.0 ps and 78.4 ps at SS, TT and FF pass (``make check-clock``); run ``eco-4``: the second ECO round's trim step took the latest sink to 344.7 ps before routing, but one register behind its own setup delay buffer arrived at 350.6 ps after routing (78.9 ps of skew); run ``eco-5``: the fourth round's trim step took out 3 setup delay buffers that sizing had made needless, sized 7 more by clock gate, and hung one clock gate from a leaf 34.7 um away on its sibling 4.4 um away, and ``make check-clock`` passes at SS, TT and FF: 342.6 ps and 71.4 ps at SS
    * - FP-10
      - The ``rtl`` check found 147 registers differing and 568 unmatched while ``equiv`` passed
      - fixed
@@ -221,7 +221,7 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Detailed routing took 1 h 58 min with a 41.6 GB peak, and the whole pass more than five hours
      - open
      - Each back-end step records its time and peak memory. The peak comes in the router's first two iterations and follows the work per region, not the cell count: run ``route-3`` has about 16,000 fewer cells and peaked at 41.3 GB over 2 h 52 min, with more violations after the first iteration. The ECO's routing of the changed nets walks the whole block again, with the same peak. In both ECO runs the router stopped with DRT-0206 in its fourth pass on nets that the ECO had not changed; the routing step now runs once more with those nets' wires dropped. ``make signoff`` runs the own checks beside the signoff run
-     - Run ``route-3``; run ``eco-2``: 1 h 25 min for the first try, 1 h 19 min for the second (41.7 GB), which routed with no violation; run ``eco-3``: DRT-1231 stopped the first try after 1 h 30 min, the rounds script now takes the stopping nets from the router's log, and the resumed try routed 3,613 nets with no violation and no open net in 1 h 19 min (42.2 GB); run ``eco-4``: 230 nets in 54 min, the peak unchanged at 42.0 GB
+     - Run ``route-3``; run ``eco-2``: 1 h 25 min for the first try, 1 h 19 min for the second (41.7 GB), which routed with no violation; run ``eco-3``: DRT-1231 stopped the first try after 1 h 30 min, the rounds script now takes the stopping nets from the router's log, and the resumed try routed 3,613 nets with no violation and no open net in 1 h 19 min (42.2 GB); run ``eco-4``: 230 nets in 54 min, the peak unchanged at 42.0 GB; run ``eco-5``: 25 nets in 60 min and 341 nets in 54 min, 42.0 and 42.1 GB. By the times of runs ``eco-3`` to ``eco-5``, four rounds from a clean build take about 6 h beside the 2 h 52 min of the first detailed route, so a clean ``make signoff`` takes well over five hours; not measured in one run
    * - FP-12
      - CI took 35 to 56 minutes against an aim of 20
      - fixed in part

@@ -158,6 +158,17 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - router: 0 violations; signoff: pass
      - 136 new, resized or moved cells; 230 nets routed again; 120,522 cells, 18,258.4 um2
+   * - ``eco-5``
+     - the final layout of ``eco-4``; third ECO round of ``0d25167`` (its trial's sessions, then its routing
+       step), fourth round of ``4912588`` (``ECO_RESUME=round4``)
+     - ECO routed twice, no open net, final layout; record run at ``1bb0b37``: SIGNOFF PASS, every own check
+       passes (clock insertion 342.6 ps at SS)
+     - +15.2 ps before routing, +14.8 ps on the final layout (signoff)
+     - 0 ps
+     - +6.0 ps at FF before routing, +2.2 ps at FF in func and shift on the final layout (signoff)
+     - none
+     - router: 0 violations (both rounds); signoff: pass
+     - 14 and 180 new, resized or moved cells; 25 and 341 nets routed again; 120,706 cells, 18,272.7 um2
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -186,6 +197,9 @@ Records:
   excerpts in ``eco-3/``.
 - ``eco-4.rst``: the second ECO round on the layout of ``eco-3``: its trials, the trim and skew steps, routing,
   the final layout and its record run; the picture and excerpts in ``eco-4/``.
+- ``eco-5.rst``: the third and fourth ECO rounds on the layout of ``eco-4``: the latest clock sinks and their
+  causes, the fourth round's trim step, routing, and the record run that signed the block off; the picture
+  and excerpts in ``eco-5/``.
 - ``release-1.0.rst``: the release run of release 1.0 on the layout of ``eco-3``, its verdict and the own
   checks; the log excerpt in ``release-1.0/``.
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,

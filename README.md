@@ -9,37 +9,28 @@ The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 1
 The RTL is frozen at commit `87fe322` (RTL freeze), and the outline with it: die 302.778 x 205.740 um
 (62,293.5 um2), core 289.818 x 192.780 um.
 
-The block is not signed off. Release 1.0 is commit `1046109`, the final layout of run `eco-3`: the ECO on
-the routed layout of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing with no
-violation), which sized setup, mended hold at FF in both modes, repaired slew and moved the port buffers to
-their pins, and routed its 3,613 changed nets again with no violation and no open net (run record `eco-3`).
-Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of `1046109` (run record
-`release-1.0`), gave SIGNOFF FAIL: 26 checks passed, LVS and DRC among them, and slack (setup -45.0 ps at SS,
-TNS -262.5 ps) and electrical (3 pins over the slew limit at SS) failed, since a release allows nothing open;
-both stand on the pending list. Hold is met at every corner in both modes. The release run's figures equal
-those of the record run of the same layout at `b5553b1` (run record `eco-3`). `make
-check-clock` reports the latest `clk` sink at 350.0 ps at SS against its 350 ps limit and fails; every other
-own check passes.
+The block is signed off at level `esf` in both modes. `make -j3 signoff SIGNOFF_ARGS=--record` in a clean
+clone of commit `1bb0b37` gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults
+and record not applicable), and every own check passed (run record `eco-5`). Its layout is run `eco-5`'s: the
+routed layout of run `route-3` (frozen RTL, placement, tap tree, global and detailed routing) after four ECO
+rounds (runs `eco-3`, `eco-4` and `eco-5`). Setup is met at every corner (+14.8 ps at SS), hold at every corner
+in both modes (+2.2 ps at FF), no pin is over the slew or capacitance limit, and `make check-clock` reads the
+latest `clk` sink at 342.6 ps at SS with 71.4 ps of skew. `signoff/pending` is empty.
 
-After the release, a second ECO round on that layout (run `eco-4`, commit `8b5af1a`) put delay buffers ahead
-of the clock of the multiplier registers that sizing could not reach, sized up one clock buffer ahead of the
-latest sink, and routed 230 changed nets again with no violation. Its whole `signoff` run with `--record`
-(commit `a0fd2bb`) gave SIGNOFF FAIL: setup is met at every corner (+15.2 ps at SS) and no pin is over the slew
-or capacitance limit, but hold misses at FF by 2.2 ps at two scan inputs, and `make check-clock` reads the
-latest `clk` sink at 350.6 ps at SS. That layout is not released. `signoff/pending` lists every open item with
-its figure.
+Release 1.0 (commit `1046109`, run `eco-3`'s layout) was not signed off: its release run gave SIGNOFF FAIL on
+setup (-45.0 ps at SS) and slew (3 pins at SS), both pending then, and its clock insertion read 350.0 ps
+against the own check's 350 ps (run record `release-1.0`).
 
-![Final layout of run eco-3](runs/eco-3/6_final.png)
+![Final layout of run eco-5](runs/eco-5/6_final.png)
 
-Final layout of run `eco-3` (RTL freeze `87fe322`, `make final-image`): SRAM macros in
-grey, the 128-slice register stack in red, flops in blue, clock gates in green, other cells in light grey,
-pins in orange. The picture of run `eco-4`'s final layout is `runs/eco-4/6_final.png`.
+Final layout of run `eco-5` (RTL freeze `87fe322`, `make final-image`): SRAM macros in grey, the 128-slice
+register stack in red, flops in blue, clock gates in green, other cells in light grey, pins in orange.
 
 ## Targets and results
 
 Figures of the frozen RTL come from run `route-3` and the function checks of `87fe322`. The sign-off figures are
-those of run `eco-3`'s final layout, from the release run of release 1.0 at `1046109` (SIGNOFF FAIL, 26 checks
-passed; failed: slack, electrical), equal to those of its record run at `b5553b1`.
+those of run `eco-5`'s final layout, from the whole `signoff` run with `--record` in a clean clone of `1bb0b37`
+(SIGNOFF PASS), which `runs/signoff.csv` carries; the own checks come from the same `make signoff`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,41 +47,30 @@ passed; failed: slack, electrical), equal to those of its record run at `b5553b1
 | Aspect ratio | about 1.5:1 | 1.503 | `route-3` |
 | Pin edges, clock pin at the southwest corner | per interface | pass | `route-3`, `make check-floorplan` |
 | Scan | 16 chains, every flop | 16 chains, 18,949 flops, 6 lockup latches | `route-3`, `make check-place` |
-| SLVT share of cells | 35% or less | 7.3% (8,655 of 119,307 cells) at global route; 7.6% (9,188 of 120,406) in the final netlist | `route-3`; `eco-3` |
+| SLVT share of cells | 35% or less | 4.3% (4,827 of 111,665) after placement, `make check-place`; 7.3% (8,655 of 119,307) at global route; 7.6% (9,223 of 120,706) in the final netlist | `eco-5`'s `make signoff`; `route-3`; `eco-5` |
 | Slice register displacement after the last repair | 2 um or less | 0.000 um (2,488 registers) | `route-3`, global route |
 | Setup slack at SS after placement | -47 ps or better (5% of the period) | -0.8 ps | `route-3` |
 | Setup slack at SS after global routing | -47 ps or better | +14.5 ps after repair (hold -20.3 ps at FF, left to the ECO) | `route-3` |
 | Detailed routing | no violation | 0 violations, every net routed; 2 h 52 min, peak 40.4 GB (8 threads) | `route-3` |
 | Setup slack at SS on the routed layout, flow extraction | 0 ps or more | -45.1 ps without the ECO; -45.0 ps after the ECO (+4.1 ps before it routed again; one wire buffer's net extracted at 30.4 fF against 19.3 fF estimated) | `route-3`; `eco-3`, `make eco` at `64bc44f` and `5399248` |
 | Global-route overflow | none | none (25.66% of resources) | `route-3` |
-| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 350.0 ps (fails, at the limit) and 78.4 ps; TT 280.4 ps and 67.1 ps, FF 247.4 ps and 64.7 ps pass; 347.3 ps and 83.5 ps without the ECO | `eco-3`, `make check-clock`; `route-3` |
-| Setup slack, routed (signoff, extracted) | 0 ps or more | -45.0 ps at SS, func (14 of 41,568 endpoints, -262.5 ps in all): not met | `eco-3`, release run, `1046109` |
-| Hold slack, routed (signoff, extracted) | 0 ps or more | +1.3 ps, met at every corner in both modes | `eco-3`, release run, `1046109` |
-| Slew, capacitance, port buffers | Liberty's limits | 3 pins over 320 ps at SS (up to 330.5 ps at `fanout46784/A`): not met; no capacitance miss; every port buffered | `eco-3`, release run, `1046109` |
-| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 41.1 ps; 23.5 ps at SS | `eco-3`, release run, `1046109` |
-| Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `eco-3`, `make check-scan` in `make signoff` |
-| Static IR drop per rail | 3% or less | VDD 1.50%, VSS 1.39% | `eco-3`, release run, `1046109` |
-| Power at the workload (TT, func) | none set | 121.1 mW | `eco-3`, release run, `1046109` |
-| DRC, LVS | clean | pass (DRC: 258 rules on signoff's sample of windows; LVS: 0 of 121,754 nets open) | `eco-3`, release run, `1046109` |
-| Routing check | clean | 0 opens of 121,752 signal nets, 0 shorts, 0 router violations | `eco-3`, release run, `1046109` |
-| RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 19,177 registers by 64 random runs of 20,000 cycles) | `eco-3`, release run, `1046109` |
-| Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `eco-3`, `make check-fourstate-netlist` in `make signoff` |
-| Hand-off views read back | every view; models within 10 ps of the flat block | every view reads back; every port group within 4.6 ps at SS and FF | `eco-3`, `make check-handoff` in `make signoff` |
+| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 342.6 ps and 71.4 ps; TT 278.6 ps and 65.5 ps, FF 245.6 ps and 63.2 ps; all pass (350.0 ps on the release 1.0 layout, 347.3 ps and 83.5 ps without the ECO) | `eco-5`, `make check-clock`; `eco-3`; `route-3` |
+| Setup slack, routed (signoff, extracted) | 0 ps or more | +14.8 ps at SS, func (into `u_ctrcache.u_ctr_data0.u_mem/wd_in[100]`); +138.5 ps at TT, +194.9 ps at FF | `eco-5`, `1bb0b37` |
+| Hold slack, routed (signoff, extracted) | 0 ps or more | +2.2 ps at FF in both modes (a scan link into `u_mac.u_gfmul.pipelined.partial_low_upper_q[47]/SI`), +12.5 ps at TT, +24.3 ps at SS | `eco-5`, `1bb0b37` |
+| Slew, capacitance, port buffers | Liberty's limits | no pin over at any corner (worst slew 291.6 ps at SS, worst load 22.25 fF of 23.04 fF at FF); every port buffered | `eco-5`, `1bb0b37` |
+| Clock-pin slew at TT; port registers near the mean arrival | 60 ps; 46.9 ps (5% of the period) | 51.5 ps; 24.5 ps at SS, 26.5 ps at FF | `eco-5`, `1bb0b37` |
+| Scan flush, 16 chains, final netlist | no bit wrong | pass, 1,183 to 1,185 flops a chain | `eco-5`, `make check-scan` in `make signoff` |
+| Static IR drop per rail | 3% or less | VDD 1.47%, VSS 1.39% | `eco-5`, `1bb0b37` |
+| Power at the workload (TT, func) | none set | 121.2 mW, 69.5 mW of it in the SRAM macros | `eco-5`, `1bb0b37` |
+| DRC, LVS | clean | pass (DRC: 258 rules on signoff's sample of 131 of 651 windows; LVS: 0 of 122,054 nets open) | `eco-5`, `1bb0b37` |
+| Routing check | clean | 0 opens of 122,052 signal nets, 0 shorts, 0 router violations | `eco-5`, `1bb0b37` |
+| RTL against the final netlist (`rtl`) | every register matches | every compare point matches (309 of 19,177 registers by 64 random runs of 20,000 cycles, not a full proof) | `eco-5`, `1bb0b37` |
+| Four-state reset test, final netlist | no control output unknown | pass in all four sequences | `eco-5`, `make check-fourstate-netlist` in `make signoff` |
+| Hand-off views read back | every view; models within 10 ps of the flat block | every view reads back; every port group within 4.6 ps at SS and FF | `eco-5`, `make check-handoff` in `make signoff` |
+| Cells, cell area in the final netlist | none set | 120,706 cells, 18,272.7 um2 | `eco-5`, `1bb0b37` |
 
-After the release, run `eco-4` changed these figures (whole `signoff` run with `--record` at `a0fd2bb`, which
-`runs/signoff.csv` carries; own checks from the same `make signoff`):
-
-| Target | Limit | Run `eco-4` |
-|---|---|---|
-| Setup slack, routed (signoff, extracted) | 0 ps or more | +15.2 ps at SS, func: met |
-| Hold slack, routed (signoff, extracted) | 0 ps or more | -2.2 ps at FF in func and shift (2 of 41,503 endpoints, -3.5 ps in all): not met |
-| Slew, capacitance | Liberty's limits | no pin over at any corner (worst slew 316.8 ps at SS) |
-| Clock insertion delay, skew at SS (own check) | 350 ps, 80 ps | 350.6 ps (fails) and 78.9 ps; TT 280.6 ps and 67.2 ps, FF 247.5 ps and 64.8 ps pass |
-| Static IR drop per rail | 3% or less | VDD 1.47%, VSS 1.39% |
-| Power at the workload (TT, func) | none set | 121.2 mW |
-| DRC, LVS, routing check | clean | pass (LVS: 0 of 121,870 nets open; 0 router violations) |
-| Cells, cell area in the final netlist | none set | 120,522 cells, 18,258.4 um2 |
-| Hand-off views read back | models within 10 ps | every view reads back; every port group within 4.6 ps |
+Runs `eco-3` and `eco-4`, whose layouts missed setup and slew (`eco-3`) or hold and the clock insertion
+(`eco-4`), keep their figures in their run records.
 
 The planned 48,000 cells are corrected by the count: only `DIGIT_W` = 128 keeps the 130-cycle throughput
 (design review DR-10). At `DIGIT_W` = 64 the synthesis of RTL `570a062` gives 90,893 cells (`make synth DIGIT_W=64`;
@@ -160,13 +140,15 @@ Closed:
   scan flush, four-state test of the netlist and placement report (0.000 um) pass
 - Release 1.0 (`1046109`, the final layout of run `eco-3`): its release run from a clean clone, SIGNOFF FAIL
   on the two pending items (run record `release-1.0`); integration notes with the figures of run `eco-3`
-- On the layout of run `eco-4` (not released): setup met at every corner (+15.2 ps at SS) and no slew or
-  capacitance miss in the whole `signoff` run, by the second ECO round (its skew step for setup, its repair
-  step for slew; FP-4, FP-8)
+- Sign-off of run `eco-5`'s layout: SIGNOFF PASS in the whole `signoff` run of `1bb0b37` and every own check
+  passing. The second ECO round's skew step met setup and its repair step slew (FP-4, FP-8; run `eco-4`), the
+  third round mended the last hold misses at FF (FP-5), and the fourth round's trim step took the latest
+  `clk` sink from 350.6 ps to 342.6 ps at SS (FP-9): it takes out setup delay buffers that later sizing made
+  needless, sizes those of one clock gate together, and hangs a clock gate on a nearer leaf of its branch
 - Hand-off models with the derates and an early model per corner: within 10 ps of the flat block at every
   input and at three of five output groups (run `route-3`)
 
-Open (`signoff/pending` gives each item with its figure and reason):
+Open (none of these is a sign-off item; `signoff/pending` is empty):
 
 - The ECO's routing (runs `eco-2` and `eco-3`): run `eco-2`'s final layout had 138 open nets (113 without a
   wire: 91 that the incremental global route gave no guides, 22 of unchanged cells that the router dropped
@@ -176,25 +158,22 @@ Open (`signoff/pending` gives each item with its figure and reason):
   unchanged flop's SE pin after 1 h 30 min; the rounds script now takes the nets of such pins from the
   router's log and routes again with their wires dropped, and the resumed try routed with no violation and
   no open net. The causes of DRT-0206, DRT-1231 and the dropped nets on unchanged cells are not found.
-- Setup at SS on the release layout: -45.0 ps at 14 endpoints (run `eco-3`), on the multiplier's operand
-  fanout, where a wire buffer of the ECO's slew repair drives a net that extracts at 30.4 fF against its
-  19.3 fF estimate; slew: 3 pins over 320 ps at SS. Both are met on the layout of run `eco-4`, which is not
-  released.
-- Hold at FF on the layout of run `eco-4`: -2.2 ps at two scan inputs after the second round's routing (its
-  hold steps had left +3.0 ps). A third ECO round (`ECO_ROUNDS=3`, commit `0d25167`), tried on that layout's
-  extraction with its routing step off, mends both with 8 delay buffers; its routed result has no record.
-- Clock insertion at SS: 350.0 ps at the latest `clk` sink against the 350 ps limit of the own check (skew
-  78.4 ps passes), run `eco-3`; 350.6 ps in run `eco-4`, at a register behind one of the second round's setup
-  delay buffers, whose new clock net routing made later than its estimate. The trim step of the later rounds
-  takes back any size that leaves the skew over 76 ps, even where the skew falls, so in the third round's
-  trial it changed nothing.
+- Release 1.0 (`1046109`) stays run `eco-3`'s layout, which misses setup and slew at SS; the signed-off layout
+  of run `eco-5` has no release run of its own yet, and the integration notes still give run `eco-3`'s
+  figures.
+- Rounds 1 to 3 of the signed-off layout were made by the ECO scripts of their time (runs `eco-3` to `eco-5`);
+  a clean build runs all four rounds with the scripts of `4912588`, whose 6 ps FF hold margin then applies in
+  every round and whose later trim rules from round 2 on. That build was not made, so its result is not known.
+- Hold at FF is met by +2.2 ps on a scan link: the ECO's hold steps leave 6 ps at FF, and routing of the
+  round's changes took at least 3.8 ps there (run `eco-5`).
 - The ECO's setup sessions estimate the nets of each cell that they resize from its placement, which reads
   up to 42 ps better than the next session's extraction (run `eco-4`'s trials). The later rounds' skew step,
   which delays the clock of registers that sizing cannot reach (among them
   `u_spill.u_keystream.read_pointer[4]`), works around this; the estimate itself is not mended.
-- Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3`, and the ECO's routing of
-  2,781 changed nets walked the whole block again: 1 h 10 min and a 41.7 GB peak for its second try, 2 h 44 min
-  for both tries (run `eco-2`).
+- Detailed routing peaked at 41.3 GB over 2 h 52 min on 8 threads in run `route-3`, and each ECO round's
+  routing walks the whole block again, whatever it changed: about 1 h and a 42 GB peak for 25 nets as for
+  3,613 (runs `eco-3` to `eco-5`). A clean `make signoff` runs four rounds, and so takes well over the five
+  hours that the first full pass's review asked for (FP-11); it was not timed in one run.
 - Four-state reset test: on the netlist, a core reset alone from power-up leaves the unreset APB half of the
   bridge free to send an access that it may hold, which can set `ERR_STATUS.CMD` and so `irq`. The RTL run does
   not show this, because an unknown `if` condition takes the `else` branch there. The test leaves `irq` out in
