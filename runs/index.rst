@@ -169,6 +169,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - router: 0 violations (both rounds); signoff: pass
      - 14 and 180 new, resized or moved cells; 25 and 341 nets routed again; 120,706 cells, 18,272.7 um2
+   * - ``release-1.1``
+     - commit ``eb35b63`` (the layout of ``eco-5``), clean clone, ``make signoff SIGNOFF_ARGS=--release``
+     - release run: SIGNOFF PASS (28 passed, record check among them), every own check passes
+     - +14.8 ps
+     - 0 ps
+     - +2.2 ps
+     - none
+     - signoff: pass
+     - 120,706 cells, 18,272.7 um2
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -202,6 +211,8 @@ Records:
   and excerpts in ``eco-5/``.
 - ``release-1.0.rst``: the release run of release 1.0 on the layout of ``eco-3``, its verdict and the own
   checks; the log excerpt in ``release-1.0/``.
+- ``release-1.1.rst``: the release run of release 1.1 on the layout of ``eco-5``, its verdict and the own
+  checks; the log excerpt in ``release-1.1/``.
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,
   with the two faults of the clock estimates that it showed and the clock on the extracted layout; excerpts
   and the placement picture in ``route-3/``.

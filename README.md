@@ -19,7 +19,9 @@ rounds (runs `eco-3`, `eco-4` and `eco-5`). Setup is met at every corner (+14.8 
 in both modes (+2.2 ps at FF), no pin is over the slew or capacitance limit, and `make check-clock` reads the
 latest `clk` sink at 342.6 ps at SS with 71.4 ps of skew. `signoff/pending` is empty.
 
-Release 1.1 is this layout, in the commit titled "Release 1.1", with the integration notes on its figures.
+Release 1.1 is commit `eb35b63`, this layout with the integration notes on its figures. Its release run,
+`make -j3 signoff SIGNOFF_ARGS=--release` in a clean clone of `eb35b63`, gave SIGNOFF PASS (28 checks passed,
+the record check among them), with every own check passing (run record `release-1.1`).
 Release 1.0 (commit `1046109`, run `eco-3`'s layout) was not signed off: its release run gave SIGNOFF FAIL on
 setup (-45.0 ps at SS) and slew (3 pins at SS), both pending then, and its clock insertion read 350.0 ps
 against the own check's 350 ps (run record `release-1.0`).
@@ -143,6 +145,9 @@ Closed:
   scan flush, four-state test of the netlist and placement report (0.000 um) pass
 - Release 1.0 (`1046109`, the final layout of run `eco-3`): its release run from a clean clone, SIGNOFF FAIL
   on the two pending items (run record `release-1.0`); integration notes now with the figures of run `eco-5`
+- Release 1.1 (`eb35b63`, the final layout of run `eco-5`): its release run from a clean clone, SIGNOFF PASS
+  (run record `release-1.1`); `.ci/run` passed in a clean clone with an empty HOME at `1bb0b37` (45 minutes,
+  beside that release run)
 - Sign-off of run `eco-5`'s layout: SIGNOFF PASS in the whole `signoff` run of `1bb0b37` and every own check
   passing. The second ECO round's skew step met setup and its repair step slew (FP-4, FP-8; run `eco-4`), the
   third round mended the last hold misses at FF (FP-5), and the fourth round's trim step took the latest
@@ -161,8 +166,6 @@ Open (none of these is a sign-off item; `signoff/pending` is empty):
   unchanged flop's SE pin after 1 h 30 min; the rounds script now takes the nets of such pins from the
   router's log and routes again with their wires dropped, and the resumed try routed with no violation and
   no open net. The causes of DRT-0206, DRT-1231 and the dropped nets on unchanged cells are not found.
-- Release 1.1 (the layout of run `eco-5`) has its release run still to come; release 1.0 (`1046109`) was run
-  `eco-3`'s layout, which misses setup and slew at SS.
 - Rounds 1 to 3 of the signed-off layout were made by the ECO scripts of their time (runs `eco-3` to `eco-5`);
   a clean build runs all four rounds with the scripts of `4912588`, whose 6 ps FF hold margin then applies in
   every round and whose later trim rules from round 2 on. That build was not made, so its result is not known.
