@@ -207,7 +207,7 @@ Records:
 - ``eco-4.rst``: the second ECO round on the layout of ``eco-3``: its trials, the trim and skew steps, routing,
   the final layout and its record run; the picture and excerpts in ``eco-4/``.
 - ``eco-5.rst``: the third and fourth ECO rounds on the layout of ``eco-4``: the latest clock sinks and their
-  causes, the fourth round's trim step, routing, and the record run that signed the block off; the picture
+  causes, the fourth round's trim step, routing, and the record run that gave SIGNOFF PASS; the picture
   and excerpts in ``eco-5/``.
 - ``release-1.0.rst``: the release run of release 1.0 on the layout of ``eco-3``, its verdict and the own
   checks; the log excerpt in ``release-1.0/``.
@@ -216,3 +216,115 @@ Records:
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,
   with the two faults of the clock estimates that it showed and the clock on the extracted layout; excerpts
   and the placement picture in ``route-3/``.
+
+History of the first full pass
+==============================
+
+RTL and front end
+-----------------
+
+The RTL was frozen at full size at commit ``87fe322``. It carries the fixes of design review findings DR-1 to
+DR-10, the six cases of the second review and the completion review CR-1 to CR-4. It also carries the RTL cases
+of the first full pass, which are register copies of the selects along the slice stack (FP-1), a spill's
+completion after its counter commit (FP-2), no input port into a clock-gate enable (FP-3), and known control
+outputs after reset. The reference model, the bench vectors and the protocol models were run again after the
+completion change. The testbench passes its twelve runs, measures 130 cycles a segment mixed, spill-only and
+refill-only and 8 cycles of verify latency, and catches the two mutants that had survived earlier.
+
+Back end of the frozen RTL
+--------------------------
+
+The back-end cases of the first full pass were first judged at global route. Chains stitched by leaf took the
+hold buffers from 19,803 to 2,726 (run ``tree-3``), ``pclk`` was balanced to ``clk`` for shift mode, the scan
+ports were buffered, and ``scan_en`` was built as a tree by region. The estimates were fitted to the extraction
+(run record ``correlation``), and the cause of the failing ``rtl`` check was found (run record ``rtl-check``).
+
+Run ``route-3`` took the frozen RTL through placement, the tap tree and global routing with setup met at SS
+(+14.5 ps after repair), then through detailed routing. On its routed layout without the ECO, the whole
+``signoff`` run read -45.1 ps of setup at SS, and ``make check-clock`` read 347.3 ps of insertion and 83.5 ps of
+skew at SS. The same run showed that the ``rtl`` check matches every register (FP-10), that every port has its
+buffer (FP-7) and that shift mode meets hold at SS (FP-6). DRC, LVS, the scan flush, the four-state test of the
+netlist and the placement report (0.000 um) passed there. The hand-off models, with the derates and an early
+model per corner, lay within 10 ps of the flat block at every input and at three of five output groups.
+
+ECO routing
+-----------
+
+The ECO's routing step of run ``route-3`` stopped with DRT-0206 and wrote no database. Run ``eco-2`` ran the ECO
+of commit ``067083a`` on the same routed layout, and its final layout had 138 open nets. Of these, 113 had no wire (91 that the incremental global route gave no guides, and 22
+of unchanged cells that the router dropped without a message), and 25 were partly connected. The routing step
+now gives unguided nets a box guide. An opens step lists the nets without a wire or partly annotated after
+routing (138 on run ``eco-2``'s layout, none on run ``route-3``'s), and a mend step routes them again.
+
+Run ``eco-3`` ran the ECO of commit ``64bc44f``. Its first routing try stopped with DRT-1231 on an unchanged
+flop's SE pin after 1 h 30 min. The rounds script of commit ``5399248`` takes the nets of such pins from the
+router's log and routes again with their wires dropped, and the resumed try routed 3,613 nets with no violation
+and no open net. The causes of DRT-0206, DRT-1231 and the nets dropped on unchanged cells were not found.
+
+Release 1.0
+-----------
+
+Setup on run ``eco-3``'s final layout read -45.0 ps at SS against +4.1 ps before the ECO routed again, because
+one wire buffer's net extracted at 30.4 fF against its 19.3 fF estimate. The layout also had 3 slew misses at SS,
+and its latest ``clk`` sink was at 350.0 ps at SS against the own check's 350 ps, with 78.4 ps of skew. Release
+1.0 (commit ``1046109``) is this layout. Its release run in a clean clone gave SIGNOFF FAIL on setup and slew,
+both pending then (run record ``release-1.0``).
+
+Second to fourth ECO rounds and release 1.1
+-------------------------------------------
+
+Run ``eco-4`` ran the second ECO round on run ``eco-3``'s layout. Its skew step, which delays the clock of
+registers that sizing cannot reach, met setup (+15.2 ps at SS), and its repair step met the slew limit (FP-4,
+FP-8). Two scan links then missed hold at FF by up to 2.2 ps, and one register behind its own setup delay buffer
+arrived at 350.6 ps. Run ``eco-5`` ran the third round, which mended the hold misses (FP-5), and the fourth,
+whose trim step took the latest ``clk`` sink from 350.6 ps to 342.6 ps at SS (FP-9). The trim step takes out
+setup delay buffers that later sizing made needless, sizes those of one clock gate together, and hangs a clock
+gate on a nearer leaf of its branch. Runs ``eco-3`` and ``eco-4`` keep the figures of their layouts in their
+records.
+
+The record run of run ``eco-5``'s layout at commit ``1bb0b37`` gave SIGNOFF PASS with every own check passing,
+and so did the release run of release 1.1 (commit ``eb35b63``, run record ``release-1.1``). Both ran in clean
+clones that reused run ``eco-5``'s build folder, so they rebuilt only the final layout, the views and the checks.
+The four rounds of that layout ran with the scripts of different commits, as the run table gives, and no clean
+``make signoff`` from an empty build folder has been run.
+
+CI
+--
+
+CI stops after global placement and scan stitching, and took 43 minutes in a clean clone at commit ``21b5f2f``.
+Synthesis runs its two ORFS targets one after the other, because under ``make test``'s ``-j 3`` they had run side
+by side and failed. ``.ci/run`` then passed in a clean clone with an empty HOME at ``eee132b`` (58 minutes beside
+a whole ``signoff`` run) and at ``1bb0b37`` (45 minutes beside the release run of release 1.1).
+
+Clean build up to global routing
+--------------------------------
+
+A clean build of release 1.1's scripts from an empty build folder was stopped at the start of detailed routing,
+to save time. Synthesis gave 110,327 cells in 4 minutes, and every figure up to global routing equals run ``route-3``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS
+     - Hold WNS
+     - Resources used
+     - Wall time
+   * - Placement and repair
+     - -0.8 ps, -2.2 ps
+     - -12.0 ps at FF
+     - 23.71%
+     - 29 min from the start
+   * - Tree and repair
+     - -31.5 ps, -590.7 ps
+     - +24.0 ps at SS, +7.4 ps at FF
+     - not reported
+     - 7 min 10 s (tree), 7 min 37 s (repair)
+   * - Global route and repair
+     - +14.5 ps
+     - -20.3 ps at FF (TNS -373.0 ps)
+     - 25.66%, no overflow
+     - 18 min 15 s, peak 3.5 GB
+
+By the stage times of the run records, a whole clean build takes about 13 hours. Detailed routing took
+2 h 52 min in run ``route-3``, and each of the four ECO rounds took 1 h 30 min to 2 h 30 min.

@@ -114,11 +114,11 @@ decides both items.
      - Hold TNS FF
    * - ``4_1_cts``: tree only
      - placement estimate
-     - -809.7
-     - -418,317
-     - -77.7
-     - -78.1
-     - -27,465
+     - -797.5
+     - -395,360.4
+     - -50.8
+     - -50.7
+     - -15,634.0
    * - ``4_cts``: after repair
      - placement estimate
      - -31.5
@@ -140,6 +140,11 @@ decides both items.
      - +17.7
      - -20.3
      - -373.0
+
+The ``4_1_cts`` row was corrected after release 1.1. It now gives the log of the tap tree in this build folder,
+whose database the later rows come from, and a clean rebuild of the tap tree gave the same -797.5 ps of setup at
+SS and -50.7 ps of hold at FF. The row read -809.7, -418,317, -77.7, -78.1 and -27,465 ps before, and the source
+of those figures was not found.
 
 The repair after the tree inserted 1,306 buffers for slew and fanout and 2,925 hold buffers, and ended at
 -31.5 ps of setup, on the paths from ``aes_req_ready`` to the D-pin muxes of the AES request slice (the
