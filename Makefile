@@ -31,12 +31,16 @@ RTL         := $(if $(ESF_VERILOG),$(ESF_VERILOG),$(sort $(wildcard $(ROOT)/rtl/
 COMMON_TCL  := $(ROOT)/flow/setup.tcl $(ROOT)/flow/esf.sdc
 
 # Run one OpenROAD stage: make's target is build/flow/STAGE.odb, the script flow/NAME.tcl
-OR_RUN       = cd $(ROOT) && ESF_BUILD=$(BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS)
+# GNU time, where the system has it, records each stage's wall time and peak memory in logs/STAGE.time.
+STAGE_TIME   = $(if $(wildcard /usr/bin/time),/usr/bin/time -v -o $(BUILD)/logs/$(1).time)
+OR_RUN       = cd $(ROOT) && ESF_BUILD=$(BUILD) $(STAGE_TIME) $(OPENROAD) -no_init -exit -threads $(THREADS)
 define stage
 	@mkdir -p $(BUILD)/logs
 	@echo "esf: stage $(1) ($(notdir $@))"
 	@$(OR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; false; }
 	@grep -h "^esf:" $(BUILD)/logs/$(1).log | grep -v "pins on\|_mem " || true
+	@if [ -f $(BUILD)/logs/$(1).time ]; then awk -F': ' '/Elapsed \(wall clock\)/ { wall = $$2 } /Maximum resident set size/ { peak = $$2 } \
+	  END { printf "esf: $(1): wall %s, peak %.1f GB\n", wall, peak / 1048576 }' $(BUILD)/logs/$(1).time; fi
 endef
 
 .PHONY: synth slice-fanout floorplan place placed scanned legal timing-ss reports check-floorplan check-place check-ci checks \
@@ -49,7 +53,8 @@ $(BUILD)/synth.v: $(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/synth.tcl
 	@mkdir -p $(BUILD)/logs
 	@echo "esf: stage synthesis (synth.v)"
 	@rm -f $(ORFS_RESULT)/1_1_yosys_canonicalize.rtlil $(ORFS_RESULT)/1_2_yosys.v
-	@{ $(ORFS) do-yosys-canonicalize && $(ORFS) do-yosys; } > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; false; }
+	@start=$$(date +%s); { $(ORFS) do-yosys-canonicalize && $(ORFS) do-yosys; } > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; exit 1; }; \
+	  echo "esf: synthesis: wall $$(( $$(date +%s) - start )) s"
 	@cp $(ORFS_RESULT)/1_2_yosys.v $@
 	@cp $(ORFS_WORK)/reports/asap7/esf/base/synth_stat.txt $(BUILD)/synth_stat.txt
 	@grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/synth_stat.txt | sed 's/^/esf: synthesis: /'
@@ -88,7 +93,7 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/2_6_slices.odb $(ROOT)/flow/global_place
 	$(call stage,global_place)
 $(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global_place.odb $(ROOT)/flow/scan.tcl
 	$(call stage,scan)
-$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(ROOT)/flow/repair.tcl
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb $(ROOT)/flow/repair.tcl $(ROOT)/flow/operand_tree.tcl
 	$(call stage,repair)
 $(BUILD)/3_3_legal.odb: $(BUILD)/3_2_scan.odb $(ROOT)/flow/legalise.tcl
 	$(call stage,legalise)

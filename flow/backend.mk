@@ -20,7 +20,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Repair and the ECO see SS and FF together; checks and views load one corner a session.
 # GNU time records each step's wall time and peak memory in logs/NAME.time.
 BACKEND_ENV = ESF_BUILD=$(BACKEND) PYTHON_EXE=$(BACKEND_PYTHON)
-BACKEND_RUN = $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS)
+BACKEND_RUN = $(BACKEND_OR) -no_init -exit -threads $(if $(4),$(4),$(BACKEND_THREADS))
 BACKEND_TIME = /usr/bin/time -v -o $(BACKEND)/logs/$(1).time
 define backend_step
 	@mkdir -p $(BACKEND)/logs $(BACKEND)/reports
@@ -63,22 +63,26 @@ $(BACKEND)/5_1_grt.odb: $(BACKEND)/4_cts.odb $(BACKEND_ROOT)/flow/route.tcl $(BA
 DRT_ALLOCATOR ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
 DRT_ENV = $(if $(DRT_ALLOCATOR),LD_PRELOAD=$(DRT_ALLOCATOR),MALLOC_ARENA_MAX=2)
 
+# The router runs on 14 of the 15 cores with nothing beside it. Its peak follows the regions of one pass,
+# not the thread count (run route-3: 40.6 GB on 4 threads, 41.3 GB on 8), and on 8 threads it kept 7.5
+# cores busy for 2 h 52 min.
+DRT_THREADS ?= 14
+
 $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
-	$(call backend_step,detail_route,$(DRT_ENV) ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail ESF_DRT_ITERATIONS=$(DRT_ITERATIONS),flow/route.tcl)
+	$(call backend_step,detail_route,$(DRT_ENV) ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail ESF_DRT_ITERATIONS=$(DRT_ITERATIONS),flow/route.tcl,$(DRT_THREADS))
 
 # ECO on the routed database for what the extracted layout still misses
 # Rounds of extraction, repair at SS, hold per mode and corner, legalisation and routing of the changed nets
 # (flow/eco_rounds.sh), at most ECO_ROUNDS. eco-trial stops its first round before detailed routing and writes
 # 5_3_eco_trial.odb. The hold margins (ps) start from the optimism of the flow's own extraction against
 # sign-off's, measured by make correlation on run route-2 (runs/correlation.rst).
-# Run eco-4's second round left two hold misses at FF (-2.2 ps) after its routing; a trial of a third round on
-# its extraction mended them with 8 delay buffers and changed nothing else. The third round's routed layout
-# left clock insertion at 350.6 ps at SS (limit 350 ps); the fourth round trims it under the rules below.
-ECO_ROUNDS         ?= 4
+# Each round after the first starts with a judgement of the routed extraction against the limits, and the rounds
+# stop at the first routed layout that meets them all. The aim is one round; the routed layouts of runs eco-3 and
+# eco-4 missed hold at FF by 2.2 ps and clock insertion by 0.6 ps, each of which one more round mended.
+ECO_ROUNDS         ?= 3
 ECO_THREADS        ?= 4
-# The router's peak does not follow its thread count (run route-3: 40.6 GB on 4 threads in the ECO, 41.3 GB on
-# 8 in the full route), and the ECO's routing step took 2 h 20 min on 4, so that step runs on 8.
-ECO_ROUTE_THREADS  ?= 8
+# The ECO's routing step runs on as many threads as the full route (2 h 20 min on 4 threads in run route-3).
+ECO_ROUTE_THREADS  ?= $(DRT_THREADS)
 # The ECO's setup sessions at SS size until a session opens at ECO_SETUP_TARGET (ps) or more, for the change
 # of the new nets' wires when they are routed; repair_timing aims at ECO_SETUP_MARGIN (ps) within a session,
 # whose own estimate of resized nets reads about 20 ps better than the next session's (flow/eco.tcl).

@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 set eco_in $::env(ESF_ECO_IN)
 set eco_out [expr {[info exists ::env(ESF_ECO_OUT)] ? $::env(ESF_ECO_OUT) : ""}]
 set spef [expr {[info exists ::env(ESF_ECO_SPEF)] ? $::env(ESF_ECO_SPEF) : ""}]
-if {$step ni {extract opens mend clock trim skew repair setup hold report route}} {
-  error "eco: ESF_ECO_STEP is $step, not extract, opens, mend, clock, trim, skew, repair, setup, hold, report or route"
+if {$step ni {extract opens mend clock judge trim skew repair setup hold report route}} {
+  error "eco: ESF_ECO_STEP is $step, not extract, opens, mend, clock, judge, trim, skew, repair, setup, hold, report or route"
 }
 
 # Extract the routed layout
@@ -209,7 +209,7 @@ puts [format "esf: 5_3_eco: estimated wires at %.2f times: signal %.5f kohm/um a
   [expr {[sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]] * 1e-6}]]
 set_dont_use $esf_dont_use
 esf_set_layers
-set_global_routing_layer_adjustment M2-M7 0.25
+esf_set_adjustments
 if {$step ne "route"} {
   estimate_parasitics -placement
   read_spef -corner $corner $spef
@@ -506,6 +506,48 @@ proc pin_slack {name side} {
   return [expr {[string is double -strict $slack] ? $slack : 1e6}]
 }
 
+# Judge a routed round against the limits
+# The steps of a round aim inside the limits, for the change of their nets when they are routed. A routed
+# round's extraction is sign-off's, so a later round starts only where that extraction misses a limit itself:
+# setup and hold at 0 ps, Liberty's slew and capacitance, and at SS in func mode the specification's 350 ps
+# of clk insertion and 80 ps of skew. Each view writes one line to ESF_ECO_JUDGE: the view, pass or miss, and
+# the figures.
+if {$step eq "judge"} {
+  set scene [sta::find_scene $corner]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  set electrical [electrical_count]
+  set misses {}
+  if {$corner eq "ss" && $setup < 0} {
+    lappend misses setup
+  }
+  if {$hold < 0} {
+    lappend misses hold
+  }
+  if {$electrical} {
+    lappend misses electrical
+  }
+  set figures [format "setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
+  if {$corner eq "ss" && $mode eq "func"} {
+    set arrivals [clock_arrivals]
+    set latest [lindex $arrivals end 0]
+    set skew [clock_skew $arrivals]
+    if {$latest > 350.0} {
+      lappend misses insertion
+    }
+    if {$skew > 80.0} {
+      lappend misses skew
+    }
+    append figures [format ", clk latest sink %.1f ps, skew %.1f ps" $latest $skew]
+  }
+  set verdict [expr {[llength $misses] ? "miss [join $misses ,]" : "pass"}]
+  set channel [open $::env(ESF_ECO_JUDGE) a]
+  puts $channel "$mode $corner $verdict: $figures"
+  close $channel
+  puts "esf: 5_3_eco: judge $mode $corner: $verdict ($figures)"
+  exit 0
+}
+
 if {$step eq "trim"} {
   write_base_cells
   set target $::env(ESF_INSERTION_TARGET)
@@ -526,7 +568,7 @@ if {$step eq "trim"} {
   # Take out the setup delay buffers that are no longer needed
   # The skew step of an earlier round put them ahead of registers that missed setup; the later rounds' setup
   # sizing left some of those registers with more slack than the buffer's delay. On run eco-4's third round,
-  # 9 of the 18 sinks above 345 ps sat behind such buffers, u_mac.u_gfmul.pipelined.partial_high_q[105] with
+  # 10 of the 18 sinks above 345 ps sat behind such buffers, u_mac.u_gfmul.pipelined.partial_high_q[105] with
   # 74.3 ps of setup at D against 30.7 ps of buffer delay. A sink above ESF_INSERTION_TARGET (ps) loses its
   # buffer when its D pin keeps ESF_SETUP_TARGET (ps) and 5 ps more without it.
   set setup_target $::env(ESF_SETUP_TARGET)

@@ -22,11 +22,19 @@ step() {
   case $name in
     *_route | *_mend*) threads=${ECO_ROUTE_THREADS:-8} ;;
   esac
-  if ! env ESF_ECO_ROUND="$round" "$@" "$OPENROAD" -no_init -exit -threads "$threads" flow/eco.tcl > "$ESF_BUILD/logs/eco_$name.log" 2>&1; then
+  timer=
+  if [ -x /usr/bin/time ]; then
+    timer="/usr/bin/time -v -o $ESF_BUILD/logs/eco_$name.time"
+  fi
+  if ! env ESF_ECO_ROUND="$round" "$@" $timer "$OPENROAD" -no_init -exit -threads "$threads" flow/eco.tcl > "$ESF_BUILD/logs/eco_$name.log" 2>&1; then
     tail -30 "$ESF_BUILD/logs/eco_$name.log"
     exit 1
   fi
   grep -h "^esf:" "$ESF_BUILD/logs/eco_$name.log" || true
+  if [ -n "$timer" ]; then
+    awk -F': ' -v name="$name" '/Elapsed \(wall clock\)/ { wall = $2 } /Maximum resident set size/ { peak = $2 }
+      END { printf "esf: eco %s: wall %s, peak %.1f GB\n", name, wall, peak / 1048576 }' "$ESF_BUILD/logs/eco_$name.time"
+  fi
 }
 
 # The nets of the pins that a router log names as without access point (DRT-1231), one a line
@@ -150,10 +158,30 @@ while [ "$round" -le "$rounds" ]; do
     echo "esf: eco: resumed round $round at the routing step from $(basename "$previous")"
   else
 
-    # Extract again after the first round
+    # Extract again after the first round, and stop where the routed layout meets every limit
+    # The five views are read-only sessions and run side by side.
     if [ "$round" -gt 1 ]; then
       spef=$r.spef
       step "r${round}_extract" ESF_ECO_STEP=extract ESF_CORNERS=ss ESF_ECO_IN="$db" ESF_ECO_SPEF="$spef"
+      judge=${r}_judge.txt
+      rm -f "$judge"
+      pids=
+      for view in func:ss func:tt func:ff shift:ss shift:ff; do
+        ( ECO_THREADS=3 step "r${round}_judge_${view%:*}_${view#*:}" ESF_ECO_STEP=judge ESF_CORNERS="${view#*:}" \
+          ESF_ECO_MODE="${view%:*}" ESF_ECO_IN="$db" ESF_ECO_SPEF="$spef" ESF_ECO_JUDGE="$judge" ) &
+        pids="$pids $!"
+      done
+      for pid in $pids; do
+        wait "$pid" || exit 1
+      done
+      if [ "$(wc -l < "$judge")" -ne 5 ]; then
+        echo "eco_rounds.sh: $judge holds $(wc -l < "$judge") of the 5 views" >&2
+        exit 1
+      fi
+      if ! grep -qv " pass: " "$judge"; then
+        echo "esf: eco: round $((round - 1))'s routed layout meets every limit; no round $round"
+        break
+      fi
     fi
 
     # Delay the earliest clock sinks in the first round

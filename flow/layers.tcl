@@ -10,3 +10,16 @@ proc esf_set_layers {} {
   global esf_clock_layers
   set_routing_layers -signal M2-M7 -clock $esf_clock_layers
 }
+
+# Set the global router's layer adjustments
+# The global router leaves half of M2's tracks to the detailed router, 40% of M3's, 20% of M4's and 15% above. With the
+# platform's 0.25 on every layer, run route-3's global route put 56% of its demand on M2 and M3 and 1.6% on M7,
+# and 33,800 of the detailed router's 39,121 first-pass violations lay on M2 and M3. On the tree of run
+# operand-1, these values moved a fifth of the M2 and M3 demand to M4 to M7, and after repair setup at SS read
+# 3.4 ps better and hold at FF 15.7 ps better, without overflow (run record operand-trees).
+proc esf_set_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5-M7 0.15
+}

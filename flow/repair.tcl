@@ -10,6 +10,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 2 $tie
 }
+
+# Build the operand trees of the multiplier
+source $esf_root/flow/operand_tree.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -27,12 +27,10 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $esf_build/reports/${stage}_electrical.txt
 }
 
-# Set the routing layers
-# Signals on M2 to M7, the clock tree on M5 to M7; M8 and M9 carry supply only. The platform's 0.25 keeps
-# a quarter of each layer's tracks for the detailed router.
+# Set the routing layers and the global router's adjustments
 proc set_layers {} {
   esf_set_layers
-  set_global_routing_layer_adjustment M2-M7 0.25
+  esf_set_adjustments
 }
 
 # Route the changed nets again after legalisation
@@ -68,10 +66,11 @@ if {$step eq "global"} {
 
     # Repair setup at SS and FF
     # The margin (ps) is the gap from global-route parasitics to the extracted layout on the 20 worst paths of
-    # run route-2 outside nets of ten loads or more (run record correlation). Hold is left to the ECO on the
-    # extracted layout: here it made no progress in 30 minutes in run route-2 (2,283 endpoints, worst -38 ps
-    # at FF, most within 2 ps).
-    set setup_margin 15
+    # run route-3, 57.3 ps on average, less the 33.3 ps that they lost on nets of ten loads or more, which the
+    # operand trees now keep short (run record correlation). Hold is left to the ECO on the extracted layout:
+    # here it made no progress in 30 minutes in run route-2 (2,283 endpoints, worst -38 ps at FF, most within
+    # 2 ps).
+    set setup_margin 24
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     legalise
     estimate_parasitics -global_routing

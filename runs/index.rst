@@ -178,6 +178,34 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none
      - signoff: pass
      - 120,706 cells, 18,272.7 um2
+   * - ``operand-1``
+     - frozen RTL; ``3_2_scan`` of ``route-3``; operand trees (12 loads in 60 um, 8 leaves in 200 um), global
+       route's repair margin 24 ps
+     - global route (trial)
+     - -66.6 ps before repair, +15.0 ps after (global route)
+     - 0 ps after repair
+     - -22.1 ps at FF (global route)
+     - none (26.53%)
+     - not run
+     - 128,437 cells at global route
+   * - ``operand-2``
+     - as ``operand-1``, with trees of 10 loads in 50 um and 8 leaves in 150 um
+     - global route (trial)
+     - -88.2 ps before repair, +19.9 ps after (global route)
+     - 0 ps after repair
+     - -35.4 ps at FF (global route)
+     - none (26.64%)
+     - not run
+     - 129,025 cells at global route
+   * - ``layers-1``
+     - the tree of ``operand-1``, global route with the layer adjustments of ``esf_set_adjustments``
+     - global route (trial)
+     - -88.2 ps before repair, +18.4 ps after (global route)
+     - 0 ps after repair
+     - -6.4 ps at FF (global route)
+     - none (27.88%)
+     - not run
+     - as ``operand-1``
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -213,6 +241,9 @@ Records:
   checks; the log excerpt in ``release-1.0/``.
 - ``release-1.1.rst``: the release run of release 1.1 on the layout of ``eco-5``, its verdict and the own
   checks; the log excerpt in ``release-1.1/``.
+- ``operand-trees.rst``: where the gap between global route and the extracted layout of ``route-3`` arises,
+  and the trial passes ``operand-1``, ``operand-2`` and ``layers-1`` of the operand trees and the global
+  router's layer adjustments.
 - ``route-3.rst``: the frozen RTL through placement, the tap tree, global and detailed routing and the ECO,
   with the two faults of the clock estimates that it showed and the clock on the extracted layout; excerpts
   and the placement picture in ``route-3/``.
