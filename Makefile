@@ -40,7 +40,7 @@ define stage
 endef
 
 .PHONY: synth slice-fanout floorplan place placed scanned legal timing-ss reports check-floorplan check-place check-ci checks \
-        check-fail ci-place signoff clean-flow
+        check-fail ci-place ci-legal ci-floorplan-cases ci-place-cases ci-early signoff clean-flow
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -115,8 +115,8 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb $(ROOT)/flow/image.tcl $(ROOT
 
 # Own checks
 # They judge the databases as built; make builds a database only when it is missing. The placement and CI
-# checks read the repaired database, or the one that PLACE_CHECK_DB names (CI: the legalised global placement
-# after scan stitching, before repair).
+# checks read the repaired database, or the one that PLACE_CHECK_DB names (CI: its own legalised global
+# placement after scan stitching).
 PLACE_CHECK_DB ?= $(BUILD)/3_place.odb
 CHECK = cd $(ROOT) && ESF_CHECK_DB=$(1) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit -threads $(THREADS)
 
@@ -146,6 +146,46 @@ check-fail: | $(BUILD)/2_6_slices.odb $(PLACE_CHECK_DB)
 ci-place:
 	$(ROOT)/flow/ci_place.sh
 
+# CI placement
+# CI places the flow's floorplan with flow/ci_global_place.tcl, which leaves out the timing and routability
+# modes, so its databases stay in a folder of their own, away from repair and the back end.
+CI_BUILD := $(BUILD)/ci
+CI_LEGAL := $(CI_BUILD)/3_3_legal.odb
+CI_JOBS  ?= $(shell nproc)
+
+define ci_stage
+	@mkdir -p $(CI_BUILD)/logs
+	@echo "esf: CI stage $(1) ($(notdir $@))"
+	@cd $(ROOT) && ESF_BUILD=$(CI_BUILD) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/$(1).tcl \
+	  > $(CI_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(CI_BUILD)/logs/$(1).log; false; }
+	@grep -h "^esf:" $(CI_BUILD)/logs/$(1).log || true
+endef
+
+ci-legal: $(CI_LEGAL)
+
+$(CI_BUILD)/2_6_slices.odb: $(BUILD)/2_6_slices.odb
+	@mkdir -p $(CI_BUILD)
+	@ln -sfn ../2_6_slices.odb $@
+$(CI_BUILD)/3_1_global_place.odb: $(CI_BUILD)/2_6_slices.odb $(ROOT)/flow/ci_global_place.tcl $(ROOT)/flow/global_place.tcl
+	$(call ci_stage,ci_global_place)
+$(CI_BUILD)/3_2_scan.odb: $(CI_BUILD)/3_1_global_place.odb $(ROOT)/flow/scan.tcl
+	$(call ci_stage,scan)
+$(CI_LEGAL): $(CI_BUILD)/3_2_scan.odb $(ROOT)/flow/legalise.tcl
+	$(call ci_stage,legalise)
+
+# CI's bad inputs and early sign-off run
+# The bad inputs of the floorplan check need only the floorplan, so they run beside CI's placement.
+ci-floorplan-cases: | $(BUILD)/2_6_slices.odb
+	@cd $(ROOT) && ESF_BUILD=$(BUILD) ESF_CASE_JOBS=$(CI_JOBS) OPENROAD=$(OPENROAD) THREADS=1 \
+	  flow/checks/check_fail.sh tests/cases/floorplan_*.tcl
+
+ci-place-cases: | $(CI_LEGAL)
+	@cd $(ROOT) && ESF_BUILD=$(BUILD) ESF_PLACE_DB=$(CI_LEGAL) ESF_CASE_JOBS=$(CI_JOBS) OPENROAD=$(OPENROAD) THREADS=1 \
+	  flow/checks/check_fail.sh tests/cases/place_*.tcl tests/cases/ci_*.tcl
+
+ci-early: | $(CI_LEGAL)
+	@cd $(ROOT) && signoff run signoff/esf.toml --early $(CI_LEGAL) --out $(BUILD)/early
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -161,10 +201,10 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: test test-function
 
-# The bench and the flow run side by side: each takes about half an hour, on other cores.
+# The bench and the flow run side by side. The bench takes about 5 minutes and the flow about 18, most of
+# it in synthesis and the floorplan, which run on one core.
 test:
 	$(MAKE) --no-print-directory -j 3 model-test test-function ci-place check-fourstate check-fourstate-fail
-	$(MAKE) --no-print-directory check-fail PLACE_CHECK_DB=$(BUILD)/3_3_legal.odb
 	@echo "make test: done"
 
 test-function:

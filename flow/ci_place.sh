@@ -1,12 +1,17 @@
 #!/usr/bin/env bash
 # CI gate of esf: synthesis through global placement and scan stitching, the own checks and signoff's early run
 # Fails on an unconstrained endpoint, an SDC pattern that matches nothing, an illegal macro, an unconnected
-# supply, a floorplan or scan target missed, or an early sign-off failure. Timing repair stays in make place.
+# supply, a floorplan or scan target missed, a bad input that a check passes, or an early sign-off failure.
+# Timing repair stays in make place.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+jobs=${CI_JOBS:-$(nproc)}
 start=$SECONDS
-legal=build/flow/3_3_legal.odb
+legal=$PWD/build/flow/ci/3_3_legal.odb
+
+# Leave out the calling make's job server, since the make calls below set their own job count
+unset MAKEFLAGS MFLAGS
 
 step() {
   echo "ci-place: $1 ($((SECONDS - start)) s)"
@@ -17,15 +22,14 @@ make --no-print-directory synth THREADS="$threads"
 
 step "floorplan"
 make --no-print-directory floorplan THREADS="$threads"
-make --no-print-directory check-floorplan THREADS="$threads"
 
-step "global placement, scan stitching, legalisation"
-make --no-print-directory legal THREADS="$threads"
+# Place while the floorplan check and its bad inputs run
+step "global placement, scan stitching and legalisation beside the floorplan checks"
+make --no-print-directory -j "$jobs" -k ci-legal check-floorplan ci-floorplan-cases THREADS="$threads" CI_JOBS="$jobs"
 
-step "placement checks"
-make --no-print-directory check-place check-ci THREADS="$threads" PLACE_CHECK_DB="$PWD/$legal"
-
-step "early sign-off"
-signoff run signoff/esf.toml --early "$legal" --out build/flow/early
+# Judge the placed design with every check at once
+step "placement checks, early sign-off and bad inputs"
+make --no-print-directory -j "$jobs" -k check-place check-ci ci-early ci-place-cases THREADS="$threads" CI_JOBS="$jobs" \
+  PLACE_CHECK_DB="$legal"
 
 step "done"
