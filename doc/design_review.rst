@@ -184,9 +184,9 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run record ``rtl-freeze``, run ``route-3``
    * - FP-4
      - Setup read +2.0 ps at global route and -100 ps on the extracted layout
-     - fixed in the extraction and in the ECO; the global-route estimate is still 60 ps optimistic
-     - The gap was measured path by path: 121 ps of it lay on nets of ten loads or more, whose loads the router strings one after another. The wire model is fitted to the extraction, the flow keeps nets at 16 loads, and the repair margins come from the measured gap. The ECO runs on every routed database; its sessions estimate every net whose pins changed since the routed database (``read_spef`` had given split nets the whole routed net), at 1.25 times the fitted wire values, since the extracted wire capacitance on the worst paths' nets was 1.23 times their placement estimate
-     - Run record ``correlation``; run ``route-3``: the flow's extraction and signoff agree to 0.1 ps (-45.1 ps), but global route still read +14.5 ps; run ``eco-2``: the first ECO's repaired database, read with those estimates, was at -14.7 ps, not 0.0 ps; run ``eco-3``: one wire buffer's net of the ECO extracted at 30.4 fF against its 19.3 fF estimate, and its path lost 61.8 ps from the last session to the routed layout (-45.0 ps); run ``eco-4``: a second ECO round on that extraction, with delay buffers ahead of the clock of the registers that sizing could not reach, met setup at +15.2 ps at SS on the routed layout in the whole ``signoff`` run; run ``eco-5``: after two more rounds, +14.8 ps at SS in the whole ``signoff`` run, which passed
+     - fixed in the extraction and in the ECO; fixed at its cause in the flow, judged at global route, with the clean run's extracted figure to come
+     - The gap was measured path by path: 121 ps of it lay on nets of ten loads or more, whose loads the router strings one after another. On run ``route-3`` it was 57.3 ps on average, 33.3 ps of it on such nets, all on the operand and key-power nets of the multiplier; the repair step now builds those 256 nets as trees by location, and global route's repair keeps the remaining 24 ps as its margin. The wire model is fitted to the extraction, the flow keeps nets at 16 loads, and the repair margins come from the measured gap. The ECO runs on every routed database; its sessions estimate every net whose pins changed since the routed database (``read_spef`` had given split nets the whole routed net), at 1.25 times the fitted wire values, since the extracted wire capacitance on the worst paths' nets was 1.23 times their placement estimate
+     - Run record ``correlation``; run ``route-3``: the flow's extraction and signoff agree to 0.1 ps (-45.1 ps), but global route still read +14.5 ps; run ``eco-2``: the first ECO's repaired database, read with those estimates, was at -14.7 ps, not 0.0 ps; run ``eco-3``: one wire buffer's net of the ECO extracted at 30.4 fF against its 19.3 fF estimate, and its path lost 61.8 ps from the last session to the routed layout (-45.0 ps); run ``eco-4``: a second ECO round on that extraction, with delay buffers ahead of the clock of the registers that sizing could not reach, met setup at +15.2 ps at SS on the routed layout in the whole ``signoff`` run; run ``eco-5``: after two more rounds, +14.8 ps at SS in the whole ``signoff`` run, which passed; run record ``operand-trees``: with the trees the worst operand path at global route went from +15.2 ps to +101.0 ps
    * - FP-5
      - Hold repair after the tree put 19,803 hold buffers on scan inputs (+5.1% area), because chain neighbours hung on gate copies up to the tree's skew apart
      - fixed
@@ -219,11 +219,41 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run record ``rtl-check``; run ``route-3``: every compare point matches in the whole ``signoff`` run
    * - FP-11
      - Detailed routing took 1 h 58 min with a 41.6 GB peak, and the whole pass more than five hours
-     - open
-     - Each back-end step records its time and peak memory. The peak comes in the router's first two iterations and follows the work per region, not the cell count: run ``route-3`` has about 16,000 fewer cells and peaked at 41.3 GB over 2 h 52 min, with more violations after the first iteration. The ECO's routing of the changed nets walks the whole block again, with the same peak. In both ECO runs the router stopped with DRT-0206 in its fourth pass on nets that the ECO had not changed; the routing step now runs once more with those nets' wires dropped. ``make signoff`` runs the own checks beside the signoff run
-     - Run ``route-3``; run ``eco-2``: 1 h 25 min for the first try, 1 h 19 min for the second (41.7 GB), which routed with no violation; run ``eco-3``: DRT-1231 stopped the first try after 1 h 30 min, the rounds script now takes the stopping nets from the router's log, and the resumed try routed 3,613 nets with no violation and no open net in 1 h 19 min (42.2 GB); run ``eco-4``: 230 nets in 54 min, the peak unchanged at 42.0 GB; run ``eco-5``: 25 nets in 60 min and 341 nets in 54 min, 42.0 and 42.1 GB. By the times of runs ``eco-3`` to ``eco-5``, four rounds from a clean build take about 6 h beside the 2 h 52 min of the first detailed route, so a clean ``make signoff`` takes well over five hours; not measured in one run
+     - open until a clean ``make signoff`` is timed
+     - Each stage and ECO session records its time and peak memory. The router runs on 14 threads, global route leaves more of M2 and M3 to it, and each ECO round after the first starts with a judgement of the routed extraction against the limits, so that the rounds stop at the first layout that meets them all. The peak comes in the router's first two iterations and follows the work per region, not the cell count: run ``route-3`` has about 16,000 fewer cells and peaked at 41.3 GB over 2 h 52 min, with more violations after the first iteration. The ECO's routing of the changed nets walks the whole block again, with the same peak. In both ECO runs the router stopped with DRT-0206 in its fourth pass on nets that the ECO had not changed; the routing step now runs once more with those nets' wires dropped. ``make signoff`` runs the own checks beside the signoff run
+     - Run ``route-3``; run ``eco-2``: 1 h 25 min for the first try, 1 h 19 min for the second (41.7 GB), which routed with no violation; run ``eco-3``: DRT-1231 stopped the first try after 1 h 30 min, the rounds script now takes the stopping nets from the router's log, and the resumed try routed 3,613 nets with no violation and no open net in 1 h 19 min (42.2 GB); run ``eco-4``: 230 nets in 54 min, the peak unchanged at 42.0 GB; run ``eco-5``: 25 nets in 60 min and 341 nets in 54 min, 42.0 and 42.1 GB. By the times of runs ``eco-3`` to ``eco-5``, four rounds from a clean build take about 6 h beside the 2 h 52 min of the first detailed route, so a clean ``make signoff`` takes well over five hours; not measured in one run. A clean build at ``2aa018a``, stopped at detailed routing, reproduced ``route-3`` to global routing and put the whole build at about 13 hours (case RL-2)
    * - FP-12
      - CI took 35 to 56 minutes against an aim of 20
-     - fixed in part
-     - CI's flow ends after global placement, scan stitching and legalisation, and the bench runs beside it
-     - CI of this commit
+     - fixed in the scripts, to be timed on the CI machine
+     - CI's flow ends after global placement, scan stitching and legalisation, and the bench runs beside it. In a clean clone it took 44 min 16 s, of which 14 min 23 s were global placement (under 2.5 of 8 threads busy) and 9 min 45 s the three bad inputs of the CI check, one after another. CI now places the flow's floorplan with the flow's placement script less its timing and routability modes, which its checks do not read, in a folder of its own (2 min), runs the floorplan check and its bad inputs beside placement, and the other checks, their bad inputs and the early run at once. With those steps in sequence CI took 31 to 33 min on 8 threads. Synthesis and the floorplan stages, 9 to 11 min on one core, now limit it
+     - CI of this commit; the measured parts add up to about 17 to 19 min on 15 cores, not measured whole
+
+After release 1.1
+=================
+
+These cases were found after release 1.1, when the repository was built again from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Verdict
+     - Fix, or reason for none
+     - Covered by
+   * - RL-1
+     - Release 1.1 passed the whole ``signoff`` run on a build folder reused from earlier runs. Its routed database was run ``route-3``'s, and its four ECO rounds ran with the scripts of four different commits, one of them from a trial's database through ``ECO_RESUME``, so the repository had never built that layout
+     - open
+     - The block counts as signed off only after one ``make signoff`` from an empty build folder in a clean clone passes. The README and the integration notes say so until then
+     - Run ``release-1.2`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it, in progress)
+   * - RL-2
+     - A clean ``make signoff`` would have taken about 13 hours: detailed routing 2 h 52 min, four ECO rounds of 1 h 30 min to 2 h 30 min each, the final layout, the views and the 81-minute ``signoff`` run
+     - fixed in the flow, to be timed
+     - The operand trees and global route's margin aim at a routed layout that one ECO round closes, the judge step stops the rounds at the first routed layout that meets every limit, and the router runs on 14 threads with more of M2 and M3 left to it
+     - Run record ``operand-trees`` (global route); run ``release-1.2`` for the stage times
+   * - RL-3
+     - The tree-only row of run record ``route-3`` read -809.7 ps of setup and -78.1 ps of hold at FF, but the build folder's log of that tree and a clean rebuild both read -797.5 ps and -50.7 ps
+     - fixed
+     - The row now gives the log's figures, and the record says what it read before and that the source of the old figures was not found
+     - The clean rebuild to global routing at ``2aa018a``, run ``operand-1`` (the same tree stage, -797.5 ps)
