@@ -58,7 +58,7 @@ The planned 48,000 cells are corrected by the count, because only `DIGIT_W` = 12
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests, the bench with coverage and mutants, the four-state reset test, synthesis through global placement and scan stitching (legalised) with the own checks and the early sign-off run, and the own checks on their bad inputs (what CI runs) |
+| `make test` | Model tests, the bench with coverage and mutants, the four-state reset test, synthesis and the floorplan, a global placement without the timing and routability modes in CI's own folder (`build/flow/ci`), scan stitching and legalisation, with the own checks, their bad inputs and the early sign-off run at once (what CI runs) |
 | `make place` | Synthesis, floorplan, pins, macros, power grid, slices, global placement, scan, repair, reports |
 | `make signoff` | Every stage from a clean build to GDS and the views, the whole `signoff` run, and every own check |
 | `make cts`, `make route`, `make eco`, `make final` | Back end from the placed database: tree and repair, global and detailed routing, the ECO on the extracted layout, fill and GDS (`flow/backend.mk`) |
@@ -120,4 +120,6 @@ Open:
   what software sees and the recovery.
 - `apb_penable` is not read. The bridge starts an access in its setup phase and holds `apb_pready` low for at
   least four `pclk` cycles, so it serves a master that keeps to the APB protocol.
-- CI takes about 45 minutes against the 20-minute aim (FP-12), most of it in synthesis and global placement.
+- CI took 44 minutes in a clean clone against the 20-minute aim (FP-12). With its own lighter global placement
+  and its checks at once, the measured parts add up to about 17 to 19 minutes on 15 cores; the CI log of this
+  commit gives the real figure. Synthesis and the floorplan stages, 9 to 11 minutes on one core, limit it.
