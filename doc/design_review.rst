@@ -224,9 +224,9 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - Run ``route-3``; run ``eco-2``: 1 h 25 min for the first try, 1 h 19 min for the second (41.7 GB), which routed with no violation; run ``eco-3``: DRT-1231 stopped the first try after 1 h 30 min, the rounds script now takes the stopping nets from the router's log, and the resumed try routed 3,613 nets with no violation and no open net in 1 h 19 min (42.2 GB); run ``eco-4``: 230 nets in 54 min, the peak unchanged at 42.0 GB; run ``eco-5``: 25 nets in 60 min and 341 nets in 54 min, 42.0 and 42.1 GB. By the times of runs ``eco-3`` to ``eco-5``, four rounds from a clean build take about 6 h beside the 2 h 52 min of the first detailed route, so a clean ``make signoff`` takes well over five hours; not measured in one run. A clean build at ``2aa018a``, stopped at detailed routing, reproduced ``route-3`` to global routing and put the whole build at about 13 hours (case RL-2)
    * - FP-12
      - CI took 35 to 56 minutes against an aim of 20
-     - fixed in the scripts, to be timed on the CI machine
+     - fixed
      - CI's flow ends after global placement, scan stitching and legalisation, and the bench runs beside it. In a clean clone it took 44 min 16 s, of which 14 min 23 s were global placement (under 2.5 of 8 threads busy) and 9 min 45 s the three bad inputs of the CI check, one after another. CI now places the flow's floorplan with the flow's placement script less its timing and routability modes, which its checks do not read, in a folder of its own (2 min), runs the floorplan check and its bad inputs beside placement, and the other checks, their bad inputs and the early run at once. With those steps in sequence CI took 31 to 33 min on 8 threads. Synthesis and the floorplan stages, 9 to 11 min on one core, now limit it
-     - CI of this commit; the measured parts add up to about 17 to 19 min on 15 cores, not measured whole
+     - ``.ci/run`` in a clean clone of ``03cfbfe`` with an empty HOME: passed in 15 min 49 s (synthesis 4 min 29 s, floorplan 4 min 12 s, placement with the floorplan checks 3 min 13 s, the other checks and the early run 3 min 51 s), beside a global route of the clean build
 
 After release 1.1
 =================
