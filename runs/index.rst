@@ -206,6 +206,16 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none (27.88%)
      - not run
      - as ``operand-1``
+   * - ``clean-1``
+     - clean clone of ``d35d015``, empty build folder, ``make -j3 signoff``; from the ECO on, the clone at
+       ``b24d917`` (CI and documents only) with ``SIGNOFF_ARGS=--record``
+     - detailed route, ECO's first round (in progress when recorded)
+     - +18.4 ps at global route; -14.0 ps routed (flow extraction); +12.5 ps in the ECO's last session
+     - -95.8 ps routed
+     - -6.4 ps at FF at global route; -19.3 ps routed; +6.0 ps in the ECO's sessions
+     - none (27.88%)
+     - router: 0 violations after detailed routing
+     - 2,618 nets routed again by the ECO
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -241,6 +251,8 @@ Records:
   checks; the log excerpt in ``release-1.0/``.
 - ``release-1.1.rst``: the release run of release 1.1 on the layout of ``eco-5``, its verdict and the own
   checks; the log excerpt in ``release-1.1/``.
+- ``clean-1.rst``: the first build from an empty build folder with one command: each stage's time and peak,
+  detailed routing on 14 threads against ``route-3``, the routed layout and the ECO's first round.
 - ``operand-trees.rst``: where the gap between global route and the extracted layout of ``route-3`` arises,
   and the trial passes ``operand-1``, ``operand-2`` and ``layers-1`` of the operand trees and the global
   router's layer adjustments.

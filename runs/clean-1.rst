@@ -1,0 +1,181 @@
+======================================================
+Run clean-1: the whole flow from an empty build folder
+======================================================
+
+Run ``clean-1`` is the first build of the block from an empty build folder with one command.
+It started as ``make -j3 signoff SIGNOFF_ARGS=--release`` in a clean clone of commit ``d35d015`` (the operand
+trees, global route's margin and layer adjustments, the router on 14 threads and the ECO's judge step), with
+the locked limits beside the clone.
+At the end of detailed routing the make was stopped, the clone was brought forward to ``b24d917`` (CI
+scripts and documents only, so no stage input changed and no stage ran again), and the same build went on as
+``make -j3 signoff SIGNOFF_ARGS=--record``.
+The release run compares its figures with ``runs/signoff.csv`` within 2%, and run ``eco-5``'s figures there
+are not this layout's (its wire length alone is 2.5% shorter), so the release run of this flow needs the
+record of this build first.
+
+Stages
+======
+
+.. list-table:: Wall time and peak memory (GNU time), front end on 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Peak
+     - Result
+   * - Synthesis
+     - 4 min 25 s
+     - not recorded
+     - 110,327 cells, as run ``route-3``
+   * - Floorplan, pins, macros, taps, power grid, slices
+     - 4 min 22 s
+     - 1.8 GB
+     - core 289.818 x 192.780 um, 2,488 scripted registers
+   * - Global placement
+     - 17 min 30 s
+     - 1.7 GB
+     -
+   * - Scan stitching
+     - 17 s
+     - 0.6 GB
+     - 16 chains of 1,183 to 1,185 flops, 6 lockup latches
+   * - Operand trees and repair
+     - 6 min 32 s
+     - 1.3 GB
+     - setup -0.8 ps, TNS -1.2 ps at SS (ideal clocks); 256 roots, 750 middle and 4,386 leaf buffers
+   * - Tree
+     - 8 min 25 s
+     - 2.4 GB
+     - setup -797.5 ps at SS, hold -50.7 ps at FF
+   * - Repair after the tree
+     - 8 min 57 s
+     - 2.2 GB
+     - setup -31.2 ps at SS, hold +7.2 ps at FF
+   * - Global route and repair
+     - 22 min 39 s
+     - 3.8 GB
+     - setup +18.4 ps at SS, hold -6.4 ps at FF, no overflow (27.88%)
+   * - Detailed route (14 threads)
+     - 1 h 23 min
+     - 41.6 GB
+     - 0 violations, every net routed
+   * - Extraction
+     - 1 min 35 s
+     - 0.9 GB
+     -
+
+Up to global routing the build repeats runs ``operand-1`` and ``layers-1`` to the last digit, so the flow
+rebuilds the same database from the same scripts.
+The reports and the placement picture (``make place``) ran beside the tree.
+
+Detailed routing
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - ``route-3`` (8 threads), violations after it, wall time
+     - ``clean-1`` (14 threads)
+   * - Pin access and track assignment
+     - 16 min
+     - 5 min 50 s and 55 s
+   * - 0
+     - 39,121 in 49 min 37 s
+     - 31,187 in 22 min 36 s
+   * - 1
+     - 5,382 in 55 min 28 s
+     - 3,964 in 27 min 42 s
+   * - 2
+     - 3,815 in 31 min 33 s
+     - 2,699 in 14 min 33 s
+   * - 3
+     - 154 in 15 min 25 s
+     - 82 in 6 min 17 s
+   * - Later passes
+     - 0 after pass 7, 2 min 10 s
+     - 0 after pass 8, 3 min 13 s
+   * - Whole step, peak
+     - 2 h 52 min, 41.3 GB
+     - 1 h 23 min, 41.6 GB
+
+The first pass left 24,800 violations on M2 and M3, against 33,800 in run ``route-3``
+(``clean-1/detail_route.txt``).
+The peak rose by 0.3 GB with 6 more threads.
+
+The routed layout
+=================
+
+The flow's extraction of the routed layout read, at SS in func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-3``
+     - ``clean-1``
+   * - Setup WNS, TNS
+     - -45.1 ps, -2,290.8 ps
+     - -14.0 ps, -95.8 ps
+   * - Slew and capacitance violations
+     - 900
+     - 774 (worst 445.8 ps against 320 ps)
+   * - Latest ``clk`` sink, skew
+     - 347.3 ps, 83.5 ps
+     - 347.9 ps, 84.2 ps
+   * - Hold WNS at FF
+     - -20.7 ps
+     - -19.3 ps
+
+Global route read +18.4 ps, so the gap fell from 59.6 ps to 32.4 ps. The worst paths now start at
+``u_aes_if.u_req_slice.ready`` and ``u_refill.out_pointer``, whose nets select the data of a 129-bit register
+slice, and pass three wire buffers and five fanout buffers (``clean-1/worst_setup_routed_ss.txt``).
+No operand path is among them.
+
+ECO
+===
+
+.. list-table:: First round, flow extraction of the routed layout (4 threads a session)
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - Clock
+     - 3 min 3 s
+     - one delay buffer ahead of ``u_refill.u_refill_hold1.u_mem/clk`` (263.7 ps, 8.3 ps below the floor)
+   * - Repair
+     - 3 min 27 s
+     - 560 cells, 154 port buffers moved to their pins, no slew or capacitance miss left
+   * - Setup sessions 1 and 2
+     - 4 min 0 s, 2 min 45 s
+     - sizing; the second session opened at +12.5 ps, over the 10 ps target
+   * - Hold, func FF
+     - 3 min 0 s
+     - 361 delay buffers, -19.3 ps to +6.0 ps
+   * - Hold, func SS and shift SS
+     - 3 min 10 s, 2 min 33 s
+     - none needed (+23.7 ps, +21.0 ps)
+   * - Hold, shift FF
+     - 3 min 22 s
+     - 89 delay buffers, +1.6 ps to +6.0 ps
+   * - Hold, func FF again
+     - 3 min 13 s
+     - +6.0 ps
+   * - Check at SS
+     - 2 min 29 s
+     - setup +12.5 ps, hold +24.0 ps, no slew or capacitance miss
+
+The routing step legalised 1,466 new, resized or moved cells and routed 2,618 nets again on 14 threads.
+Its first try stopped in the router's first pass with DRT-1231 (``u_refill.u_keystream.entry[18][125]/SE``
+has no access point, a flop that the ECO did not change), as in run ``eco-3``. The rounds script took that
+pin's net (``net50472``) from the router's log and routed again with its wire dropped; the second try left
+11,341 violations after its first pass.
+
+State when this record was written
+==================================
+
+This record was written while the build went on. What follows the ECO's routing (the second round's
+judgement of the routed extraction, the final layout, the views, the whole ``signoff`` run with ``--record``
+and the own checks) had not ended, so this build has no verdict yet. The same command in the same clone
+resumes it from its last finished stage.

@@ -14,14 +14,17 @@ flops in blue, clock gates in green, other cells in light grey, pins in orange.
 
 ## Targets and results
 
-Release 1.1 (commit `eb35b63`) holds the final layout of run `eco-5`. That layout passes the whole `signoff` run
-and every own check, in the record run at `1bb0b37` and in the release run of `eb35b63` (run records `eco-5` and
-`release-1.1`). It was built across several commits and build-folder states, though. Its routed database is run
-`route-3`'s, and its four ECO rounds ran with the scripts of different commits (round 1 with `64bc44f` and
-`5399248`, round 2 with `8b5af1a`, round 3 with `0d25167` from a trial's database through `ECO_RESUME`, round 4
-with `4912588`). The record run and the release run were made in clean clones that reused that build folder, so
-they rebuilt only the final layout, the views and the checks. No clean `make signoff` from an empty build folder
-has been run, so the block is not yet signed off. It will count as signed off when that run passes.
+Release 1.1 (commit `eb35b63`) holds the final layout of run `eco-5`, which passes the whole `signoff` run and
+every own check (run records `eco-5` and `release-1.1`). It was built across several commits and build-folder
+states, though: run `route-3`'s routed database, four ECO rounds with the scripts of four commits (one through
+`ECO_RESUME` from a trial's database), and sign-off runs in clean clones that reused that build folder. No clean
+`make signoff` from an empty build folder has passed yet, so the block is not yet signed off.
+
+The first build from an empty build folder (run `clean-1`, started at `d35d015`) has the operand trees, the
+global router's new margin and layer adjustments, the router on 14 threads and the ECO's judge step. It took
+2 h 37 min to the end of detailed routing (2 h 52 min for that step alone in run `route-3`, 1 h 23 min here),
+and its routed layout read -14.0 ps of setup at SS against -45.1 ps in run `route-3`. Its ECO, final layout,
+views and record run had not ended when this was written (run record `clean-1`).
 
 Figures of the frozen RTL come from run `route-3` and the bench of `87fe322`. The sign-off figures come from the
 record run of `eco-5`'s layout (`runs/signoff.csv`), and the own checks from the same `make signoff`.
@@ -102,10 +105,9 @@ empty, because no check misses on release 1.1's layout.
 
 Open:
 
-- No clean build of the current scripts has been made. Such a build runs all four ECO rounds with the scripts of
-  `4912588`, whose 6 ps FF hold margin applies in every round and whose later trim rules apply from round 2 on, so
-  its result is not known. By the stage times of the run records it takes about 13 hours. A clean build from an empty build
-  folder, stopped at the start of detailed routing, gave run `route-3`'s figures exactly up to global routing.
+- No clean `make signoff` has ended yet. Run `clean-1` is the first, and its record run must give
+  `runs/signoff.csv` this layout's figures before a release run from an empty build folder can pass the record
+  check. By its stage times a whole clean build takes about 6 hours.
 - Each ECO round's routing walks the whole block, whatever it changed (FP-11). It took about 1 h and a 42 GB peak
   for 25 nets as for 3,613 in runs `eco-3` to `eco-5`, after 2 h 52 min and 41.3 GB for the first detailed route
   (run `route-3`).
