@@ -108,15 +108,13 @@ Open:
 - No clean `make signoff` has ended yet. Run `clean-1` is the first, and its record run must give
   `runs/signoff.csv` this layout's figures before a release run from an empty build folder can pass the record
   check. By its stage times a whole clean build takes about 6 hours.
-- Each ECO round's routing walks the whole block, whatever it changed (FP-11). It took about 1 h and a 42 GB peak
-  for 25 nets as for 3,613 in runs `eco-3` to `eco-5`, after 2 h 52 min and 41.3 GB for the first detailed route
-  (run `route-3`).
-- The causes of the router's stops (DRT-0206, DRT-1231) and of the nets of unchanged cells that it dropped
-  without a message are not found. The ECO's routing step works around them (runs `eco-2` and `eco-3`).
+- Each ECO round's routing walks the whole block, whatever it changed, with a 42 GB peak (FP-11).
+- The causes of the router's stops (DRT-0206, DRT-1231, again in run `clean-1`) and of the nets of unchanged
+  cells that it dropped are not found. The ECO's routing step works around them.
 - Hold at FF is met by +2.2 ps on a scan link. The ECO's hold steps leave 6 ps at FF, and routing of the
   round's changes took at least 3.8 ps of it (run `eco-5`).
-- The ECO's setup sessions estimate the nets of a resized cell from its placement, up to 42 ps better than the
-  next extraction (run `eco-4`). The skew step works around this, and the estimate is not mended.
+- The ECO's setup sessions estimate the nets of a resized cell from its placement, which can read tens of ps
+  off the next extraction (runs `eco-4`, `clean-1`). The estimate is not mended.
 - On the netlist a core reset alone from power-up lets the unreset APB half of the bridge start an access that
   can set `ERR_STATUS.CMD` and `irq`. The four-state test leaves `irq` out there until the next core reset, and
   at power-up `apb_presetn` must be asserted with or before `rst_n`.
