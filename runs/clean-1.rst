@@ -169,13 +169,31 @@ ECO
 The routing step legalised 1,466 new, resized or moved cells and routed 2,618 nets again on 14 threads.
 Its first try stopped in the router's first pass with DRT-1231 (``u_refill.u_keystream.entry[18][125]/SE``
 has no access point, a flop that the ECO did not change), as in run ``eco-3``. The rounds script took that
-pin's net (``net50472``) from the router's log and routed again with its wire dropped; the second try left
-11,341 violations after its first pass.
+pin's net (``net50472``) from the router's log and routed again with its wire dropped. The second try left
+11,341 violations after its first pass and 508 after its second, then stopped with DRT-1231 on
+``u_refill.u_keystream.entry[1][52]/D``, another unchanged flop. Both pins lie within 1.0 um and 2.3 um of a
+cell that the ECO added or moved (``_106773_``, ``_160280_``), so the ECO's legalisation next to an unchanged
+flop is the likely cause; this was read from the database, not tested. The third and last try was in its first
+pass when this record was written.
 
 State when this record was written
 ==================================
 
-This record was written while the build went on. What follows the ECO's routing (the second round's
-judgement of the routed extraction, the final layout, the views, the whole ``signoff`` run with ``--record``
-and the own checks) had not ended, so this build has no verdict yet. The same command in the same clone
-resumes it from its last finished stage.
+This record was written while the ECO's third routing try ran, and the work stopped there. The ECO's
+database was not written, so the same command in the same clone resumes the build at the ECO's first round
+(the routed database and its extraction stand). What follows (the second round's judgement, the final layout,
+the views, the whole ``signoff`` run with ``--record`` and the own checks) was not run, so this build has no
+verdict. Two more routing tries cost about 30 minutes each, so the ECO's routing step needs a fix for these
+stops before the next clean build.
+
+.. list-table:: Times to the stop
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - Start to the end of detailed routing
+     - 2 h 37 min
+   * - ECO extraction and sessions of the first round
+     - 39 min
+   * - ECO routing, two stopped tries and part of the third
+     - 1 h 27 min

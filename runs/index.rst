@@ -209,7 +209,7 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
    * - ``clean-1``
      - clean clone of ``d35d015``, empty build folder, ``make -j3 signoff``; from the ECO on, the clone at
        ``b24d917`` (CI and documents only) with ``SIGNOFF_ARGS=--record``
-     - detailed route, ECO's first round (in progress when recorded)
+     - detailed route; ECO first round, routing stopped twice by DRT-1231, stopped in the third try
      - +18.4 ps at global route; -14.0 ps routed (flow extraction); +12.5 ps in the ECO's last session
      - -95.8 ps routed
      - -6.4 ps at FF at global route; -19.3 ps routed; +6.0 ps in the ECO's sessions

@@ -23,8 +23,9 @@ states, though: run `route-3`'s routed database, four ECO rounds with the script
 The first build from an empty build folder (run `clean-1`, started at `d35d015`) has the operand trees, the
 global router's new margin and layer adjustments, the router on 14 threads and the ECO's judge step. It took
 2 h 37 min to the end of detailed routing (2 h 52 min for that step alone in run `route-3`, 1 h 23 min here),
-and its routed layout read -14.0 ps of setup at SS against -45.1 ps in run `route-3`. Its ECO, final layout,
-views and record run had not ended when this was written (run record `clean-1`).
+and its routed layout read -14.0 ps of setup at SS against -45.1 ps in run `route-3`. Its ECO's routing stopped twice
+with DRT-1231 on unchanged flops next to the ECO's new cells, and the build was stopped in the third try, before
+the final layout (run record `clean-1`).
 
 Figures of the frozen RTL come from run `route-3` and the bench of `87fe322`. The sign-off figures come from the
 record run of `eco-5`'s layout (`runs/signoff.csv`), and the own checks from the same `make signoff`.
