@@ -51,10 +51,27 @@ proc box_guide {net} {
 }
 
 # Route in detail the nets without wires
-# DRT-1231 (a pin without access point) can stop the router on nets that the ECO did not touch: their wires
-# are dropped as well and the router runs once more.
+# The access points of every pin are computed afresh first (pin_access). In run clean-1's ECO the router's own
+# pin access analysed 5,099 pins, against 414,590 in a full analysis, so it kept the access points stored with
+# the routed database for most cells; DRT-1231 (a pin without access point) on unchanged flops 1.0 and 2.3 um
+# from new cells stopped two tries of that routing, in their first and third passes. A full pin_access at the
+# same placement (clean-1's round 1, legalised) gave each of its 414,666 signal pins a preferred access point.
+# DRT-1231 can still stop the router on nets that the ECO did not touch: their wires are dropped as well and
+# the router runs once more.
 proc route_nets {report} {
   set block [ord::get_db_block]
+  pin_access -verbose 1
+  set none {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![llength [$iterm getPrefAccessPoints]]} {
+        lappend none [$iterm getName]
+      }
+    }
+  }
+  puts "esf: 5_3_eco: [llength $none] signal pins without a preferred access point after pin_access\
+    [lrange $none 0 9]"
   if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
