@@ -51,11 +51,14 @@ proc box_guide {net} {
 }
 
 # Route in detail the nets without wires
-# The access points of every pin are computed afresh first (pin_access). In run clean-1's ECO the router's own
-# pin access analysed 5,099 pins, against 414,590 in a full analysis, so it kept the access points stored with
-# the routed database for most cells; DRT-1231 (a pin without access point) on unchanged flops 1.0 and 2.3 um
-# from new cells stopped two tries of that routing, in their first and third passes. A full pin_access at the
-# same placement (clean-1's round 1, legalised) gave each of its 414,666 signal pins a preferred access point.
+# The access points of every pin are computed in full at the legalised placement (pin_access), and the router
+# then takes them as they stand (-no_pin_access). The router's own pin access on an ECO's database analyses
+# only part of the pins (5,099 of the 414,590 that a full analysis covers in run clean-1's first round) and
+# left unchanged flops beside new cells without an access point: DRT-1231 on
+# u_refill.u_keystream.entry[18][125]/SE and u_refill.u_keystream.entry[1][52]/D, 1.0 and 2.3 um from new
+# cells, stopped two tries of clean-1's ECO routing, and again after a full pin_access once the router had
+# analysed the pins in its own way. The full analysis gives both pins their preferred access point of the
+# routed database, and every one of the 414,666 signal pins of standard cells one.
 # DRT-1231 can still stop the router on nets that the ECO did not touch: their wires are dropped as well and
 # the router runs once more.
 proc route_nets {report} {
@@ -63,6 +66,9 @@ proc route_nets {report} {
   pin_access -verbose 1
   set none {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && ![llength [$iterm getPrefAccessPoints]]} {
@@ -70,9 +76,9 @@ proc route_nets {report} {
       }
     }
   }
-  puts "esf: 5_3_eco: [llength $none] signal pins without a preferred access point after pin_access\
-    [lrange $none 0 9]"
-  if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+  puts "esf: 5_3_eco: [llength $none] signal pins of standard cells without a preferred access point after\
+    pin_access [lrange $none 0 9]"
+  if {[catch {detailed_route -no_pin_access -output_drc $report -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
@@ -88,7 +94,7 @@ proc route_nets {report} {
       error "eco: DRT-1231 names no routed net: $message"
     }
     puts "esf: 5_3_eco: detailed_route stopped with DRT-1231; $dropped more nets dropped, routing again"
-    detailed_route -output_drc $report -verbose 1
+    detailed_route -no_pin_access -output_drc $report -verbose 1
   }
 }
 
