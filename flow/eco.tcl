@@ -51,34 +51,11 @@ proc box_guide {net} {
 }
 
 # Route in detail the nets without wires
-# The access points of every pin are computed in full at the legalised placement (pin_access), and the router
-# then takes them as they stand (-no_pin_access). The router's own pin access on an ECO's database analyses
-# only part of the pins (5,099 of the 414,590 that a full analysis covers in run clean-1's first round) and
-# left unchanged flops beside new cells without an access point: DRT-1231 on
-# u_refill.u_keystream.entry[18][125]/SE and u_refill.u_keystream.entry[1][52]/D, 1.0 and 2.3 um from new
-# cells, stopped two tries of clean-1's ECO routing, and again after a full pin_access once the router had
-# analysed the pins in its own way. The full analysis gives both pins their preferred access point of the
-# routed database, and every one of the 414,666 signal pins of standard cells one.
-# DRT-1231 can still stop the router on nets that the ECO did not touch: their wires are dropped as well and
-# the router runs once more.
+# DRT-1231 (a pin without access point) can stop the router on nets that the ECO did not touch: their wires
+# are dropped as well and the router runs once more.
 proc route_nets {report} {
   set block [ord::get_db_block]
-  pin_access -verbose 1
-  set none {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![llength [$iterm getPrefAccessPoints]]} {
-        lappend none [$iterm getName]
-      }
-    }
-  }
-  puts "esf: 5_3_eco: [llength $none] signal pins of standard cells without a preferred access point after\
-    pin_access [lrange $none 0 9]"
-  if {[catch {detailed_route -no_pin_access -output_drc $report -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
@@ -94,7 +71,7 @@ proc route_nets {report} {
       error "eco: DRT-1231 names no routed net: $message"
     }
     puts "esf: 5_3_eco: detailed_route stopped with DRT-1231; $dropped more nets dropped, routing again"
-    detailed_route -no_pin_access -output_drc $report -verbose 1
+    detailed_route -output_drc $report -verbose 1
   }
 }
 
@@ -1164,9 +1141,26 @@ if {[info exists ::env(ESF_ECO_ROUTE)] && $::env(ESF_ECO_ROUTE) eq "0"} {
   exit 0
 }
 
-# Route the changed nets
+# Route every net again from its guides
+# Routed with the other nets' wires kept, the ECO's routing stopped with DRT-1231 (a pin without access point)
+# on pins of unchanged flops whose nets kept their wires: u_refill.u_first_addr.seg_low[2]/SE in run eco-3,
+# u_refill.u_keystream.entry[18][125]/SE and u_refill.u_keystream.entry[1][52]/D in run clean-1, 1.0 and
+# 2.3 um from new cells. A full pin_access at the legalised placement gave those pins their access points of
+# the routed database, and neither it nor the router taking its access points as they stood (-no_pin_access)
+# kept the first of them from stopping the router again. With the wire of the first pin's net dropped, the
+# router passed that pin. The wires of every signal net are therefore dropped and each net is routed again
+# from its guides, the unchanged nets' from the global route of the routed database (each of the 124,091 nets
+# of clean-1's first round has guides), as the full route did.
 # The opens step (a session of its own, since extraction drops the router's patches) lists the nets that are
 # left without a wire or open, and the mend step routes them again.
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+puts "esf: 5_3_eco: wires of $unwired more nets dropped; every signal net is routed again"
 route_nets $esf_build/reports/5_3_eco_drc.rpt
 puts "esf: 5_3_eco: [llength [unrouted_nets]] nets of two or more pins without a wire after routing"
 write_db $eco_out
