@@ -1141,26 +1141,36 @@ if {[info exists ::env(ESF_ECO_ROUTE)] && $::env(ESF_ECO_ROUTE) eq "0"} {
   exit 0
 }
 
-# Route every net again from its guides
+# Route every net again from its guides where the round changed many nets
 # Routed with the other nets' wires kept, the ECO's routing stopped with DRT-1231 (a pin without access point)
-# on pins of unchanged flops whose nets kept their wires: u_refill.u_first_addr.seg_low[2]/SE in run eco-3,
-# u_refill.u_keystream.entry[18][125]/SE and u_refill.u_keystream.entry[1][52]/D in run clean-1, 1.0 and
-# 2.3 um from new cells. A full pin_access at the legalised placement gave those pins their access points of
-# the routed database, and neither it nor the router taking its access points as they stood (-no_pin_access)
-# kept the first of them from stopping the router again. With the wire of the first pin's net dropped, the
-# router passed that pin. The wires of every signal net are therefore dropped and each net is routed again
-# from its guides, the unchanged nets' from the global route of the routed database (each of the 124,091 nets
-# of clean-1's first round has guides), as the full route did.
+# on pins of unchanged flops whose nets kept their wires: u_refill.u_first_addr.seg_low[2]/SE in run eco-3
+# (3,613 nets routed again), u_refill.u_keystream.entry[18][125]/SE and u_refill.u_keystream.entry[1][52]/D in
+# run clean-1 (2,618 nets), 1.0 and 2.3 um from new cells. A full pin_access at the legalised placement gave
+# those pins their access points of the routed database, and neither it nor the router taking its access
+# points as they stood (-no_pin_access) kept the first of them from stopping the router again. With the wire
+# of the first pin's net dropped, the router passed that pin. Rounds of 25 to 341 changed nets (runs eco-4 and
+# eco-5) routed with the other wires kept.
+# So where more than ESF_ECO_FULL_ROUTE_NETS nets changed, or ESF_ECO_FULL_ROUTE is 1 (the rounds script's
+# second try after a stop), the wires of every signal net are dropped and each net is routed again from its
+# guides, the unchanged nets' from the global route of the routed database (each of the 124,091 nets of
+# clean-1's first round has guides), as the full route did. That routing moved clean-1's first round from
+# +12.5 ps of setup at SS and +6.0 ps of hold at FF in the ECO's estimate to +8.0 ps and -2.2 ps (shift mode),
+# and left 24 slew violations at SS, up to 20 ps over the limit.
 # The opens step (a session of its own, since extraction drops the router's patches) lists the nets that are
 # left without a wire or open, and the mend step routes them again.
-set unwired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
+set full_nets [expr {[info exists ::env(ESF_ECO_FULL_ROUTE_NETS)] ? $::env(ESF_ECO_FULL_ROUTE_NETS) : 1000}]
+if {[dict size $changed] > $full_nets || ([info exists ::env(ESF_ECO_FULL_ROUTE)] && $::env(ESF_ECO_FULL_ROUTE) eq "1")} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
   }
+  puts "esf: 5_3_eco: wires of $unwired more nets dropped; every signal net is routed again"
+} else {
+  puts "esf: 5_3_eco: [dict size $changed] changed nets routed again, the other wires kept"
 }
-puts "esf: 5_3_eco: wires of $unwired more nets dropped; every signal net is routed again"
 route_nets $esf_build/reports/5_3_eco_drc.rpt
 puts "esf: 5_3_eco: [llength [unrouted_nets]] nets of two or more pins without a wire after routing"
 write_db $eco_out

@@ -77,16 +77,18 @@ log_nets() {
 }
 
 # Run a routing step, and again with the nets that stopped it dropped, at most three tries
-# route_step NAME INPUT.odb ARGS...: the route step takes the nets of earlier tries in ESF_ECO_DROP_NETS; for
-# the mend step they join its list of open nets (ROUTE_STEP_OPENS).
+# route_step NAME INPUT.odb ARGS...: the route step takes the nets of earlier tries in ESF_ECO_DROP_NETS, and
+# after a stop routes every net again (ESF_ECO_FULL_ROUTE=1); for the mend step the nets join its list of open
+# nets (ROUTE_STEP_OPENS).
 route_step() {
   name=$1
   db_in=$2
   shift 2
   dropped=${ECO_DROP_NETS:-}
+  full=0
   try=1
   while :; do
-    if (step "$name" "$@" ESF_ECO_DROP_NETS="$dropped"); then
+    if (step "$name" "$@" ESF_ECO_DROP_NETS="$dropped" ESF_ECO_FULL_ROUTE="$full"); then
       return 0
     fi
     log=$ESF_BUILD/logs/eco_$name.log
@@ -99,7 +101,11 @@ route_step() {
     if [ -n "${ROUTE_STEP_OPENS:-}" ]; then
       printf '%s\n' $more >> "$ROUTE_STEP_OPENS"
     fi
-    echo "esf: eco: try $try of $name stopped on $more; routing again with their wires dropped"
+    # A routing step routes every net again on its next try (flow/eco.tcl)
+    case $name in
+      *_route) full=1 ;;
+    esac
+    echo "esf: eco: try $try of $name stopped on $more; routing again with their wires dropped (every net's: $full)"
     try=$((try + 1))
   done
 }
