@@ -246,14 +246,19 @@ These cases were found after release 1.1, when the repository was built again fr
      - Release 1.1 passed the whole ``signoff`` run on a build folder reused from earlier runs. Its routed database was run ``route-3``'s, and its four ECO rounds ran with the scripts of four different commits, one of them from a trial's database through ``ECO_RESUME``, so the repository had never built that layout
      - open
      - The block counts as signed off only after one ``make signoff`` from an empty build folder in a clean clone passes. The README and the integration notes say so until then
-     - Run ``release-1.2`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it, in progress)
+     - Not yet: run ``clean-1`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it) was resumed with ECO fixes (case RL-4) and is the record run; a release run from an empty build folder follows its record
    * - RL-2
      - A clean ``make signoff`` would have taken about 13 hours: detailed routing 2 h 52 min, four ECO rounds of 1 h 30 min to 2 h 30 min each, the final layout, the views and the 81-minute ``signoff`` run
      - fixed in the flow, to be timed
      - The operand trees and global route's margin aim at a routed layout that one ECO round closes, the judge step stops the rounds at the first routed layout that meets every limit, and the router runs on 14 threads with more of M2 and M3 left to it
-     - Run record ``operand-trees`` (global route); run ``release-1.2`` for the stage times
+     - Run record ``operand-trees`` (global route); run ``clean-1``: 2 h 37 min to the end of detailed routing, 39 min of first-round ECO sessions, 1 h 18 min for the ECO's routing of every net; a whole build not yet timed in one run
    * - RL-3
      - The tree-only row of run record ``route-3`` read -809.7 ps of setup and -78.1 ps of hold at FF, but the build folder's log of that tree and a clean rebuild both read -797.5 ps and -50.7 ps
      - fixed
      - The row now gives the log's figures, and the record says what it read before and that the source of the old figures was not found
      - The clean rebuild to global routing at ``2aa018a``, run ``operand-1`` (the same tree stage, -797.5 ps)
+   * - RL-4
+     - The ECO's routing with the other wires kept stopped with DRT-1231 (a pin without access point) on pins of unchanged flops 1.0 and 2.3 um from new cells: two tries in run ``clean-1``, and again after a full ``pin_access`` with the router's own pin access (``ae8714f``) and without it (``b6117e6``). Both pins had their access points in the database
+     - fixed in the flow, round of more than 1,000 nets routed
+     - A round that changed more than 1,000 nets, and any try after a stop, drops every signal net's wire and routes each net again from its guides (``flow/eco.tcl``, ``flow/eco_rounds.sh``). The cause inside the router is not found. Routing every net moved hold at FF by up to 8.2 ps and left 24 slew violations at SS in ``clean-1``'s first round, so smaller rounds keep the other wires, as in runs ``eco-4`` and ``eco-5``
+     - Run ``clean-1``: its first round routed every net with 0 violations and no open net in 1 h 18 min (peak 42.3 GB); the smaller second round, routed with the other wires kept, is running

@@ -166,27 +166,96 @@ ECO
      - 2 min 29 s
      - setup +12.5 ps, hold +24.0 ps, no slew or capacitance miss
 
-The routing step legalised 1,466 new, resized or moved cells and routed 2,618 nets again on 14 threads.
+The routing step legalised 1,466 new, resized or moved cells and routed 2,618 nets again on 14 threads, with
+the other wires kept.
 Its first try stopped in the router's first pass with DRT-1231 (``u_refill.u_keystream.entry[18][125]/SE``
 has no access point, a flop that the ECO did not change), as in run ``eco-3``. The rounds script took that
 pin's net (``net50472``) from the router's log and routed again with its wire dropped. The second try left
 11,341 violations after its first pass and 508 after its second, then stopped with DRT-1231 on
 ``u_refill.u_keystream.entry[1][52]/D``, another unchanged flop. Both pins lie within 1.0 um and 2.3 um of a
-cell that the ECO added or moved (``_106773_``, ``_160280_``), so the ECO's legalisation next to an unchanged
-flop is the likely cause; this was read from the database, not tested. The third and last try was in its first
-pass when this record was written.
+cell that the ECO added or moved (``_106773_``, ``_160280_``). The build was stopped in the third try's first
+pass.
+
+Routing the ECO again
+=====================
+
+The same build was resumed three times, with the clone brought forward each time to the commit named below
+(only ``flow/eco.tcl`` and ``flow/eco_rounds.sh`` changed). Each try ran the ECO's routing on the same
+legalised placement; the first round's sessions, run again at ``ae8714f``, gave the same figures as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change to the routing step
+     - Result
+   * - ``ae8714f``
+     - a full ``pin_access`` before the router
+     - stopped again with DRT-1231 on ``u_refill.u_keystream.entry[18][125]/SE`` in the first pass; the
+       router's own pin access then ran on 5,099 pins again
+   * - ``b6117e6``
+     - the router takes that pin access as it stands (``-no_pin_access``)
+     - stopped the same way, at the same pin
+   * - ``efd8dd6``
+     - the wires of every signal net dropped, and each net routed again from its guides (``ECO_RESUME=route``,
+       from the first round's hold database of the session at ``ae8714f``)
+     - routed: 33,207 violations after the first pass, 4,483, 2,793, 109, 24, 7, 7 and 0 after the ninth;
+       0 nets without a wire and none open; 1 h 18 min, peak 42.3 GB
+
+Trials on the legalised first-round database (``pin_access`` in a session of its own, 13 min on 8
+threads) showed that the full pin access gives each of the 414,666 signal pins of standard cells a preferred
+access point, and both pins that stopped the router the same access point as in the routed database. The
+cause of DRT-1231 is therefore not a missing access point in the database; it was not found. What the tries
+show is that a pin on a net whose wire was dropped did not stop the router again.
+
+The second round's judgement of that routed layout (flow extraction, one view a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup
+     - Hold
+     - Slew and capacitance violations
+   * - func SS
+     - +8.0 ps
+     - +13.4 ps
+     - 24 (worst slew 340.0 ps against 320 ps); ``clk`` latest sink 343.9 ps, skew 71.9 ps
+   * - func TT
+     - +136.4 ps
+     - +8.3 ps
+     - 14
+   * - func FF
+     - +191.7 ps
+     - +1.8 ps
+     - 14
+   * - shift SS
+     - +4,711.9 ps
+     - +11.3 ps
+     - 24
+   * - shift FF
+     - +4,864.7 ps
+     - -2.2 ps
+     - 14
+
+Routing every net again took setup at SS from the sessions' +12.5 ps to +8.0 ps and hold at FF from +6.0 ps
+to +1.8 ps (func) and -2.2 ps (shift), and left slews up to 20 ps over the limit on nets that the ECO had
+not changed. So the first round's layout misses hold and slew, and the second round started.
+With commit ``2be12de`` the routing step routes every net again only where a round changed more than 1,000
+nets or a try stopped, and keeps the other wires in smaller rounds, as in runs ``eco-4`` and ``eco-5``
+(25 to 341 nets). The clone was brought forward to it during the second round's sessions, so that round's
+routing runs with it.
 
 State when this record was written
 ==================================
 
-This record was written while the ECO's third routing try ran, and the work stopped there. The ECO's
-database was not written, so the same command in the same clone resumes the build at the ECO's first round
-(the routed database and its extraction stand). What follows (the second round's judgement, the final layout,
-the views, the whole ``signoff`` run with ``--record`` and the own checks) was not run, so this build has no
-verdict. Two more routing tries cost about 30 minutes each, so the ECO's routing step needs a fix for these
-stops before the next clean build.
+The second round's sessions were running. The final layout, the views, the whole ``signoff`` run with
+``--record`` and the own checks have not run, so this build has no verdict yet, and ``runs/signoff.csv``
+still holds run ``eco-5``'s figures.
+The ECO's routing of every net takes 1 h 18 min, against about 35 minutes for a try of the routing with the
+other wires kept.
 
-.. list-table:: Times to the stop
+.. list-table:: Times
    :header-rows: 1
 
    * - Part
@@ -195,5 +264,12 @@ stops before the next clean build.
      - 2 h 37 min
    * - ECO extraction and sessions of the first round
      - 39 min
-   * - ECO routing, two stopped tries and part of the third
+   * - ECO routing at ``b24d917``: two stopped tries and part of the third
      - 1 h 27 min
+   * - ECO routing at ``ae8714f`` and ``b6117e6``: the first try of each stopped after about 30 min, and the
+       second try at ``ae8714f`` was stopped in its second pass
+     - about 1 h 45 min
+   * - ECO routing of every net (``efd8dd6``)
+     - 1 h 18 min
+   * - Second round's extraction and judgement
+     - 1 min 20 s and 3 min (five views side by side)

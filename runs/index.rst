@@ -208,11 +208,12 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - as ``operand-1``
    * - ``clean-1``
      - clean clone of ``d35d015``, empty build folder, ``make -j3 signoff``; from the ECO on, the clone at
-       ``b24d917`` (CI and documents only) with ``SIGNOFF_ARGS=--record``
-     - detailed route; ECO first round, routing stopped twice by DRT-1231, stopped in the third try
-     - +18.4 ps at global route; -14.0 ps routed (flow extraction); +12.5 ps in the ECO's last session
-     - -95.8 ps routed
-     - -6.4 ps at FF at global route; -19.3 ps routed; +6.0 ps in the ECO's sessions
+       ``b24d917`` (CI and documents only) with ``SIGNOFF_ARGS=--record``, then at ``ae8714f``, ``b6117e6``,
+       ``efd8dd6`` and ``2be12de`` (ECO routing only)
+     - ECO first round routed with every net routed again (``efd8dd6``); second round running
+     - +18.4 ps at global route; -14.0 ps routed (flow extraction); +8.0 ps after the ECO's first round
+     - -95.8 ps routed; 0 after the first round
+     - -6.4 ps at FF at global route; -19.3 ps routed; -2.2 ps (shift FF) after the first round
      - none (27.88%)
      - router: 0 violations after detailed routing
      - 2,618 nets routed again by the ECO
@@ -252,7 +253,8 @@ Records:
 - ``release-1.1.rst``: the release run of release 1.1 on the layout of ``eco-5``, its verdict and the own
   checks; the log excerpt in ``release-1.1/``.
 - ``clean-1.rst``: the first build from an empty build folder with one command: each stage's time and peak,
-  detailed routing on 14 threads against ``route-3``, the routed layout and the ECO's first round.
+  detailed routing on 14 threads against ``route-3``, the routed layout, the ECO's first round, the tries of
+  its routing and the routing of every net again.
 - ``operand-trees.rst``: where the gap between global route and the extracted layout of ``route-3`` arises,
   and the trial passes ``operand-1``, ``operand-2`` and ``layers-1`` of the operand trees and the global
   router's layer adjustments.

@@ -23,9 +23,12 @@ states, though: run `route-3`'s routed database, four ECO rounds with the script
 The first build from an empty build folder (run `clean-1`, started at `d35d015`) has the operand trees, the
 global router's new margin and layer adjustments, the router on 14 threads and the ECO's judge step. It took
 2 h 37 min to the end of detailed routing (2 h 52 min for that step alone in run `route-3`, 1 h 23 min here),
-and its routed layout read -14.0 ps of setup at SS against -45.1 ps in run `route-3`. Its ECO's routing stopped twice
-with DRT-1231 on unchanged flops next to the ECO's new cells, and the build was stopped in the third try, before
-the final layout (run record `clean-1`).
+and its routed layout read -14.0 ps of setup at SS against -45.1 ps in run `route-3`. The ECO's routing with
+the other wires kept stopped with DRT-1231 on unchanged flops next to the ECO's new cells, also after a full
+pin access; routing every net again from its guides routed the first round with no violation in 1 h 18 min
+(`efd8dd6`). That layout missed hold by 2.2 ps at FF in shift mode and had 24 slew violations at SS, so the
+second round runs, and rounds of 1,000 changed nets or fewer keep the other wires again (`2be12de`). The build
+has no verdict yet (run record `clean-1`).
 
 Figures of the frozen RTL come from run `route-3` and the bench of `87fe322`. The sign-off figures come from the
 record run of `eco-5`'s layout (`runs/signoff.csv`), and the own checks from the same `make signoff`.
@@ -107,11 +110,13 @@ empty, because no check misses on release 1.1's layout.
 Open:
 
 - No clean `make signoff` has ended yet. Run `clean-1` is the first, and its record run must give
-  `runs/signoff.csv` this layout's figures before a release run from an empty build folder can pass the record
-  check. By its stage times a whole clean build takes about 6 hours.
+  `runs/signoff.csv` this layout's figures (the ECO's routed wire length, 1,251,880 um, lies 2.6% above
+  run `eco-5`'s) before a release run from an empty build folder can pass the record check. By its stage
+  times a whole clean build takes about 6 hours with one ECO round, and about 7 h 30 min with two.
 - Each ECO round's routing walks the whole block, whatever it changed, with a 42 GB peak (FP-11).
 - The causes of the router's stops (DRT-0206, DRT-1231, again in run `clean-1`) and of the nets of unchanged
-  cells that it dropped are not found. The ECO's routing step works around them.
+  cells that it dropped are not found. The ECO's routing step works around them, for a large round by routing
+  every net again (design review RL-4), which moves hold and slew on nets that the round did not change.
 - Hold at FF is met by +2.2 ps on a scan link. The ECO's hold steps leave 6 ps at FF, and routing of the
   round's changes took at least 3.8 ps of it (run `eco-5`).
 - The ECO's setup sessions estimate the nets of a resized cell from its placement, which can read tens of ps
