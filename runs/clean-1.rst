@@ -246,12 +246,30 @@ nets or a try stopped, and keeps the other wires in smaller rounds, as in runs `
 (25 to 341 nets). The clone was brought forward to it during the second round's sessions, so that round's
 routing runs with it.
 
+Second round
+============
+
+The second round's sessions ran at ``2be12de`` (its ECO steps are those of ``efd8dd6``):
+
+- Trim and skew: no clock buffer sized; two delay buffers on the clock of ``u_spill.u_mac_feed.entry[0][15]``
+  and ``entry[1][15]`` (setup 9.9 ps to 29.7 ps and 30.0 ps).
+- Repair: 71 cells; 24 slew violations to 14. The 14 left are the loads of one net, ``net54840``, which
+  ``wire54845`` (BUFx16f) drives from x = 157 um to 15 loads between x = 176 and 241 um and y = 71 and 143 um,
+  with slews up to 330.3 ps against 320 ps. ``repair_design`` left it in each later session, so that net
+  needs a repair of its own; none is written yet.
+- Setup: each of the four sessions opened at +8.3 to +10.0 ps, under the 10 ps target, and its sizing read
+  -15.3 to -25.9 ps within the session, while the next session read the sized database at +8.3 ps again.
+  The sizing thus changed nothing that the next estimate saw, and four sessions took 21 minutes.
+- Hold at func FF: 32 delay buffers, +1.8 ps to +6.0 ps.
+
 State when this record was written
 ==================================
 
-The second round's sessions were running. The final layout, the views, the whole ``signoff`` run with
-``--record`` and the own checks have not run, so this build has no verdict yet, and ``runs/signoff.csv``
-still holds run ``eco-5``'s figures.
+The second round's hold sessions were running, and its routing (with the other wires kept, since the round
+changed fewer than 1,000 nets) had not started. ``net54840``'s slew will remain after it, so this ECO cannot
+end with every limit met without a repair of such nets. The final layout, the views, the whole ``signoff``
+run with ``--record`` and the own checks have not run, so this build has no verdict yet, and
+``runs/signoff.csv`` still holds run ``eco-5``'s figures.
 The ECO's routing of every net takes 1 h 18 min, against about 35 minutes for a try of the routing with the
 other wires kept.
 
