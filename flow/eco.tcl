@@ -901,6 +901,43 @@ if {$step eq "repair"} {
 
   repair_design -slew_margin $::env(ESF_SLEW_MARGIN)
   puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after repair_design"
+
+  # Loads that repair_design leaves over the slew limit get a buffer at their centre, one for each net
+  # In run clean-1's second round repair_design left 14 of net54840's 15 loads over the limit (up to 330.3 ps
+  # against 320 ps at SS) in each of its sessions: a BUFx16f drives them from 19 um or more to their left,
+  # spread over 64 x 72 um, on the wire that the routing of every net gave them.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slow {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm isClocked]} {
+      continue
+    }
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+  set split 0
+  dict for {net_name iterms} $slow {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
+    set pins [lmap iterm $iterms {get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} [$iterm getName]]]}]
+    set old_net [get_nets -of_objects [lindex $pins 0]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_${round_tag}_$split -net_name eco_slew_net_${round_tag}_$split
+    est::estimate_parasitic_net $old_net
+    est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
+    puts [format "esf: 5_3_eco: %d loads of %s over the slew limit buffered at (%.1f, %.1f) um" [llength $iterms] \
+      $net_name $x $y]
+    incr split
+  }
+  puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after $split load buffers"
   report_stage 5_3_eco_${corner}_repaired
   puts "esf: 5_3_eco: [expr {[llength [$block getInsts]] - $before}] cells added in the repair step"
   write_db $eco_out
