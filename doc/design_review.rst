@@ -262,3 +262,8 @@ These cases were found after release 1.1, when the repository was built again fr
      - fixed in the flow, round of more than 1,000 nets routed
      - A round that changed more than 1,000 nets, and any try after a stop, drops every signal net's wire and routes each net again from its guides (``flow/eco.tcl``, ``flow/eco_rounds.sh``). The cause inside the router is not found. Routing every net moved hold at FF by up to 8.2 ps and left 24 slew violations at SS in ``clean-1``'s first round, so smaller rounds keep the other wires, as in runs ``eco-4`` and ``eco-5``
      - Run ``clean-1``: its first round routed every net with 0 violations and no open net in 1 h 18 min (peak 42.3 GB); the smaller second round, routed with the other wires kept, is running
+   * - RL-5
+     - After the routing of every net in run ``clean-1``'s first round, the second round's ``repair_design`` left 14 loads of one net, ``net54840``, over the slew limit (up to 330.3 ps against 320 ps at SS) in each session, so the ECO could not end with every limit met
+     - fixed in the flow, not yet in a build
+     - The repair step buffers the loads that ``repair_design`` leaves over the slew limit at their centre, one buffer per net (``1e34afb``). Why ``repair_design`` leaves them is not examined
+     - A trial of the repair step on ``clean-1``'s second-round input: one BUFx8, 0 slew and capacitance violations, +10.0 ps of setup at SS

@@ -255,8 +255,11 @@ The second round's sessions ran at ``2be12de`` (its ECO steps are those of ``efd
   and ``entry[1][15]`` (setup 9.9 ps to 29.7 ps and 30.0 ps).
 - Repair: 71 cells; 24 slew violations to 14. The 14 left are the loads of one net, ``net54840``, which
   ``wire54845`` (BUFx16f) drives from x = 157 um to 15 loads between x = 176 and 241 um and y = 71 and 143 um,
-  with slews up to 330.3 ps against 320 ps. ``repair_design`` left it in each later session, so that net
-  needs a repair of its own; none is written yet.
+  with slews up to 330.3 ps against 320 ps. ``repair_design`` left it in each later session. Commit
+  ``1e34afb`` gives such loads a buffer at their centre, one per net; a trial of the repair step at that
+  commit on the same input (``round2_skew.odb`` and the round's extraction) put one BUFx8 at (237.9, 141.5) um
+  and left 0 slew and capacitance violations and +10.0 ps of setup at SS. This build's second round ran
+  without it.
 - Setup: each of the four sessions opened at +8.3 to +10.0 ps, under the 10 ps target, and its sizing read
   -15.3 to -25.9 ps within the session, while the next session read the sized database at +8.3 ps again.
   The sizing thus changed nothing that the next estimate saw, and four sessions took 21 minutes.
@@ -266,8 +269,9 @@ State when this record was written
 ==================================
 
 The second round's hold sessions were running, and its routing (with the other wires kept, since the round
-changed fewer than 1,000 nets) had not started. ``net54840``'s slew will remain after it, so this ECO cannot
-end with every limit met without a repair of such nets. The final layout, the views, the whole ``signoff``
+changed fewer than 1,000 nets) had not started. That round ran without commit ``1e34afb``, so
+``net54840``'s slew will remain after it; the build resumes at the start of the second round
+(``ECO_RESUME=round2``) with that commit. The final layout, the views, the whole ``signoff``
 run with ``--record`` and the own checks have not run, so this build has no verdict yet, and
 ``runs/signoff.csv`` still holds run ``eco-5``'s figures.
 The ECO's routing of every net takes 1 h 18 min, against about 35 minutes for a try of the routing with the

@@ -28,8 +28,9 @@ the other wires kept stopped with DRT-1231 on unchanged flops next to the ECO's 
 pin access; routing every net again from its guides routed the first round with no violation in 1 h 18 min
 (`efd8dd6`). That layout missed hold by 2.2 ps at FF in shift mode and had 24 slew violations at SS, so the
 second round runs, and rounds of 1,000 changed nets or fewer keep the other wires again (`2be12de`). The
-second round's `repair_design` left 14 of the 24 slew violations, all on the loads of one net, `net54840`, so
-the ECO cannot yet close this layout. The build has no verdict yet (run record `clean-1`).
+second round's `repair_design` left 14 of the 24 slew violations, all on the loads of one net, `net54840`; the
+repair step now buffers such loads at their centre (`1e34afb`, 0 violations left on that round's input, not
+yet run in a build). The build has no verdict yet (run record `clean-1`).
 
 Figures of the frozen RTL come from run `route-3` and the bench of `87fe322`. The sign-off figures come from the
 record run of `eco-5`'s layout (`runs/signoff.csv`), and the own checks from the same `make signoff`.
@@ -119,8 +120,9 @@ Open:
   cells that it dropped are not found. The ECO's routing step works around them, for a large round by routing
   every net again (design review RL-4), which moves hold and slew on nets that the round did not change.
 - The ECO's `repair_design` left slew violations on 14 loads of one net, `net54840` (a BUFx16f driving 15
-  loads spread over 64 x 72 um, the nearest 19 um away in x), at up to 330.3 ps against 320 ps, after the routing of
-  every net in run `clean-1`. Why it leaves them is not examined, and no repair of such nets is written yet.
+  loads spread over 64 x 72 um, the nearest 19 um away in x), at up to 330.3 ps against 320 ps, after the
+  routing of every net in run `clean-1`. Why it leaves them is not examined; the repair step's own load
+  buffer clears them in a trial of that step, not yet in a build.
 - Hold at FF is met by +2.2 ps on a scan link. The ECO's hold steps leave 6 ps at FF, and routing of the
   round's changes took at least 3.8 ps of it (run `eco-5`).
 - The ECO's setup sessions estimate the nets of a resized cell from its placement, which can read tens of ps
