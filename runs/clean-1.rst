@@ -268,11 +268,12 @@ The second round's sessions ran at ``2be12de`` (its ECO steps are those of ``efd
 State when this record was written
 ==================================
 
-The second round's hold sessions were running, and its routing (with the other wires kept, since the round
-changed fewer than 1,000 nets) had not started. That round ran without commit ``1e34afb``, so
-``net54840``'s slew will remain after it; the build resumes at the start of the second round
-(``ECO_RESUME=round2``) with that commit. The final layout, the views, the whole ``signoff``
-run with ``--record`` and the own checks have not run, so this build has no verdict yet, and
+The second round's last session, the check at SS after the hold steps, was running, and its routing (with
+the other wires kept, since the round changed fewer than 1,000 nets) had not started. That round ran without commit ``1e34afb``, so
+``net54840``'s slew would have remained after it; the build was stopped there and resumed at the start of the
+second round (``ECO_RESUME=round2``) in the clone at ``57edfd7``, whose sessions were running when this record
+was written. The final layout, the views, the whole ``signoff`` run with ``--record`` and the own checks
+have not run, so this build has no verdict yet, and
 ``runs/signoff.csv`` still holds run ``eco-5``'s figures.
 The ECO's routing of every net takes 1 h 18 min, against about 35 minutes for a try of the routing with the
 other wires kept.
