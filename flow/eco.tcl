@@ -1188,7 +1188,7 @@ if {[info exists ::env(ESF_ECO_ROUTE)] && $::env(ESF_ECO_ROUTE) eq "0"} {
 # of the first pin's net dropped, the router passed that pin. Rounds of 25 to 341 changed nets (runs eco-4 and
 # eco-5) routed with the other wires kept.
 # So where more than ESF_ECO_FULL_ROUTE_NETS nets changed, or ESF_ECO_FULL_ROUTE is 1 (the rounds script's
-# second try after a stop), the wires of every signal net are dropped and each net is routed again from its
+# third try after two stops), the wires of every signal net are dropped and each net is routed again from its
 # guides, the unchanged nets' from the global route of the routed database (each of the 124,091 nets of
 # clean-1's first round has guides), as the full route did. That routing moved clean-1's first round from
 # +12.5 ps of setup at SS and +6.0 ps of hold at FF in the ECO's estimate to +8.0 ps and -2.2 ps (shift mode),

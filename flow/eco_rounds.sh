@@ -78,8 +78,12 @@ log_nets() {
 
 # Run a routing step, and again with the nets that stopped it dropped, at most three tries
 # route_step NAME INPUT.odb ARGS...: the route step takes the nets of earlier tries in ESF_ECO_DROP_NETS, and
-# after a stop routes every net again (ESF_ECO_FULL_ROUTE=1); for the mend step the nets join its list of open
-# nets (ROUTE_STEP_OPENS).
+# routes every net again (ESF_ECO_FULL_ROUTE=1) on its third try; for the mend step the nets join its list of
+# open nets (ROUTE_STEP_OPENS).
+# The second try keeps the other wires: each routing of every net moved hold and slew on nets that the round
+# had not changed (run clean-1: 24 slew violations at SS after the first round's, 8 after the second's), and
+# in both rounds of clean-1 the first try stopped on one pin, u_refill.u_keystream.entry[18][125]/SE, whose
+# net's wire the second try drops. ECO_DROP_NETS names nets to drop from the first try on.
 route_step() {
   name=$1
   db_in=$2
@@ -101,9 +105,9 @@ route_step() {
     if [ -n "${ROUTE_STEP_OPENS:-}" ]; then
       printf '%s\n' $more >> "$ROUTE_STEP_OPENS"
     fi
-    # A routing step routes every net again on its next try (flow/eco.tcl)
+    # A routing step routes every net again on its third try (flow/eco.tcl)
     case $name in
-      *_route) full=1 ;;
+      *_route) if [ "$try" -ge 2 ]; then full=1; fi ;;
     esac
     echo "esf: eco: try $try of $name stopped on $more; routing again with their wires dropped (every net's: $full)"
     try=$((try + 1))
