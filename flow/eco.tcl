@@ -1112,7 +1112,9 @@ if {[file exists $::env(ESF_ECO_BASE_CELLS).nets]} {
     }
   }
 }
-# Nets on which an earlier try stopped the router with DRT-0206 lose their wires as well
+# Nets on which an earlier try stopped the router (DRT-0206, DRT-1231) lose their wires as well: those of
+# this step's earlier tries (ESF_ECO_DROP_NETS, each must exist) and those of earlier rounds
+# (ESF_ECO_DROP_EARLIER, where the net still exists; flow/eco_rounds.sh)
 if {[info exists ::env(ESF_ECO_DROP_NETS)]} {
   foreach name $::env(ESF_ECO_DROP_NETS) {
     set net [$block findNet $name]
@@ -1121,7 +1123,18 @@ if {[info exists ::env(ESF_ECO_DROP_NETS)]} {
     }
     dict set changed $net 1
   }
-  puts "esf: 5_3_eco: [llength $::env(ESF_ECO_DROP_NETS)] nets named by DRT-0206 routed again as well"
+  puts "esf: 5_3_eco: [llength $::env(ESF_ECO_DROP_NETS)] nets named by this step's earlier tries routed again as well"
+}
+if {[info exists ::env(ESF_ECO_DROP_EARLIER)] && [llength $::env(ESF_ECO_DROP_EARLIER)]} {
+  set found 0
+  foreach name $::env(ESF_ECO_DROP_EARLIER) {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set changed $net 1
+      incr found
+    }
+  }
+  puts "esf: 5_3_eco: $found of [llength $::env(ESF_ECO_DROP_EARLIER)] nets that stopped earlier rounds' routing routed again as well"
 }
 # Every changed net gets new guides
 # The incremental global route routes again only the nets that changed while it was open. A net made in an
@@ -1188,7 +1201,7 @@ if {[info exists ::env(ESF_ECO_ROUTE)] && $::env(ESF_ECO_ROUTE) eq "0"} {
 # of the first pin's net dropped, the router passed that pin. Rounds of 25 to 341 changed nets (runs eco-4 and
 # eco-5) routed with the other wires kept.
 # So where more than ESF_ECO_FULL_ROUTE_NETS nets changed, or ESF_ECO_FULL_ROUTE is 1 (the rounds script's
-# third try after two stops), the wires of every signal net are dropped and each net is routed again from its
+# fourth try after three stops), the wires of every signal net are dropped and each net is routed again from its
 # guides, the unchanged nets' from the global route of the routed database (each of the 124,091 nets of
 # clean-1's first round has guides), as the full route did. That routing moved clean-1's first round from
 # +12.5 ps of setup at SS and +6.0 ps of hold at FF in the ECO's estimate to +8.0 ps and -2.2 ps (shift mode),

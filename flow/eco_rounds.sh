@@ -76,38 +76,46 @@ log_nets() {
   fi
 }
 
-# Run a routing step, and again with the nets that stopped it dropped, at most three tries
-# route_step NAME INPUT.odb ARGS...: the route step takes the nets of earlier tries in ESF_ECO_DROP_NETS, and
-# routes every net again (ESF_ECO_FULL_ROUTE=1) on its third try; for the mend step the nets join its list of
-# open nets (ROUTE_STEP_OPENS).
-# The second try keeps the other wires: each routing of every net moved hold and slew on nets that the round
-# had not changed (run clean-1: 24 slew violations at SS after the first round's, 8 after the second's), and
-# in both rounds of clean-1 the first try stopped on one pin, u_refill.u_keystream.entry[18][125]/SE, whose
-# net's wire the second try drops. ECO_DROP_NETS names nets to drop from the first try on.
+# Run a routing step, and again with the nets that stopped it dropped, at most four tries
+# route_step NAME INPUT.odb ARGS...: the step takes the nets of earlier tries in ESF_ECO_DROP_NETS; for the
+# mend step the nets join its list of open nets (ROUTE_STEP_OPENS).
+# A route step keeps the other wires on its first three tries and routes every net again
+# (ESF_ECO_FULL_ROUTE=1) only on the fourth. Each routing of every net moved hold and slew on nets that the
+# round had not changed (run clean-1: 24 slew violations at SS after the first round's, 8 after the
+# second's). The stops come on a few pins: in run clean-1 the first tries of the first two rounds stopped on
+# u_refill.u_keystream.entry[18][125]/SE (net50472), and the third round's, with that net's wire dropped, on
+# u_refill.u_keystream.entry[11][116]/SE (net50481) after 2.5 minutes; the second try then routed with 0
+# violations in 34 minutes. So the nets that stopped a try are kept in drt_nets.txt, and the route steps of
+# later rounds drop those that still exist (ESF_ECO_DROP_EARLIER) from the first try on.
 route_step() {
   name=$1
   db_in=$2
   shift 2
   dropped=${ECO_DROP_NETS:-}
+  earlier=
+  case $name in
+    *_route) if [ -s "$work/drt_nets.txt" ]; then earlier=$(sort -u "$work/drt_nets.txt" | tr '\n' ' '); fi ;;
+  esac
   full=0
   try=1
   while :; do
-    if (step "$name" "$@" ESF_ECO_DROP_NETS="$dropped" ESF_ECO_FULL_ROUTE="$full"); then
+    if (step "$name" "$@" ESF_ECO_DROP_NETS="$dropped" ESF_ECO_DROP_EARLIER="$earlier" ESF_ECO_FULL_ROUTE="$full"); then
       return 0
     fi
     log=$ESF_BUILD/logs/eco_$name.log
     more=$(log_nets "$log" "$db_in" | sort -u | tr '\n' ' ')
-    if ! grep -q "DRT-0206\|DRT-1231" "$log" || [ -z "$(echo $more)" ] || [ "$try" -ge 3 ]; then
+    if ! grep -q "DRT-0206\|DRT-1231" "$log" || [ -z "$(echo $more)" ] || [ "$try" -ge 4 ]; then
       return 1
     fi
     cp "$log" "$ESF_BUILD/logs/eco_${name}_try$try.log"
     dropped="$dropped $more"
+    printf '%s\n' $more >> "$work/drt_nets.txt"
     if [ -n "${ROUTE_STEP_OPENS:-}" ]; then
       printf '%s\n' $more >> "$ROUTE_STEP_OPENS"
     fi
-    # A routing step routes every net again on its third try (flow/eco.tcl)
+    # A routing step routes every net again on its fourth try (flow/eco.tcl)
     case $name in
-      *_route) if [ "$try" -ge 2 ]; then full=1; fi ;;
+      *_route) if [ "$try" -ge 3 ]; then full=1; fi ;;
     esac
     echo "esf: eco: try $try of $name stopped on $more; routing again with their wires dropped (every net's: $full)"
     try=$((try + 1))
@@ -130,6 +138,10 @@ case $resume in
     exit 2
     ;;
 esac
+# A run that does not resume starts without the nets of an earlier run's stops
+if [ -z "$resume" ]; then
+  rm -f "$work/drt_nets.txt"
+fi
 if [ "$resume_round" -gt "$rounds" ]; then
   echo "eco_rounds.sh: ECO_RESUME starts at round $resume_round, beyond ECO_ROUNDS ($rounds)" >&2
   exit 2
