@@ -246,12 +246,12 @@ These cases were found after release 1.1, when the repository was built again fr
      - Release 1.1 passed the whole ``signoff`` run on a build folder reused from earlier runs. Its routed database was run ``route-3``'s, and its four ECO rounds ran with the scripts of four different commits, one of them from a trial's database through ``ECO_RESUME``, so the repository had never built that layout
      - open
      - The block counts as signed off only after one ``make signoff`` from an empty build folder in a clean clone passes. The README and the integration notes say so until then
-     - Not yet: run ``clean-1`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it) was resumed with ECO fixes (case RL-4) and is the record run; a release run from an empty build folder follows its record
+     - Not yet: run ``clean-1`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it) built every stage from empty, but was resumed after stops with the ECO fixes of cases RL-4 and RL-5 (the clone at ``b24d917`` to ``17781b8``); its record run gave SIGNOFF PASS at level ``esf`` with ``lock`` passed and every own check passed. The release run from an empty build folder at one commit has not run
    * - RL-2
      - A clean ``make signoff`` would have taken about 13 hours: detailed routing 2 h 52 min, four ECO rounds of 1 h 30 min to 2 h 30 min each, the final layout, the views and the 81-minute ``signoff`` run
      - fixed in the flow, to be timed
      - The operand trees and global route's margin aim at a routed layout that one ECO round closes, the judge step stops the rounds at the first routed layout that meets every limit, and the router runs on 14 threads with more of M2 and M3 left to it
-     - Run record ``operand-trees`` (global route); run ``clean-1``: 2 h 37 min to the end of detailed routing, 39 min of first-round ECO sessions, 1 h 18 min for the ECO's routing of every net; a whole build not yet timed in one run
+     - Run record ``operand-trees`` (global route); run ``clean-1``: 2 h 37 min to the end of detailed routing, three ECO rounds of 39 to 43 min of sessions each, the ECO's routing 1 h 18 min (every net, first round), 1 h 34 min (a stopped try and every net, second round) and 42 min (two tries with the other wires kept, third round), the final layout and views 17 min, the ``signoff`` run about 1 h 25 min; about 9 h 50 min in all, not in one run. The ECO's routing limits it (case FP-11)
    * - RL-3
      - The tree-only row of run record ``route-3`` read -809.7 ps of setup and -78.1 ps of hold at FF, but the build folder's log of that tree and a clean rebuild both read -797.5 ps and -50.7 ps
      - fixed
@@ -259,11 +259,11 @@ These cases were found after release 1.1, when the repository was built again fr
      - The clean rebuild to global routing at ``2aa018a``, run ``operand-1`` (the same tree stage, -797.5 ps)
    * - RL-4
      - The ECO's routing with the other wires kept stopped with DRT-1231 (a pin without access point) on pins of unchanged flops 1.0 and 2.3 um from new cells: two tries in run ``clean-1``, and again after a full ``pin_access`` with the router's own pin access (``ae8714f``) and without it (``b6117e6``). Both pins had their access points in the database
-     - fixed in the flow, round of more than 1,000 nets routed
-     - A round that changed more than 1,000 nets, and any try after a stop, drops every signal net's wire and routes each net again from its guides (``flow/eco.tcl``, ``flow/eco_rounds.sh``). The cause inside the router is not found. Routing every net moved hold at FF by up to 8.2 ps and left 24 slew violations at SS in ``clean-1``'s first round, so smaller rounds keep the other wires, as in runs ``eco-4`` and ``eco-5``
-     - Run ``clean-1``: its first round routed every net with 0 violations and no open net in 1 h 18 min (peak 42.3 GB); the smaller second round, routed with the other wires kept, is running
+     - fixed in the flow, each way routed in run ``clean-1``
+     - A round that changed more than 1,000 nets drops every signal net's wire and routes each net again from its guides (``flow/eco.tcl``). Routing every net moved hold at FF by up to 8.2 ps and left slew violations at SS on nets that the round had not changed (24 after ``clean-1``'s first round, 8 after its second), so smaller rounds keep the other wires, as in runs ``eco-4`` and ``eco-5``. A stopped try is followed by up to two more with the other wires kept, each dropping the nets of the pins that stopped the tries before, and the nets that stopped earlier rounds from the first try on; every net is routed again only on a fourth try (``7fa5a18``, ``flow/eco_rounds.sh``). The cause inside the router is not found
+     - Run ``clean-1``: its first round routed every net with 0 violations and no open net in 1 h 18 min (peak 42.3 GB). The second round's first try (182 nets, the other wires kept) stopped on ``u_refill.u_keystream.entry[18][125]/SE`` again and every net was routed again (the rule of ``2be12de``). The third round's first try, with that pin's net dropped, stopped on ``u_refill.u_keystream.entry[11][116]/SE`` after 2.5 min, and the second, with both nets dropped, routed 38 nets with the other wires kept: 0 violations, no open net, 34 min in the router
    * - RL-5
      - After the routing of every net in run ``clean-1``'s first round, the second round's ``repair_design`` left 14 loads of one net, ``net54840``, over the slew limit (up to 330.3 ps against 320 ps at SS) in each session, so the ECO could not end with every limit met
-     - fixed in the flow, not yet in a build
+     - fixed
      - The repair step buffers the loads that ``repair_design`` leaves over the slew limit at their centre, one buffer per net (``1e34afb``). Why ``repair_design`` leaves them is not examined
-     - A trial of the repair step on ``clean-1``'s second-round input: one BUFx8, 0 slew and capacitance violations, +10.0 ps of setup at SS
+     - Run ``clean-1``'s second round at ``57edfd7``: ``repair_design`` left the same 14 loads, the load buffer (one BUFx8 at (237.9, 141.5) um) cleared them, 0 slew and capacitance violations, +10.0 ps of setup at SS

@@ -2,7 +2,9 @@
 Run clean-1: the whole flow from an empty build folder
 ======================================================
 
-Run ``clean-1`` is the first build of the block from an empty build folder with one command.
+Run ``clean-1`` is the first build of the block from an empty build folder. Its final layout gave SIGNOFF
+PASS in the whole ``signoff`` run with ``--record``, with every own check passed (section *State when this
+record was written*), but the build was resumed after stops at seven later commits, so it is not a release.
 It started as ``make -j3 signoff SIGNOFF_ARGS=--release`` in a clean clone of commit ``d35d015`` (the operand
 trees, global route's margin and layer adjustments, the router on 14 threads and the ECO's judge step), with
 the locked limits beside the clone.
@@ -246,10 +248,10 @@ nets or a try stopped, and keeps the other wires in smaller rounds, as in runs `
 (25 to 341 nets). The clone was brought forward to it during the second round's sessions, so that round's
 routing runs with it.
 
-Second round
-============
+Second round, first run
+=======================
 
-The second round's sessions ran at ``2be12de`` (its ECO steps are those of ``efd8dd6``):
+The second round's sessions ran first at ``2be12de`` (its ECO steps are those of ``efd8dd6``):
 
 - Trim and skew: no clock buffer sized; two delay buffers on the clock of ``u_spill.u_mac_feed.entry[0][15]``
   and ``entry[1][15]`` (setup 9.9 ps to 29.7 ps and 30.0 ps).
@@ -265,18 +267,179 @@ The second round's sessions ran at ``2be12de`` (its ECO steps are those of ``efd
   The sizing thus changed nothing that the next estimate saw, and four sessions took 21 minutes.
 - Hold at func FF: 32 delay buffers, +1.8 ps to +6.0 ps.
 
+Second round at ``57edfd7``
+===========================
+
+The build was stopped in that round's last session and resumed at the start of the second round
+(``ECO_RESUME=round2``) in the clone at ``57edfd7`` (the load buffer of ``1e34afb``), after a session stop.
+The extraction and the judgement repeated the figures above to the last digit.
+
+.. list-table:: Second round (4 threads a session)
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - Trim, skew
+     - 2 min 37 s, 3 min 20 s
+     - no clock buffer sized; two delay buffers on the clock of ``u_spill.u_mac_feed.entry[0][15]`` and
+       ``entry[1][15]``
+   * - Repair
+     - 4 min 13 s
+     - 24 slew violations, 14 after ``repair_design`` (``net54840``'s loads), 0 after one BUFx8 at
+       (237.9, 141.5) um; setup +10.0 ps at SS; 72 cells
+   * - Setup session 1
+     - 3 min 32 s
+     - opened at +10.0 ps with no slew or capacitance miss, so the target was met and no other session ran
+   * - Hold: func FF, func SS, shift SS, shift FF, func FF
+     - 3 min 11 s, 3 min 9 s, 2 min 58 s, 3 min 8 s, 3 min 13 s
+     - 32, 0, 0, 2 and 0 delay buffers; +6.0 ps at FF in both modes
+   * - Check at SS
+     - 3 min 21 s
+     - setup +10.0 ps, hold +22.2 ps, no slew or capacitance miss
+   * - Routing, first try (182 changed nets, the other wires kept)
+     - 16 min in the first pass
+     - stopped with DRT-1231 on ``u_refill.u_keystream.entry[18][125]/SE`` again, 915 violations at 90% of
+       the first pass. Its net, ``net50472``, kept its pins and its wire in this round. The session's own
+       handler looks for a net's name in the message, which names a pin, so it stopped
+   * - Routing, second try (``2be12de``: every net routed again)
+     - 1 h 17 min 57 s, peak 42.3 GB
+     - 34,190 violations after the first pass, 4,651 after the second, 0 at the end; no net without a wire
+       and none open (3 min 6 s)
+
+.. list-table:: Third round's judgement of that layout (flow extraction, one view a session, 3 min 40 s)
+   :header-rows: 1
+
+   * - View
+     - Setup
+     - Hold
+     - Slew and capacitance violations
+   * - func SS
+     - +10.1 ps
+     - +23.6 ps
+     - 8; ``clk`` latest sink 344.6 ps, skew 72.5 ps
+   * - func TT
+     - +135.4 ps
+     - +13.1 ps
+     - 0
+   * - func FF
+     - +192.9 ps
+     - +5.0 ps
+     - 0
+   * - shift SS
+     - +4,711.3 ps
+     - +19.5 ps
+     - 8
+   * - shift FF
+     - +4,864.0 ps
+     - +5.0 ps
+     - 0
+
+The second routing of every net moved hold at FF from the sessions' +6.0 ps to +5.0 ps and left 8 slew
+violations at SS on nets that the round had not changed, so the third round, the last that ``ECO_ROUNDS``
+allows, started.
+
+Third round
+===========
+
+.. list-table:: Third round
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+     - Result
+   * - Trim, skew
+     - 3 min 23 s, 3 min 7 s
+     - nothing to change
+   * - Repair
+     - 3 min 46 s
+     - 8 slew violations, 0 after ``repair_design`` (1 resize, 9 buffers)
+   * - Setup session 1
+     - 3 min 21 s
+     - met at +10.1 ps
+   * - Hold: func FF, then the other four views
+     - 2 min 45 s, then about 3 min each
+     - 11 delay buffers at func FF (+5.0 ps to +6.1 ps), none in the other views
+   * - Check at SS
+     - 2 min 52 s
+     - setup +10.1 ps, hold +23.6 ps, no slew or capacitance miss
+
+Each routing of every net left slew violations on nets that the round had not changed (24 after the
+first round's, 8 after the second's), so a third one in the last round could leave the layout with
+misses that no later round repairs. Commit ``17781b8`` therefore keeps the other wires on the second try
+after a stop and drops only the nets that the stops named; every net is routed again only on the third
+try. The build was stopped at the start of the third round's routing and resumed at it
+(``ECO_RESUME=round3:route``) in the clone at ``17781b8``, with ``ECO_DROP_NETS=net50472``, the net on
+which both earlier rounds' first tries had stopped.
+
+.. list-table:: Third round's routing (21 new, resized or moved cells, 38 nets, 14 threads)
+   :header-rows: 1
+
+   * - Try
+     - Result
+   * - First, ``net50472`` dropped as well, the other wires kept
+     - stopped with DRT-1231 on ``u_refill.u_keystream.entry[11][116]/SE`` 2 min 32 s into the first pass;
+       its net, ``net50481``, also feeds the scan enable of ``u_refill.u_keystream`` flops
+   * - Second, both nets dropped, the other wires kept
+     - 229 violations after the first pass, 43 after the second, 0 at the end; 34 min 13 s in the router,
+       41 min 42 s for both tries, peak 42.3 GB; no net without a wire and none open (2 min 18 s)
+
+Both stops came on scan-enable pins of ``u_refill.u_keystream`` flops whose nets the round had not changed,
+and dropping the named net's wire let the router pass that pin each time. Commit ``7fa5a18`` makes this the
+rule: three tries with the other wires kept, each dropping the nets that stopped the tries before, and
+those of earlier rounds from the first try on; every net is routed again only on a fourth try.
+The third round is the last, so its routed layout went to the final layout without a judgement by the ECO.
+
 State when this record was written
 ==================================
 
-The second round's last session, the check at SS after the hold steps, was running, and its routing (with
-the other wires kept, since the round changed fewer than 1,000 nets) had not started. That round ran without commit ``1e34afb``, so
-``net54840``'s slew would have remained after it; the build was stopped there and resumed at the start of the
-second round (``ECO_RESUME=round2``) in the clone at ``57edfd7``, whose sessions were running when this record
-was written. The final layout, the views, the whole ``signoff`` run with ``--record`` and the own checks
-have not run, so this build has no verdict yet, and
-``runs/signoff.csv`` still holds run ``eco-5``'s figures.
-The ECO's routing of every net takes 1 h 18 min, against about 35 minutes for a try of the routing with the
-other wires kept.
+The whole ``signoff`` run with ``--record`` on the final layout gave SIGNOFF PASS at level ``esf``
+(28 checks passed, ``lock`` among them; not applicable: frozen, antenna, rebuilt, levels, faults, record),
+and every own check of ``make signoff`` passed, with each bad input detected (``clean-1/signoff_summary.txt``).
+The ``make`` exited 0. The run wrote this layout's figures to ``runs/signoff.csv``.
+
+.. list-table:: Sign-off figures of the final layout (signoff's report of this run)
+   :header-rows: 1
+
+   * - Figure
+     - ``clean-1``
+     - ``eco-5``
+   * - Setup slack at SS, TT, FF (func)
+     - +10.4 ps, +135.3 ps, +192.9 ps
+     - +14.8 ps, +138.5 ps, +194.9 ps
+   * - Hold slack at FF (both modes), TT, SS
+     - +6.1 ps, +13.3 ps, +23.5 ps
+     - +2.2 ps, +12.5 ps, +24.3 ps
+   * - Worst slew, worst load (SS)
+     - 290.7 ps at ``operand_tree_power_122_1_3/A``, 21.75 fF; no pin over at any corner
+     - 291.6 ps; no pin over
+   * - ``clk`` latest sink and skew at SS, TT, FF (own check)
+     - 344.6 and 72.5 ps, 281.9 and 68.1 ps, 250.1 and 67.0 ps
+     - 342.6 and 71.4 ps, 278.6 and 65.5 ps, 245.6 and 63.2 ps
+   * - Cell area, wire length, vias
+     - 18,733.3 um2, 1,248,782 um, 1,372,591
+     - 18,272.7 um2, 1,219,790 um
+   * - Power at the workload (TT, func)
+     - 123.7 mW (69.5 mW in the SRAM macros)
+     - 121.2 mW
+   * - Static IR drop
+     - VDD 1.47%, VSS 1.39%
+     - VDD 1.47%, VSS 1.39%
+   * - DRC, LVS, routing
+     - 0 violations on signoff's sample of 131 of 651 windows; 0 of 124,222 nets open, 0 shorts; 0 of 124,220
+       signal nets open, 0 router violations
+     - the same, on 122,054 nets
+
+The worst setup path at SS runs from ``u_mac.result_ctx_q[0]`` to the clock gate ``_195703__copy4``
+(``clean-1/final_ss.txt``); the worst hold path at FF from ``u_refill.u_keystream.entry[19][3]`` to
+``u_spill.gen_request_block[7]`` (``clean-1/final_ff_hold.txt``). The picture is ``clean-1/6_final.png``
+(``make final-image``); the global route's congestion is in ``clean-1/global_route_congestion.txt``.
+
+This build is not a release: it started at ``d35d015`` and was resumed after stops with the clone brought
+forward to ``b24d917``, ``ae8714f``, ``b6117e6``, ``efd8dd6``, ``2be12de``, ``57edfd7`` and ``17781b8``, with
+``ECO_RESUME`` at the ECO's rounds and, once, ``ECO_DROP_NETS``. Its record gives the release run the
+figures to compare with. A release run from an empty build folder at one commit, with ``7fa5a18``'s routing
+tries, has not run.
 
 .. list-table:: Times
    :header-rows: 1
@@ -296,3 +459,20 @@ other wires kept.
      - 1 h 18 min
    * - Second round's extraction and judgement
      - 1 min 20 s and 3 min (five views side by side)
+   * - Second round at ``57edfd7``: extraction, judgement and sessions
+     - 37 min
+   * - Second round's routing: a stopped try (16 min) and every net (1 h 18 min)
+     - 1 h 34 min
+   * - Third round: extraction, judgement and sessions
+     - 41 min
+   * - Third round's routing: two tries with the other wires kept
+     - 42 min
+   * - Final layout, views, ``signoff`` run with ``--record`` and own checks (from the third round's routing
+       on, ``make`` 2 h 35 min in all, peak 44.3 GB in the router)
+     - about 1 h 50 min
+
+By these times a build that takes this path from an empty folder takes about 9 h 50 min. With ``7fa5a18``
+the second round's routing would keep the other wires (two tries of 16 and 35 minutes in place of 1 h
+34 min) if it stops on the same pins, which leaves about 9 h with three rounds and about 7 h 45 min if
+the second round's layout then meets every limit. The ECO's routing, which walks the whole block in each
+try (case FP-11), and the first round's routing of every net limit it; no stage is over three hours.

@@ -209,14 +209,15 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
    * - ``clean-1``
      - clean clone of ``d35d015``, empty build folder, ``make -j3 signoff``; from the ECO on, the clone at
        ``b24d917`` (CI and documents only) with ``SIGNOFF_ARGS=--record``, then at ``ae8714f``, ``b6117e6``,
-       ``efd8dd6`` and ``2be12de`` (ECO routing only)
-     - ECO first round routed with every net routed again (``efd8dd6``); second round running
-     - +18.4 ps at global route; -14.0 ps routed (flow extraction); +8.0 ps after the ECO's first round
-     - -95.8 ps routed; 0 after the first round
-     - -6.4 ps at FF at global route; -19.3 ps routed; -2.2 ps (shift FF) after the first round
+       ``efd8dd6``, ``2be12de``, ``57edfd7`` and ``17781b8`` (ECO only), resumed with ``ECO_RESUME``
+     - final layout after three ECO rounds; whole ``signoff`` run with ``--record``: SIGNOFF PASS, every own
+       check passed
+     - +18.4 ps at global route; -14.0 ps routed (flow extraction); +10.4 ps in sign-off
+     - -95.8 ps routed; 0 in sign-off
+     - -6.4 ps at FF at global route; -19.3 ps routed; +6.1 ps at FF in sign-off
      - none (27.88%)
-     - router: 0 violations after detailed routing
-     - 2,618 nets routed again by the ECO
+     - 0 violations, 0 of 124,220 signal nets open
+     - 2,618, 183 and 38 nets routed again by the three rounds (every net in the first two)
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -253,8 +254,8 @@ Records:
 - ``release-1.1.rst``: the release run of release 1.1 on the layout of ``eco-5``, its verdict and the own
   checks; the log excerpt in ``release-1.1/``.
 - ``clean-1.rst``: the first build from an empty build folder with one command: each stage's time and peak,
-  detailed routing on 14 threads against ``route-3``, the routed layout, the ECO's first round, the tries of
-  its routing and the routing of every net again.
+  detailed routing on 14 threads against ``route-3``, the routed layout, the three ECO rounds, the tries of
+  their routing, the final layout's sign-off figures and the times; the picture and excerpts in ``clean-1/``.
 - ``operand-trees.rst``: where the gap between global route and the extracted layout of ``route-3`` arises,
   and the trial passes ``operand-1``, ``operand-2`` and ``layers-1`` of the operand trees and the global
   router's layer adjustments.
