@@ -138,9 +138,38 @@ case $resume in
     exit 2
     ;;
 esac
-# A run that does not resume starts without the nets of an earlier run's stops
+# The same command resumes a run that a stop cut short (a session's end ends every run): with the routed
+# database, its extraction, the flow's scripts and the ECO settings unchanged (rounds.key), the rounds that
+# ended are kept, and a round whose hold steps ended (ROUND.held) starts again at its routing step. With any of
+# them changed, every round runs again, without the nets of the earlier run's stops.
+key=$( { md5sum < "$routed"; md5sum < "$spef"; cat flow/*.tcl flow/*.sdc flow/eco_rounds.sh | md5sum
+  env | grep -E '^(ECO_|DRT_|OPENROAD=)' | grep -v '^ECO_RESUME=' | LC_ALL=C sort; } | md5sum | cut -d' ' -f1)
 if [ -z "$resume" ]; then
-  rm -f "$work/drt_nets.txt"
+  if [ -f "$work/rounds.key" ] && [ "$(cat "$work/rounds.key")" = "$key" ]; then
+    done_rounds=0
+    while [ "$done_rounds" -lt "$rounds" ] && [ -s "$work/round$((done_rounds + 1)).last" ] &&
+      [ -s "$(cat "$work/round$((done_rounds + 1)).last")" ]; do
+      done_rounds=$((done_rounds + 1))
+    done
+    last=$work/round$done_rounds
+    if [ "$done_rounds" -gt 0 ] && { [ "$done_rounds" -eq "$rounds" ] || [ "$(cat "$last.odb.changed")" = 0 ]; }; then
+      cp "$(cat "$last.last")" "$out"
+      echo "esf: eco: resumed after round $done_rounds, the last; saved $out"
+      exit 0
+    fi
+    resume_round=$((done_rounds + 1))
+    if [ -f "$work/round$resume_round.held" ]; then
+      resume_at=route
+    fi
+    if [ -n "$resume_at" ]; then
+      echo "esf: eco: resuming an earlier run of the same inputs at round $resume_round, its routing step"
+    elif [ "$resume_round" -gt 1 ]; then
+      echo "esf: eco: resuming an earlier run of the same inputs at round $resume_round"
+    fi
+  else
+    rm -f "$work/drt_nets.txt" "$work"/round*.last "$work"/round*.held
+  fi
+  echo "$key" > "$work/rounds.key"
 fi
 if [ "$resume_round" -gt "$rounds" ]; then
   echo "eco_rounds.sh: ECO_RESUME starts at round $resume_round, beyond ECO_ROUNDS ($rounds)" >&2
@@ -169,6 +198,9 @@ fi
 while [ "$round" -le "$rounds" ]; do
   r=$work/round$round
   rm -f "$r.last"
+  if [ "$round" -ne "$resume_round" ] || [ "$resume_at" != route ]; then
+    rm -f "$r.held"
+  fi
   if [ "$round" -eq "$resume_round" ] && [ "$resume_at" = route ]; then
     for file in "${r}_cells.txt" "${r}_cells.txt.nets" "${r}_hold5.odb"; do
       if [ ! -s "$file" ]; then
@@ -264,6 +296,7 @@ while [ "$round" -le "$rounds" ]; do
     # Setup at SS after the hold steps, before routing
     step "r${round}_check_ss" ESF_ECO_STEP=report ESF_CORNERS=ss ESF_ECO_MODE=func ESF_ECO_IN="$previous" \
       ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt"
+    : > "$r.held"
   fi
 
   # Legalise and route the changed nets
