@@ -209,8 +209,26 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 # The bench and the flow run side by side. The bench takes about 5 minutes and the flow about 18, most of
 # it in synthesis and the floorplan, which run on one core.
 test:
-	$(MAKE) --no-print-directory -j 3 model-test test-function ci-place check-fourstate check-fourstate-fail
+	$(MAKE) --no-print-directory -j 3 model-test test-function ci-place check-fourstate check-fourstate-fail \
+	  check-eco-resume check-eco-resume-fail
 	@echo "make test: done"
+
+# The ECO rounds' resume after a stop, with a stand-in for OpenROAD (tests/eco/resume.sh, about 30 s), and
+# its failure on two bad copies of the rounds script: one that never resumes, and one that resumes whatever
+# changed (tests/eco/bad_copy.py)
+.PHONY: check-eco-resume check-eco-resume-fail
+check-eco-resume:
+	@sh tests/eco/resume.sh flow/eco_rounds.sh $(BUILD)/eco_resume
+
+check-eco-resume-fail:
+	@mkdir -p $(BUILD)/eco_resume_fail
+	@for copy in never always; do \
+	  python3 tests/eco/bad_copy.py $$copy flow/eco_rounds.sh $(BUILD)/eco_resume_fail/eco_rounds_$$copy.sh || exit 1; \
+	  if sh tests/eco/resume.sh $(BUILD)/eco_resume_fail/eco_rounds_$$copy.sh $(BUILD)/eco_resume_fail/$$copy \
+	    > $(BUILD)/eco_resume_fail/$$copy.log 2>&1; then \
+	    echo "check-eco-resume-fail: the test passed on the copy that resumes $$copy"; exit 1; fi; \
+	  echo "check-eco-resume-fail: detected ($$copy): $$(grep -m1 'eco resume:' $(BUILD)/eco_resume_fail/$$copy.log)"; \
+	done
 
 test-function:
 	signoff run signoff/esf.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function

@@ -57,7 +57,7 @@ The planned 48,000 cells are corrected by the count, because only `DIGIT_W` = 12
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests, the bench with coverage and mutants, the four-state reset test, synthesis and the floorplan, a global placement without the timing and routability modes in CI's own folder (`build/flow/ci`), scan stitching and legalisation, with the own checks, their bad inputs and the early sign-off run at once (what CI runs) |
+| `make test` | Model tests, the bench with coverage and mutants, the four-state reset test, synthesis and the floorplan, a global placement without the timing and routability modes in CI's own folder (`build/flow/ci`), scan stitching and legalisation, with the own checks, their bad inputs and the early sign-off run at once, and the ECO rounds' resume after a stop with a stand-in for OpenROAD (what CI runs) |
 | `make place` | Synthesis, floorplan, pins, macros, power grid, slices, global placement, scan, repair, reports |
 | `make signoff` | Every stage from a clean build to GDS and the views, the whole `signoff` run, and every own check |
 | `make cts`, `make route`, `make eco`, `make final` | Back end from the placed database: tree and repair, global and detailed routing, the ECO on the extracted layout, fill and GDS (`flow/backend.mk`) |
