@@ -227,7 +227,7 @@ check-eco-resume-fail:
 	  if sh tests/eco/resume.sh $(BUILD)/eco_resume_fail/eco_rounds_$$copy.sh $(BUILD)/eco_resume_fail/$$copy \
 	    > $(BUILD)/eco_resume_fail/$$copy.log 2>&1; then \
 	    echo "check-eco-resume-fail: the test passed on the copy that resumes $$copy"; exit 1; fi; \
-	  echo "check-eco-resume-fail: detected ($$copy): $$(grep -m1 'eco resume:' $(BUILD)/eco_resume_fail/$$copy.log)"; \
+	  echo "check-eco-resume-fail: detected ($$copy): $$(grep 'eco resume:' $(BUILD)/eco_resume_fail/$$copy.log | grep -v 'stopping at each' | head -1)"; \
 	done
 
 test-function:

@@ -1,14 +1,10 @@
 #!/usr/bin/env python3
-"""Bad copies of the ECO rounds script for check-eco-resume-fail.
-
-Usage: bad_copy.py never|always ROUNDS_SCRIPT OUT
-'never' replaces the test of the earlier run's key by false, so that no run resumes; 'always' by true, so
-that a run resumes whatever changed. Fails where the test is not found once.
-"""
+"""Bad copies of the ECO rounds script"""
 import sys
 
 KEY_TEST = 'if [ -f "$work/rounds.key" ] && [ "$(cat "$work/rounds.key")" = "$key" ]; then'
 
+# Replace the key test: 'never' resumes no run, 'always' resumes whatever changed
 mode, source, out = sys.argv[1:4]
 text = open(source).read()
 if text.count(KEY_TEST) != 1:

@@ -1,9 +1,5 @@
 #!/bin/sh
-# Test of the ECO rounds' resume: a run that a stop kills at any step, started again by the same command,
-# runs only the steps from the killed round on (from its routing step where its hold steps had ended) and
-# ends with the same database as a run without a stop; with the routed database changed, every step runs again.
-# Usage: tests/eco/resume.sh ROUNDS_SCRIPT WORK_FOLDER, from the repository's root. OpenROAD is a stand-in
-# (tests/eco/stand_in_openroad.sh), so the test takes seconds and tells nothing of the steps themselves.
+# ECO rounds' resume after a stop
 set -u
 script=$1
 work=$2
@@ -14,7 +10,7 @@ echo "routed database" > "$work/routed.odb"
 echo "routed extraction" > "$work/routed.spef"
 fail=0
 
-# One run of the rounds script in the build folder $work/b, in a process group of its own
+# Run the rounds script in a process group of its own
 run() {
   setsid -w sh -c 'echo $$ > "$STAND_IN/pgid"; exec env ESF_BUILD="$STAND_IN/b" OPENROAD="$0" ECO_ROUNDS=3 \
     ECO_HOLD_MARGIN_FF=6 ECO_HOLD_MARGIN_SS=3 STAND_IN_PASS_ROUND=3 sh "$1" "$STAND_IN/routed.odb" \
@@ -22,7 +18,7 @@ run() {
 }
 export STAND_IN="$work"
 
-# The reference: two rounds, the third round's judgement finds the second's layout within every limit
+# Run two rounds without a stop
 rm -f "$work/calls" "$work/count"
 if ! run || [ ! -s "$work/out.odb" ]; then
   echo "eco resume: the run without a stop failed"; tail -5 "$work/run.log"; exit 1
@@ -34,7 +30,8 @@ if [ "$steps" -lt 30 ]; then
   echo "eco resume: the run without a stop ran $steps steps, fewer than two rounds"; exit 1
 fi
 
-# A stop at each step, then the same command again
+# Stop at each step, then run the same command again
+echo "eco resume: $steps steps without a stop; stopping at each"
 k=1
 while [ "$k" -le "$steps" ]; do
   rm -rf "$work/b" "$work/calls" "$work/count" "$work/killed" "$work/out.odb"
@@ -48,8 +45,7 @@ while [ "$k" -le "$steps" ]; do
   elif [ "$(cat "$work/out.odb")" != "$reference" ]; then
     echo "eco resume: after a stop at step $k the result is '$(cat "$work/out.odb")', not '$reference'"; fail=1
   else
-    # The steps that the resumed run must repeat: those of the killed step's round, from its routing step on
-    # where the round's check at SS (the step after its hold steps) had ended before the stop
+    # A resumed round starts at its routing step once its check at SS, after the hold steps, has ended
     round=$(sed -n "${k}p" "$work/reference" | cut -d' ' -f2)
     first=$(grep -n "^round $round " "$work/reference" | head -1 | cut -d: -f1)
     check=$(grep -n "^round $round step report" "$work/reference" | head -1 | cut -d: -f1)
@@ -64,7 +60,7 @@ while [ "$k" -le "$steps" ]; do
   k=$((k + 1))
 done
 
-# A changed routed database runs every step again
+# Change the routed database
 rm -f "$work/calls" "$work/count"
 echo "another routed database" > "$work/routed.odb"
 if ! run || [ "$(wc -l < "$work/calls")" -ne "$steps" ]; then

@@ -1,13 +1,12 @@
 #!/bin/sh
-# Stand-in for OpenROAD in the test of the ECO rounds' resume (tests/eco/resume.sh)
-# Each ECO step of flow/eco_rounds.sh writes the outputs that the rounds script reads, and appends its round
-# and step to $STAND_IN/calls. STAND_IN_KILL=N kills the whole run (the process group in $STAND_IN/pgid) at
-# the Nth step, as a session stop does. STAND_IN_PASS_ROUND=R makes round R's judgement find the earlier
-# round's layout within every limit.
+# Stand-in OpenROAD for ECO tests
+
+# Find the script
 for a; do last=$a; done
 case $last in
   *pin_nets.tcl) echo "esf-net: net_of_$(echo "$ESF_ECO_PINS" | tr -d ' \\[]/.')"; exit 0 ;;
 esac
+# Count the step, and stop the whole run at step STAND_IN_KILL as a session stop does
 n=$(flock "$STAND_IN/count.lock" sh -c 'n=$(cat "$1" 2>/dev/null || echo 0); n=$((n + 1)); echo $n > "$1"; echo $n' \
   sh "$STAND_IN/count")
 if [ -n "${STAND_IN_KILL:-}" ] && [ "$n" -eq "$STAND_IN_KILL" ]; then
@@ -16,6 +15,7 @@ if [ -n "${STAND_IN_KILL:-}" ] && [ "$n" -eq "$STAND_IN_KILL" ]; then
   sleep 10
   exit 1
 fi
+# Log the step and write the outputs that the rounds script reads
 echo "round $ESF_ECO_ROUND step $ESF_ECO_STEP pass ${ESF_ECO_PASS:-} mode ${ESF_ECO_MODE:-} corner $ESF_CORNERS" >> "$STAND_IN/calls"
 case $ESF_ECO_STEP in
   clock | trim | skew | repair | hold)
@@ -36,6 +36,7 @@ case $ESF_ECO_STEP in
   opens) : > "$ESF_ECO_OPENS" ;;
   extract) echo "extraction of $ESF_ECO_IN" > "$ESF_ECO_SPEF" ;;
   judge)
+    # Round STAND_IN_PASS_ROUND finds the earlier round's layout within every limit
     if [ "$ESF_ECO_ROUND" -ge "${STAND_IN_PASS_ROUND:-99}" ]; then
       echo "$ESF_ECO_MODE $ESF_CORNERS pass: every limit" >> "$ESF_ECO_JUDGE"
     else
