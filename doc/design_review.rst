@@ -226,7 +226,7 @@ Its reports gave the cases below, each fixed at its cause or still open.
      - CI took 35 to 56 minutes against an aim of 20
      - fixed
      - CI's flow ends after global placement, scan stitching and legalisation, and the bench runs beside it. In a clean clone it took 44 min 16 s, of which 14 min 23 s were global placement (under 2.5 of 8 threads busy) and 9 min 45 s the three bad inputs of the CI check, one after another. CI now places the flow's floorplan with the flow's placement script less its timing and routability modes, which its checks do not read, in a folder of its own (2 min), runs the floorplan check and its bad inputs beside placement, and the other checks, their bad inputs and the early run at once. With those steps in sequence CI took 31 to 33 min on 8 threads. Synthesis and the floorplan stages, 9 to 11 min on one core, now limit it
-     - ``.ci/run`` in a clean clone of ``03cfbfe`` with an empty HOME: passed in 15 min 49 s (synthesis 4 min 29 s, floorplan 4 min 12 s, placement with the floorplan checks 3 min 13 s, the other checks and the early run 3 min 51 s), beside a global route of the clean build
+     - ``.ci/run`` in a clean clone of ``03cfbfe`` with an empty HOME: passed in 15 min 49 s (synthesis 4 min 29 s, floorplan 4 min 12 s, placement with the floorplan checks 3 min 13 s, the other checks and the early run 3 min 51 s), beside a global route of the clean build; CI on the landing of ``fef88c0``: passed in 12 min 49 s. ``make test`` now also runs the ECO resume test and its bad copies (1 min 28 s for both, beside the rest)
 
 After release 1.1
 =================
@@ -246,12 +246,12 @@ These cases were found after release 1.1, when the repository was built again fr
      - Release 1.1 passed the whole ``signoff`` run on a build folder reused from earlier runs. Its routed database was run ``route-3``'s, and its four ECO rounds ran with the scripts of four different commits, one of them from a trial's database through ``ECO_RESUME``, so the repository had never built that layout
      - open
      - The block counts as signed off only after one ``make signoff`` from an empty build folder in a clean clone passes. The README and the integration notes say so until then
-     - Not yet: run ``clean-1`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it) built every stage from empty, but was resumed after stops with the ECO fixes of cases RL-4 and RL-5 (the clone at ``b24d917`` to ``17781b8``); its record run gave SIGNOFF PASS at level ``esf`` with ``lock`` passed and every own check passed. The release run from an empty build folder at one commit has not run
+     - Not yet: run ``clean-1`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it) built every stage from empty, but was resumed after stops with the ECO fixes of cases RL-4 and RL-5 (the clone at ``b24d917`` to ``17781b8``); its record run gave SIGNOFF PASS at level ``esf`` with ``lock`` passed and every own check passed. Run ``release-1.2``, ``make -j3 signoff SIGNOFF_ARGS=--release`` from an empty build folder in a clean clone of ``58dd447``, has run to the second ECO round's routing, with every figure so far equal to run ``clean-1``'s; it has not finished
    * - RL-2
      - A clean ``make signoff`` would have taken about 13 hours: detailed routing 2 h 52 min, four ECO rounds of 1 h 30 min to 2 h 30 min each, the final layout, the views and the 81-minute ``signoff`` run
      - fixed in the flow, to be timed
      - The operand trees and global route's margin aim at a routed layout that one ECO round closes, the judge step stops the rounds at the first routed layout that meets every limit, and the router runs on 14 threads with more of M2 and M3 left to it
-     - Run record ``operand-trees`` (global route); run ``clean-1``: 2 h 37 min to the end of detailed routing, three ECO rounds of 39 to 43 min of sessions each, the ECO's routing 1 h 18 min (every net, first round), 1 h 34 min (a stopped try and every net, second round) and 42 min (two tries with the other wires kept, third round), the final layout and views 17 min, the ``signoff`` run about 1 h 25 min; about 9 h 50 min in all, not in one run. The ECO's routing limits it (case FP-11)
+     - Run record ``operand-trees`` (global route); run ``clean-1``: 2 h 37 min to the end of detailed routing, three ECO rounds of 39 to 43 min of sessions each, the ECO's routing 1 h 18 min (every net, first round), 1 h 34 min (a stopped try and every net, second round) and 42 min (two tries with the other wires kept, third round), the final layout and views 17 min, the ``signoff`` run about 1 h 25 min; about 9 h 50 min in all, not in one run. The ECO's routing limits it (case FP-11); run ``release-1.2`` to the second round's routing: 2 h 23 min to the end of detailed routing (1 h 18 min in the router), first round 31 min of sessions and 1 h 16 min of routing every net, second round 35 min of extraction, judgement and sessions, and a first routing try that stopped after 27 min
    * - RL-3
      - The tree-only row of run record ``route-3`` read -809.7 ps of setup and -78.1 ps of hold at FF, but the build folder's log of that tree and a clean rebuild both read -797.5 ps and -50.7 ps
      - fixed

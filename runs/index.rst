@@ -218,6 +218,16 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none (27.88%)
      - 0 violations, 0 of 124,220 signal nets open
      - 2,618, 183 and 38 nets routed again by the three rounds (every net in the first two)
+   * - ``release-1.2``
+     - clean clone of ``58dd447``, empty build folder, locked limits beside it,
+       ``make -j3 signoff SIGNOFF_ARGS=--release``; resumed by the same command after each stop
+     - second ECO round's routing (not finished)
+     - +18.4 ps at global route; -14.0 ps routed (flow extraction)
+     - -95.8 ps routed
+     - -6.4 ps at FF at global route; -19.3 ps routed
+     - none (27.88%)
+     - 0 violations after detailed routing and after the first round's routing
+     - as ``clean-1`` so far; 2,617 nets in the first round (every net), 182 in the second
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -256,6 +266,8 @@ Records:
 - ``clean-1.rst``: the first build from an empty build folder with one command: each stage's time and peak,
   detailed routing on 14 threads against ``route-3``, the routed layout, the three ECO rounds, the tries of
   their routing, the final layout's sign-off figures and the times; the picture and excerpts in ``clean-1/``.
+- ``release-1.2.rst``: the release build from an empty build folder at one commit: each stage's time and
+  peak, the ECO rounds and their routing tries, and where each stop cut it short.
 - ``operand-trees.rst``: where the gap between global route and the extracted layout of ``route-3`` arises,
   and the trial passes ``operand-1``, ``operand-2`` and ``layers-1`` of the operand trees and the global
   router's layer adjustments.

@@ -18,8 +18,10 @@ Release 1.1 (commit `eb35b63`) holds run `eco-5`'s layout, built across several 
 states. Run `clean-1` built the block from an empty build folder in a clean clone: its final layout gives
 SIGNOFF PASS in the whole `signoff` run with `--record` (`lock` passed) and every own check passes. That
 build was resumed after stops with the clone brought forward to the ECO fixes of the time (`b24d917` to
-`17781b8`), so it is not a release; no `make signoff --release` from an empty build folder at one commit
-has passed yet, and the block is not yet signed off (run record `clean-1`).
+`17781b8`), so it is not a release. Release 1.2, one `make -j3 signoff SIGNOFF_ARGS=--release` from an empty
+build folder in a clean clone of `58dd447`, has run to the second ECO round's routing and repeats run
+`clean-1` to the last digit so far. It takes longer than a working session, so it is resumed by the same
+command after a stop (run record `release-1.2`). Until it passes, the block is not signed off.
 
 Figures of the frozen RTL come from run `route-3` and the bench of `87fe322`. The sign-off figures come from
 the record run of `clean-1` (`runs/signoff.csv`, clone at `17781b8`) and its own checks, except where a row
@@ -94,16 +96,15 @@ Outputs go to `build/` (make it a link to a folder outside the checkout). `runs/
 
 Closed are the RTL at full size with the fixes of the review findings, the reference and protocol models, the
 testbench with its coverage and mutants, and the back-end cases of the first full pass except FP-11. CI (FP-12)
-passed in 15 min 49 s in a clean clone of `03cfbfe` with an empty HOME, against 44 minutes before, with its own
-lighter global placement and its checks at once.
+passed in 12 min 49 s on the landing of `fef88c0`, against 44 minutes before, with its own lighter global
+placement and its checks at once.
 *Runs of level esf*, section *History of the first full pass*, tells how each closed. `signoff/pending` is
 empty, because no check misses on run `clean-1`'s layout.
 
 Open:
 
-- Release 1.2, one `make signoff --release` from an empty build folder at one commit, has not run. By run
-  `clean-1`'s stage times it takes about 8 to 9 hours, more than a working session, so it will have to be
-  resumed after a stop (run record `clean-1`, section *Times*).
+- Release 1.2 has not finished. By its own stage times it takes about 8 hours, more than a working session,
+  so the same command resumes it after a stop: the rounds that ended are kept (run record `release-1.2`).
 - Each ECO round's routing walks the whole block, whatever it changed, with a 42 GB peak (FP-11).
 - The cause of the router's stops (DRT-0206, DRT-1231) is not found. They came on scan-enable pins of
   `u_refill.u_keystream` flops in run `clean-1`; the routing step drops the named nets and tries again with
