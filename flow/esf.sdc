@@ -98,8 +98,9 @@ if {$esf_mode eq "shift"} {
 
 if {$esf_mode eq "flow"} {
   # Give scan_en ten clk periods to settle in the flow, towards both clocks: it changes only between shift
-  # and capture, which run on the 10 ns shift clock; signoff times it there (shift mode) or holds it at 0
-  # (func mode). As a port bound it takes precedence over the clock-to-clock bounds below.
+  # and capture, which run on the 10 ns shift clock. Both sign-off modes hold it by case analysis, so make
+  # signoff times it apart, free in shift mode on the final extraction (flow/checks/scan_enable.tcl). As a
+  # port bound it takes precedence over the clock-to-clock bounds below.
   set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en]
   # Keep nets at 16 loads or fewer in the flow: the estimates of nets with more loads read up to 120 ps
   # optimistic against the extracted layout (run record correlation), because the router strings their
