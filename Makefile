@@ -243,7 +243,7 @@ signoff: place views
 	@status=0; rm -f $(BUILD)/signoff.status; \
 	{ signoff run signoff/esf.toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status; } 2>&1 | sed -u 's/^/signoff: /' & \
 	$(MAKE) --no-print-directory -k checks check-fail check-clock check-clock-fail check-scan check-scan-fail \
-	  check-fourstate check-fourstate-netlist check-fourstate-fail placement-report placement-report-fail \
-	  check-handoff check-handoff-fail || status=1; \
+	  check-scan-enable check-scan-enable-fail check-final check-final-fail check-fourstate check-fourstate-netlist \
+	  check-fourstate-fail placement-report placement-report-fail check-handoff check-handoff-fail || status=1; \
 	wait; [ "$$(cat $(BUILD)/signoff.status 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status

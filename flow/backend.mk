@@ -32,7 +32,8 @@ define backend_step
 	  END { printf "esf: $(1): wall %s, peak %.1f GB\n", wall, peak / 1048576 }' $(BACKEND)/logs/$(1).time
 endef
 
-.PHONY: cts-tree cts route eco final views signoff-run check-clock clock-late check-scan check-clock-fail check-scan-fail
+.PHONY: cts-tree cts route eco final views signoff-run check-clock clock-late check-scan check-clock-fail check-scan-fail \
+        check-scan-enable check-scan-enable-fail check-final check-final-fail
 
 # Clock tree, then repair after it
 cts-tree: $(BACKEND)/4_1_cts.odb
@@ -213,6 +214,45 @@ check-clock-fail: $(CLOCK_DB)
 	  if [ $$status -eq 0 ] || ! grep -qF "at $$late/CLK (limit" $(BACKEND)/logs/check_clock_case.log; then \
 	    echo "check-clock-fail: the check did not fail on the late register $$late"; exit 1; fi; \
 	  echo "check-clock-fail: the check failed the bad tree at $$late, as it must"
+
+# scan_en free in shift mode: it must reach every SE pin within the shift cycle, at SS and FF
+SCAN_EN_DB   ?= $(BACKEND)/6_final.odb
+SCAN_EN_SPEF ?= $(if $(filter $(BACKEND)/6_final.odb,$(SCAN_EN_DB)),$(VIEWS)/esf.spef)
+SCAN_EN_RUN   = $(BACKEND_OR) -no_init -exit -threads $(BACKEND_THREADS) flow/checks/scan_enable.tcl
+
+check-scan-enable: $(SCAN_EN_DB) $(SCAN_EN_SPEF)
+	@mkdir -p $(BACKEND)/logs
+	@cd $(BACKEND_ROOT); status=0; for corner in ss ff; do \
+	  ESF_BUILD=$(BACKEND) ESF_CHECK_DB=$(SCAN_EN_DB) ESF_CHECK_SPEF=$(SCAN_EN_SPEF) ESF_CORNERS=$$corner $(SCAN_EN_RUN) \
+	    > $(BACKEND)/logs/check_scan_enable_$$corner.log 2>&1 || status=1; \
+	  grep -E "^CHECK|^scan_enable:|^Error" $(BACKEND)/logs/check_scan_enable_$$corner.log; \
+	done; exit $$status
+
+# Show that the scan_en check fails on a bad layout (tests/cases/scan_enable_tree_removed.tcl)
+check-scan-enable-fail: $(SCAN_EN_DB)
+	@mkdir -p $(BACKEND)/cases $(BACKEND)/logs
+	@cd $(BACKEND_ROOT) && ESF_CASE_BASE=$(SCAN_EN_DB) ESF_CASE_SCRIPT=tests/cases/scan_enable_tree_removed.tcl \
+	  ESF_CASE_DB=$(BACKEND)/cases/scan_enable_tree_removed.odb $(BACKEND_OR) -no_init -exit flow/checks/make_case.tcl \
+	  > $(BACKEND)/logs/case_scan_enable.log 2>&1 || { tail -20 $(BACKEND)/logs/case_scan_enable.log; exit 1; }
+	@grep "^case:" $(BACKEND)/logs/case_scan_enable.log
+	@cd $(BACKEND_ROOT) && ESF_CORNERS=ss ESF_BUILD=$(BACKEND) ESF_CHECK_DB=$(BACKEND)/cases/scan_enable_tree_removed.odb \
+	  $(SCAN_EN_RUN) > $(BACKEND)/logs/check_scan_enable_case.log 2>&1; status=$$?; \
+	  grep -E "^CHECK|^scan_enable:" $(BACKEND)/logs/check_scan_enable_case.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^CHECK setup_ss FAIL" $(BACKEND)/logs/check_scan_enable_case.log; then \
+	    echo "check-scan-enable-fail: the check passed the layout without a scan_en tree"; exit 1; fi; \
+	  echo "check-scan-enable-fail: the check failed the layout without a scan_en tree, as it must"
+
+# SLVT share of the final layout (flow/checks/check_final.tcl), and its failure on a bad layout
+FINAL_CHECK_DB ?= $(BACKEND)/6_final.odb
+
+check-final: $(FINAL_CHECK_DB)
+	@mkdir -p $(BACKEND)/logs
+	@cd $(BACKEND_ROOT) && ESF_CHECK_DB=$(FINAL_CHECK_DB) $(BACKEND_OR) -no_init -exit flow/checks/check_final.tcl \
+	  > $(BACKEND)/logs/check_final.log 2>&1; status=$$?; grep -E "^CHECK|^check_" $(BACKEND)/logs/check_final.log; exit $$status
+
+check-final-fail: $(FINAL_CHECK_DB)
+	@cd $(BACKEND_ROOT) && ESF_BUILD=$(BACKEND) ESF_FINAL_DB=$(FINAL_CHECK_DB) OPENROAD=$(BACKEND_OR) THREADS=1 \
+	  flow/checks/check_fail.sh tests/cases/final_*.tcl
 
 # Scan chain flush of the final netlist in shift mode
 SCAN_NETLIST ?= $(BACKEND)/6_final.v

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Show that each own check fails on its bad input
-# Each tests/cases/floorplan_ITEM.tcl, place_ITEM.tcl or ci_ITEM.tcl breaks one item of a good database; the
-# check must then exit with an error and report exactly that item as failed. Arguments name the cases to try
-# (default: all of them), and ESF_CASE_JOBS how many run at once (default 1).
+# Each tests/cases/floorplan_ITEM.tcl, place_ITEM.tcl, ci_ITEM.tcl or final_ITEM.tcl breaks one item of a good
+# database; the check must then exit with an error and report exactly that item as failed. Arguments name the
+# cases to try (default: those of the floorplan and placement), and ESF_CASE_JOBS how many run at once (default 1).
 set -u -o pipefail
 
 build=${ESF_BUILD:-build/flow}
@@ -23,6 +23,9 @@ try_case() {
   if [ "$stage" = floorplan ]; then
     base=$build/2_6_slices.odb
     check=flow/checks/check_floorplan.tcl
+  elif [ "$stage" = final ]; then
+    base=${ESF_FINAL_DB:-build/backend/6_final.odb}
+    check=flow/checks/check_final.tcl
   elif [ "$stage" = place ]; then
     base=$placed
     check=flow/checks/check_place.tcl
