@@ -35,7 +35,7 @@ Findings
      - One MSHR a line, and a second miss looks up again after the fill. A lookup to a set with a pending update waits or takes the pending value. The tag word is rewritten from its newest value
      - Bench run ``test=misses`` from a cold cache, counter cache model of ``make model``
    * - DR-4
-     - The compute side holds ``refill_ready`` low during a release. The refill keystream buffer fills, the next in-order AES response belongs to the refill and cannot be taken, and the spill stops too. A compute side that drains refills only after its spill completes hangs
+     - The compute side holds ``refill_ready`` low during a release. The refill keystream buffer fills, the next in-order AES response belongs to the refill and cannot be taken, and the spill stops too. A compute side that drains refills only after a spill of another segment completes hangs. A spill of the held refill's own segment waits for that refill by the ordering rules, with or without the fix
      - medium
      - Requests are credit based with a reserved response entry, and ``aes_rsp_ready`` stays 1
      - Bench run ``test=backpressure``

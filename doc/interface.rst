@@ -542,7 +542,8 @@ You spill a segment with one descriptor on ``spill_desc_`` and one packet on the
 - A packet runs from a beat with ``spill_first`` = 1 to the next beat with ``spill_last`` = 1.
   A beat with both is a one-beat packet.
 - A beat with ``spill_first`` = 0 while no packet is open is taken and discarded at any time, also when no descriptor waits.
-- A beat with ``spill_first`` = 1 that opens a packet is taken only when a descriptor waits for its packet.
+- With no descriptor waiting, the input slice takes the opening beat of a packet and the beat after it.
+  The rest waits, and the packet belongs to the next descriptor accepted.
 - A beat with ``spill_first`` = 1 inside an open packet is data.
 - Every accepted descriptor consumes exactly one packet, in order.
 - A packet of exactly 128 beats is good.
@@ -553,6 +554,8 @@ It uses version *v* + 1 and commits it to the counter at the end of the packet.
 Its ``spill_done`` is issued only after the counter cache has performed or dropped that commit.
 The counter cache answers commits in any order, and each answer belongs to the spill that issued the commit.
 So a commit that hits can be answered before an older commit that waits for a fill, and each spill's outcome depends only on its own commit.
+A ``spill_done`` is issued into a two-entry output register, so up to two can wait at the port after their spills have completed.
+``IDLE`` does not wait for ``spill_done_ready``.
 
 Every accepted descriptor returns exactly one ``spill_done``, in acceptance order.
 
@@ -604,12 +607,12 @@ Segments leave in descriptor order.
    * - Never spilled
      - A segment whose stored counter is 0 is read under version 0, which no spill uses, so it is poisoned after 1 + ``REPLAY_MAX`` reads
    * - Poisoned without reading
-     - The counter fill for the refill returned an error: the segment is poisoned without a read when its turn for a first read comes, and its 128 keystream blocks are still requested
+     - The counter fill for the refill returned an error: the segment is poisoned without a read when its turn for a first read comes, and its 128 keystream blocks are still requested, with any version, and no tag mask
 
 The hold banks keep four segments.
 A refill issues the first read of its segment only while fewer than four segments are held, and a segment stops being held when the last beat of its release or poison is accepted.
 While ``refill_ready`` is 0 with four segments held, no segment read is outstanding, so ``m_axi_rready`` does not wait for ``refill_ready`` and counter fills return.
-You can therefore hold ``refill_ready`` at 0 until a spill's ``spill_done`` arrives.
+You can therefore hold ``refill_ready`` at 0 until a spill's ``spill_done`` arrives, unless an older refill of that spill's segment is still in flight, because the spill waits for it.
 
 The decision (release or replay) becomes visible at the ports within the verify latency that *Balingen-ESF block specification* gives and derives in section Verify latency.
 
@@ -631,7 +634,7 @@ AXI manager
 
 - Write transactions of segments (ID 0) and counter evictions (ID 1) share AW and W.
   W beats follow AW order, and the beats of a transaction start only after its AW has been accepted.
-- When both kinds wait, AW alternates between them, and AR alternates between segment reads and fills.
+- When both kinds wait, AW alternates between them, and AR alternates between segment reads and fills, ahead of a two-entry output register, so up to two requests already in it come first.
 - Reads of segments (ID 0) and counter fills (ID 1) share AR.
 - Responses on ID 0 return in order, as AXI requires for one ID.
   B and R are routed by ID.
@@ -701,6 +704,7 @@ The block assumes this of the AES engine:
 - The round trip from the request handshake to the response valid is at most 16 cycles.
 - ``aes_req_ready`` may drop.
 - ``rst_n`` does not reset the engine, so it keeps answering requests issued before a core reset.
+- At power-up the engine must take no request before the fifth ``clk`` edge after ``rst_n`` falls, for example by being held in reset with the block.
 
 A request is issued only when its consumer has a free entry reserved for its response, so ``aes_rsp_ready`` stays 1.
 Each direction's keystream buffer holds 24 blocks.
@@ -825,12 +829,13 @@ Several bits in one write are taken in the order ``DRAIN``, ``RESUME``, ``KEY_LO
    * - ``KEY_LOAD``
      - Accepted only while ``IDLE`` = 1, else ignored with ``ERR_STATUS.CMD`` set. On acceptance the working copies load, ``KEY_VALID`` = 0, ``KEY_LOADING`` = 1, every counter line is invalidated without write-back and ``SPILL_BLOCKED`` = 0. The block requests E_K(0^128) with ID KEY and computes the key powers. At the end ``KEY_VALID`` = 1, ``KEY_LOADING`` = 0 and ``DRAINING`` = 0, so the block takes descriptors again
    * - ``FLUSH``
-     - Accepted only while ``IDLE`` = 1, else ignored with ``ERR_STATUS.CMD`` set. ``FLUSH`` in the same write as an accepted ``KEY_LOAD`` is a CMD error. Every dirty counter line is written back. ``FLUSHING`` = 1 for at least 3 cycles and until every write-back has its B response. The lines stay valid and become clean
+     - Accepted only while ``IDLE`` = 1, else ignored with ``ERR_STATUS.CMD`` set. ``FLUSH`` in the same write as an accepted ``KEY_LOAD`` is a CMD error. Every dirty counter line is written back. ``FLUSHING`` = 1 for at least 3 cycles and until every write-back has its B response. The lines stay valid and become clean. A write-back error sets ``CTR_WB`` and ``SPILL_BLOCKED``. Its line also stays valid and clean, so memory keeps its older counters once the line leaves the cache
 
 Status
 ------
 
 ``IDLE`` = 1 when ``DRAINING`` = 1 and none of these is left: a descriptor queued or in flight in either direction, a held refill, a busy MSHR, a counter cache sweep, an outstanding AXI transaction, an outstanding AES request or an unanswered fence, a key load, a flush.
+``IDLE`` reads 1 at most 2 cycles after the last of these ends.
 ``KEY_LOAD`` and ``FLUSH`` are judged on the state after the ``DRAIN`` and ``RESUME`` bits of the same write, so ``DRAIN`` and ``KEY_LOAD`` in one write are accepted when the units are already idle.
 
 ``ERR_SEG`` takes the segment of a POISON event when it comes in the same cycle as a spill event.
@@ -891,7 +896,7 @@ When a spill and a refill descriptor are accepted in one cycle, the spill is old
    * - Two spills of one segment
      - The younger waits for the older's ``spill_done`` before its counter read. After an older OK, or AXI from a write response, it uses version *v* + 2, and after an older WRAP or FRAME it uses *v* + 1. After an older AXI from a failed commit it is refused with AXI, because ``SPILL_BLOCKED`` is already set. Completions follow acceptance order
    * - Two refills of one segment
-     - Both proceed in queue order and return the same contents
+     - Both proceed in queue order, and each is released or poisoned on its own reads
    * - Descriptors of different segments
      - Order free between the directions. Each direction completes in acceptance order
    * - Fill against eviction of one counter line
@@ -917,7 +922,7 @@ When a spill and a refill descriptor are accepted in one cycle, the spill is old
    * - APB access during ``DRAIN``
      - Every register reads and writes normally. A shadow write takes effect at the next ``KEY_LOAD``. ``KEY_LOAD`` and ``FLUSH`` before ``IDLE`` = 1 are ignored with ``ERR_STATUS.CMD``. ``RESUME`` ends the drain
    * - APB access during ``KEY_LOAD``
-     - Every register reads and writes normally, and ``STATUS`` reads ``KEY_LOADING`` = 1 and ``IDLE`` = 0. A shadow write does not change the running key load and takes effect at the next one. ``KEY_LOAD`` and ``FLUSH`` are ignored with ``ERR_STATUS.CMD``. ``DRAIN`` has no effect, because the end of the key load sets ``DRAINING`` = 0. ``RESUME`` sets ``DRAINING`` = 0 at once, and descriptors are accepted from ``KEY_VALID`` = 1
+     - Every register reads and writes normally, and ``STATUS`` reads ``KEY_LOADING`` = 1 and ``IDLE`` = 0. A shadow write does not change the running key load and takes effect at the next one. ``KEY_LOAD`` and ``FLUSH`` are ignored with ``ERR_STATUS.CMD``. ``DRAIN`` sets ``DRAINING`` = 1 until the end of the key load, which sets it to 0. ``RESUME`` sets ``DRAINING`` = 0 at once, and descriptors are accepted from ``KEY_VALID`` = 1
    * - ``ERR_STATUS`` write against a new error in the same cycle
      - The new error is set
    * - AES responses after a core reset
@@ -942,9 +947,12 @@ The minimum length of each reset and its derivation are given in *Balingen-ESF b
      - Every register at its reset value, ``KEY_VALID`` = 0, counter cache empty, no transaction outstanding
      - Every register keeps its value
    * - First cycle after it
-     - The first AES request is FENCE. Descriptors are refused until a key load completes. Spill beats with ``spill_first`` = 0 are taken and discarded, and a beat with ``spill_first`` = 1 waits for a descriptor. An APB access that waited is performed on the reset registers and completes
+     - The first AES request is FENCE. Descriptors are refused until a key load completes. Spill beats with ``spill_first`` = 0 are taken and discarded. The input slice takes the opening beat of a packet and the beat after it, and the rest waits for a descriptor. An APB access that waited is performed on the reset registers and completes
      - An access starting in the first cycle completes normally. ``irq`` follows ``ERR_STATUS`` again
 
 When both resets are asserted together, both halves of the bridge are cleared and an access in progress is dropped.
 The block then behaves as after a core reset.
 An access that starts after the APB reset has ended waits with ``apb_pready`` = 0 until the core reset has ended too.
+
+At power-up ``apb_presetn`` must be asserted with or before ``rst_n``.
+A core reset alone keeps an access held in the ``pclk`` half of the bridge and performs it afterwards, and at power-up that half can hold an access of arbitrary values.

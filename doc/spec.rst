@@ -101,7 +101,7 @@ A refill takes a slot when it issues the first read of its segment, and only whe
 It keeps the slot through its replays and frees it when the last beat of its release or poison is accepted at the port.
 So every ciphertext beat on R has a slot to go to, and ``m_axi_rready`` never waits for ``refill_ready``.
 While four verified segments wait for ``refill_ready``, the next refill issues no read, and counter fills still return on R.
-A compute side that takes refill beats only after a spill completes therefore cannot stop that spill's commit fill.
+A compute side that takes refill beats only after a spill completes therefore cannot stop that spill's commit fill, unless an older refill of that spill's segment is still in flight, because the spill waits for it.
 
 At most two attempts are in flight, in the MAC contexts 2 and 3 by turns.
 A ciphertext beat is taken from R only in a cycle in which the MAC takes it, so no ciphertext block waits in front of the MAC.
@@ -508,7 +508,7 @@ The counter blocks follow "Recommendation for Block Cipher Modes of Operation: G
      - E_K(0^128), requested once at key load
 
 A spill needs 129 AES requests: 128 keystream blocks and the tag mask.
-A refill needs the same, and one more tag mask for each replay.
+A refill that reads needs the same, and one more tag mask for each replay.
 
 GHASH input and tag
 -------------------
@@ -729,7 +729,8 @@ The table counts edges from E0, the edge at which the tag is accepted, with C_12
 
 Both outcomes take 8 cycles, the whole budget, and the testbench measures 8 for release, replay and poison on the RTL.
 The compare starts from the mask register, one cycle after the MAC result, because the result comes from the slice stack and a compare in the same cycle missed the clock period after placement.
-At ``DIGIT_W`` = 64 the decision comes later still, because C_128 waits in the R slice for the MAC, which takes a block every second cycle, so 64 misses this target as well as the throughput.
+At ``DIGIT_W`` = 64 the MAC takes a block every second cycle, so C_128 leaves the R slice only at E1 and enters the block register from the hold register of the refill port at E3, which moves every step after it by three edges.
+The decision is then sampled at E11, 11 cycles after the tag for release, replay and poison, so 64 misses this target as well as the throughput, where it needs 260 cycles a segment.
 The release is this quick because the ciphertext queue and the keystream buffer already hold the first beat, and it takes the decision from the decision register in the same cycle.
 
 Floorplan

@@ -112,9 +112,9 @@ Open:
   hold and slew on nets that the round did not change.
 - The ECO's setup sessions estimate the nets of a resized cell from its placement, which can read tens of ps
   off the next extraction (runs `eco-4`, `clean-1`). The estimate is not mended.
-- On the netlist a core reset alone from power-up lets the unreset APB half of the bridge start an access that
-  can set `ERR_STATUS.CMD` and `irq`. The four-state test leaves `irq` out there until the next core reset, and
-  at power-up `apb_presetn` must be asserted with or before `rst_n`.
+- A core reset alone from power-up lets the unreset APB half of the bridge start an access, which can set
+  `irq`, so the four-state test leaves `irq` out there until the next core reset. *Balingen-ESF interface*,
+  section Resets at the ports, gives the reset order.
 - An OK completion does not survive a later failed write-back of its counter line (CR-1). The interface gives
   what software sees and the recovery.
 - `apb_penable` is not read. The bridge starts an access in its setup phase and holds `apb_pready` low for at
