@@ -244,14 +244,14 @@ These cases were found after release 1.1, when the repository was built again fr
      - Covered by
    * - RL-1
      - Release 1.1 passed the whole ``signoff`` run on a build folder reused from earlier runs. Its routed database was run ``route-3``'s, and its four ECO rounds ran with the scripts of four different commits, one of them from a trial's database through ``ECO_RESUME``, so the repository had never built that layout
-     - open
+     - closed
      - The block counts as signed off only after one ``make signoff`` from an empty build folder in a clean clone passes. The README and the integration notes say so until then
-     - Not yet: run ``clean-1`` (a clean clone of ``d35d015`` with an empty build folder and the locked limits beside it) built every stage from empty, but was resumed after stops with the ECO fixes of cases RL-4 and RL-5 (the clone at ``b24d917`` to ``17781b8``); its record run gave SIGNOFF PASS at level ``esf`` with ``lock`` passed and every own check passed. Run ``release-1.2``, ``make -j3 signoff SIGNOFF_ARGS=--release`` from an empty build folder in a clean clone of ``58dd447``, has run to the second ECO round's routing, with every figure so far equal to run ``clean-1``'s; it has not finished
+     - Run ``clean-2``: one ``make -j3 signoff SIGNOFF_ARGS=--record`` in a clean clone of ``49dfad6`` with an empty build folder and the locked limits beside it built every stage in 3 h 51 min, and its final layout gave SIGNOFF PASS at level ``esf`` (``lock`` passed) with every own check passed. The make was started again at its sign-off step in the clone at ``1f5dbb9``, which changed no stage's input. Run ``clean-1`` had been resumed at later ECO commits, and run ``release-1.2`` was lost with its build folder at the second ECO round
    * - RL-2
      - A clean ``make signoff`` would have taken about 13 hours: detailed routing 2 h 52 min, four ECO rounds of 1 h 30 min to 2 h 30 min each, the final layout, the views and the 81-minute ``signoff`` run
-     - fixed in the flow, to be timed
+     - fixed
      - The operand trees and global route's margin aim at a routed layout that one ECO round closes, the judge step stops the rounds at the first routed layout that meets every limit, and the router runs on 14 threads with more of M2 and M3 left to it
-     - Run record ``operand-trees`` (global route); run ``clean-1``: 2 h 37 min to the end of detailed routing, three ECO rounds of 39 to 43 min of sessions each, the ECO's routing 1 h 18 min (every net, first round), 1 h 34 min (a stopped try and every net, second round) and 42 min (two tries with the other wires kept, third round), the final layout and views 17 min, the ``signoff`` run about 1 h 25 min; about 9 h 50 min in all, not in one run. The ECO's routing limits it (case FP-11); run ``release-1.2`` to the second round's routing: 2 h 23 min to the end of detailed routing (1 h 18 min in the router), first round 31 min of sessions and 1 h 16 min of routing every net, second round 35 min of extraction, judgement and sessions, and a first routing try that stopped after 27 min
+     - Run record ``operand-trees`` (global route); run ``clean-1``: 2 h 37 min to the end of detailed routing, three ECO rounds of 39 to 43 min of sessions each, the ECO's routing 1 h 18 min (every net, first round), 1 h 34 min (a stopped try and every net, second round) and 42 min (two tries with the other wires kept, third round), the final layout and views 17 min, the ``signoff`` run about 1 h 25 min; about 9 h 50 min in all, not in one run. The ECO's routing limits it (case FP-11); run ``release-1.2`` to the second round's routing: 2 h 23 min to the end of detailed routing (1 h 18 min in the router), first round 31 min of sessions and 1 h 16 min of routing every net, second round 35 min of extraction, judgement and sessions, and a first routing try that stopped after 27 min. Run ``clean-2``: 1 h 16 min to the end of detailed routing (40 min 46 s on 14 threads), two ECO rounds in 2 h 27 min (routing 44 min 54 s for every net, then 17 min for a stopped try and 24 min 26 s with the other wires kept), the final layout and views 8 min, the ``signoff`` run 44 min; 4 h 43 min in all on a machine that ran every stage about twice as fast as run ``clean-1``'s
    * - RL-3
      - The tree-only row of run record ``route-3`` read -809.7 ps of setup and -78.1 ps of hold at FF, but the build folder's log of that tree and a clean rebuild both read -797.5 ps and -50.7 ps
      - fixed

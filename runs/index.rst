@@ -229,6 +229,19 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - 0 violations after detailed routing and after the first round's routing
      - as ``clean-1`` so far; 2,617 nets in the first round (every net), 182 in the second
 
+   * - ``clean-2``
+     - clean clone of ``49dfad6``, empty build folder, locked limits beside it,
+       ``make -j3 signoff SIGNOFF_ARGS=--record``; from the sign-off step, the clone at ``1f5dbb9`` (own checks
+       of the final layout only)
+     - final layout after two ECO rounds; whole ``signoff`` run with ``--record``: SIGNOFF PASS, every own
+       check passed
+     - +18.4 ps at global route; -14.0 ps routed (flow extraction); +10.0 ps in sign-off
+     - -95.8 ps routed; 0 in sign-off
+     - -6.4 ps at FF at global route; -19.3 ps routed; +5.5 ps at FF in sign-off
+     - none (27.88%)
+     - 0 violations, 0 of 124,200 signal nets open
+     - 2,617 and 183 nets routed again by the two rounds (every net in the first); 122,857 cells, 18,730.6 um2
+
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
 after the repair of ``route-3``.
@@ -268,6 +281,9 @@ Records:
   their routing, the final layout's sign-off figures and the times; the picture and excerpts in ``clean-1/``.
 - ``release-1.2.rst``: the release build from an empty build folder at one commit: each stage's time and
   peak, the ECO rounds and their routing tries, and where each stop cut it short.
+- ``clean-2.rst``: the block rebuilt from an empty build folder and signed off in 4 h 43 min: each stage's
+  time and peak, the two ECO rounds and their routing tries, the sign-off figures against ``clean-1``, the
+  own checks of the final layout and the restarts of the make; the picture and excerpts in ``clean-2/``.
 - ``operand-trees.rst``: where the gap between global route and the extracted layout of ``route-3`` arises,
   and the trial passes ``operand-1``, ``operand-2`` and ``layers-1`` of the operand trees and the global
   router's layer adjustments.

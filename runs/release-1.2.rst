@@ -124,6 +124,6 @@ round whose hold steps ended at its routing step (``58dd447``). Each stop and re
 State when this record was written
 ==================================
 
-No figure of the final layout exists yet. Every figure so far equals run ``clean-1``'s, whose sign-off
-figures are in ``runs/signoff.csv``. The release is not made until the resumed build gives SIGNOFF PASS with
-every own check passed.
+The run was not resumed. Its clone and build folder were lost with the machine's cache between sessions, so
+no figure of its final layout exists. Every figure it reached equals run ``clean-1``'s. Run ``clean-2``
+rebuilt the block from an empty build folder at a later commit.
