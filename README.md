@@ -97,7 +97,8 @@ Outputs go to `build/` (make it a link to a folder outside the checkout). `runs/
 Closed are the RTL at full size with the fixes of the review findings, the reference and protocol models, the
 testbench with its coverage and mutants, and the back-end cases of the first full pass except FP-11. CI (FP-12)
 passed in 12 min 49 s on the landing of `fef88c0`, against 44 minutes before, with its own lighter global
-placement and its checks at once.
+placement and its checks at once; `.ci/run` in a clean clone of `930c21d` with an empty HOME took 7 min 37 s
+on the faster machine of run `clean-2`.
 *Runs of level esf*, section *History of the first full pass*, tells how each closed. `signoff/pending` is
 empty, because no check misses on run `clean-2`'s layout.
 
