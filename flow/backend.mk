@@ -73,9 +73,9 @@ $(BACKEND)/5_2_route.odb: $(BACKEND)/5_1_grt.odb
 	$(call backend_step,detail_route,$(DRT_ENV) ESF_CORNERS="ss ff" ESF_ROUTE_STEP=detail ESF_DRT_ITERATIONS=$(DRT_ITERATIONS),flow/route.tcl,$(DRT_THREADS))
 
 # ECO on the routed database for what the extracted layout still misses
-# Rounds of extraction, repair at SS, hold per mode and corner, legalisation and routing of the changed nets
-# (flow/eco_rounds.sh), at most ECO_ROUNDS. eco-trial stops its first round before detailed routing and writes
-# 5_3_eco_trial.odb. The hold margins (ps) start from the optimism of the flow's own extraction against
+# Rounds of extraction, repair at SS, slew at SS and FF, hold per mode and corner, legalisation and routing of
+# the changed nets (flow/eco_rounds.sh), at most ECO_ROUNDS. eco-trial stops its first round before detailed
+# routing and writes 5_3_eco_trial.odb. The hold margins (ps) start from the optimism of the flow's own extraction against
 # sign-off's, measured by make correlation on run route-2 (runs/correlation.rst).
 # Each round after the first starts with a judgement of the routed extraction against the limits, and the rounds
 # stop at the first routed layout that meets them all. The aim is one round; the routed layouts of runs eco-3 and
@@ -88,7 +88,8 @@ ECO_ROUTE_THREADS  ?= $(DRT_THREADS)
 # of the new nets' wires when they are routed; repair_timing aims at ECO_SETUP_MARGIN (ps) within a session,
 # whose own estimate of resized nets reads about 20 ps better than the next session's (flow/eco.tcl).
 # The target is 10 ps: run eco-2's worst endpoint went from +4.1 ps in its last setup session to -5.1 ps on
-# the routed extraction. repair_design keeps ECO_SLEW_MARGIN (percent) below the slew limit.
+# the routed extraction. repair_design keeps ECO_SLEW_MARGIN (percent) below the slew limit at SS, and the
+# slew steps buffer the loads that lie within it at SS and at FF.
 ECO_SETUP_MARGIN   ?= 15
 ECO_SETUP_TARGET   ?= 10
 ECO_SLEW_MARGIN    ?= 10

@@ -11,8 +11,9 @@ set ::clock_tree_built 1
 set eco_in $::env(ESF_ECO_IN)
 set eco_out [expr {[info exists ::env(ESF_ECO_OUT)] ? $::env(ESF_ECO_OUT) : ""}]
 set spef [expr {[info exists ::env(ESF_ECO_SPEF)] ? $::env(ESF_ECO_SPEF) : ""}]
-if {$step ni {extract opens mend clock judge trim skew repair setup hold report route}} {
-  error "eco: ESF_ECO_STEP is $step, not extract, opens, mend, clock, judge, trim, skew, repair, setup, hold, report or route"
+if {$step ni {extract opens mend clock judge trim skew repair slew setup hold report route}} {
+  error "eco: ESF_ECO_STEP is $step, not extract, opens, mend, clock, judge, trim, skew, repair, slew, setup, hold, report or\
+    route"
 }
 
 # Extract the routed layout
@@ -288,6 +289,44 @@ proc electrical_count {} {
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+
+# Give the loads over the slew limit a buffer at their centre, one for each net; return the count
+# The buffers are named BUFFER_TAG_N and their nets NET_TAG_N.
+proc buffer_slow_loads {buffer_tag net_tag} {
+  global block
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slow {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm isClocked]} {
+      continue
+    }
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+  set split 0
+  dict for {net_name iterms} $slow {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
+    set pins [lmap iterm $iterms {get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} [$iterm getName]]]}]
+    set old_net [get_nets -of_objects [lindex $pins 0]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+      -buffer_name ${buffer_tag}_$split -net_name ${net_tag}_$split
+    est::estimate_parasitic_net $old_net
+    est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
+    puts [format "esf: 5_3_eco: %d loads of %s over the slew limit buffered at (%.1f, %.1f) um" [llength $iterms] \
+      $net_name $x $y]
+    incr split
+  }
+  return $split
 }
 
 # List the cells of the routed database
@@ -902,44 +941,38 @@ if {$step eq "repair"} {
   repair_design -slew_margin $::env(ESF_SLEW_MARGIN)
   puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after repair_design"
 
-  # Loads that repair_design leaves over the slew limit get a buffer at their centre, one for each net
+  # Buffer the loads that repair_design leaves over the slew limit
   # In run clean-1's second round repair_design left 14 of net54840's 15 loads over the limit (up to 330.3 ps
   # against 320 ps at SS) in each of its sessions: a BUFx16f drives them from 19 um or more to their left,
   # spread over 64 x 72 um, on the wire that the routing of every net gave them.
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set slow {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
-      continue
-    }
-    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm isClocked]} {
-      continue
-    }
-    dict lappend slow [[$iterm getNet] getName] $iterm
-  }
-  set split 0
-  dict for {net_name iterms} $slow {
-    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-    set units [$block getDbUnitsPerMicron]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $units}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $units}]
-    set pins [lmap iterm $iterms {get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} [$iterm getName]]]}]
-    set old_net [get_nets -of_objects [lindex $pins 0]]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_slew_${round_tag}_$split -net_name eco_slew_net_${round_tag}_$split
-    est::estimate_parasitic_net $old_net
-    est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
-    puts [format "esf: 5_3_eco: %d loads of %s over the slew limit buffered at (%.1f, %.1f) um" [llength $iterms] \
-      $net_name $x $y]
-    incr split
-  }
+  set split [buffer_slow_loads eco_slew_${round_tag} eco_slew_net_${round_tag}]
   puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations after $split load buffers"
   report_stage 5_3_eco_${corner}_repaired
   puts "esf: 5_3_eco: [expr {[llength [$block getInsts]] - $before}] cells added in the repair step"
+  write_db $eco_out
+  puts "esf: saved [file tail $eco_out]"
+  exit 0
+}
+
+# Buffer the loads near the slew limit at one corner
+# The other steps repair slew at SS only, and repair_design there sizes up the driver of a slow load, which
+# does little where the wire gives the slew; a long wire's slew is about as slow at FF as at SS. On
+# 5_2_route.odb of commit f9713dc a BUFx10 that drives 15 loads about 120 um away (net50004) gives them
+# 321.6 ps at SS and 317.1 ps at FF. Here every load over the slew limit less ESF_SLEW_MARGIN (percent) at
+# this corner gets a buffer at the centre of its net's such loads. The limit is the kit's, 320 ps at every
+# corner.
+if {$step eq "slew"} {
+  write_base_cells
+  set before [llength [$block getInsts]]
+  puts "esf: 5_3_eco: [electrical_count] slew and capacitance violations at $corner before the slew step"
+  set limit [expr {320.0 * (100.0 - $::env(ESF_SLEW_MARGIN)) / 100.0}]
+  set_max_transition $limit [current_design]
+  set near [electrical_count]
+  set split [buffer_slow_loads eco_slew_${round_tag}_$corner eco_slew_net_${round_tag}_$corner]
+  puts [format "esf: 5_3_eco: %d pins over %.1f ps or the capacitance limit at %s; %d load buffers; %d left" $near \
+    $limit $corner $split [electrical_count]]
+  report_stage 5_3_eco_${corner}_${round_tag}_slew
+  puts "esf: 5_3_eco: [expr {[llength [$block getInsts]] - $before}] cells added in the slew step"
   write_db $eco_out
   puts "esf: saved [file tail $eco_out]"
   exit 0

@@ -265,6 +265,14 @@ while [ "$round" -le "$rounds" ]; do
       ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" ESF_PORT_DISTANCE="${ECO_PORT_DISTANCE:-40}" \
       ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
     sized=${r}_design.odb
+
+    # Buffer the loads within the slew margin of the limit at SS and at FF, each in a session of its own
+    for corner in ss ff; do
+      step "r${round}_slew_$corner" ESF_ECO_STEP=slew ESF_CORNERS=$corner ESF_ECO_IN="$sized" \
+        ESF_ECO_OUT="${r}_slew_$corner.odb" ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" \
+        ESF_SLEW_MARGIN="${ECO_SLEW_MARGIN:-10}"
+      sized=${r}_slew_$corner.odb
+    done
     for pass in 1 2 3 4; do
       step "r${round}_setup$pass" ESF_ECO_STEP=setup ESF_ECO_PASS="setup$pass" ESF_CORNERS=ss ESF_ECO_IN="$sized" \
         ESF_ECO_OUT="${r}_setup$pass.odb" ESF_ECO_SPEF="$spef" ESF_ECO_BASE_CELLS="${r}_cells.txt" \

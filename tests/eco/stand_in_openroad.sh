@@ -18,7 +18,7 @@ fi
 # Log the step and write the outputs that the rounds script reads
 echo "round $ESF_ECO_ROUND step $ESF_ECO_STEP pass ${ESF_ECO_PASS:-} mode ${ESF_ECO_MODE:-} corner $ESF_CORNERS" >> "$STAND_IN/calls"
 case $ESF_ECO_STEP in
-  clock | trim | skew | repair | hold)
+  clock | trim | skew | repair | slew | hold)
     echo "$ESF_ECO_STEP of $ESF_ECO_IN" > "$ESF_ECO_OUT"
     if [ -n "${ESF_ECO_BASE_CELLS:-}" ] && [ ! -s "$ESF_ECO_BASE_CELLS" ]; then
       echo cells > "$ESF_ECO_BASE_CELLS"
