@@ -271,4 +271,4 @@ These cases were found after release 1.1, when the repository was built again fr
      - A session stop during the ECO rounds made the same ``make signoff`` run every round again from the routed database: the rounds are one ``make`` target, and in run ``clean-1`` they took 4 to 5 hours, so a clean build that spans two sessions could not end in the second
      - fixed
      - The rounds script keeps the rounds that ended, and starts a round whose hold steps ended at its routing step, where the routed database, its extraction, the flow's scripts and the ECO settings are those of the earlier run (their digest in ``rounds.key``); with any of them changed, every round runs again (``58dd447``, ``flow/eco_rounds.sh``)
-     - ``make check-eco-resume`` (in ``make test``): the rounds script with a stand-in for OpenROAD (``tests/eco/stand_in_openroad.sh``) is killed with its process group at each of the 35 steps of a two-round run and started again; each resumed run ends with the run's own final database and runs only the steps from the killed round on, or from its routing step where the round's hold steps had ended, and a changed routed database runs every step again. ``make check-eco-resume-fail`` sees it fail on a copy that never resumes and on one that resumes whatever changed. Run ``release-1.2``, where a session stop cuts it short
+     - ``make check-eco-resume`` (in ``make test``): the rounds script with a stand-in for OpenROAD (``tests/eco/stand_in_openroad.sh``) is killed with its process group at each of the 39 steps of a two-round run and started again; each resumed run ends with the run's own final database and runs only the steps from the killed round on, or from its routing step where the round's hold steps had ended, and a changed routed database runs every step again. ``make check-eco-resume-fail`` sees it fail on a copy that never resumes and on one that resumes whatever changed. Run ``release-1.2``, where a session stop cuts it short

@@ -89,10 +89,13 @@ ECO_ROUTE_THREADS  ?= $(DRT_THREADS)
 # whose own estimate of resized nets reads about 20 ps better than the next session's (flow/eco.tcl).
 # The target is 10 ps: run eco-2's worst endpoint went from +4.1 ps in its last setup session to -5.1 ps on
 # the routed extraction. repair_design keeps ECO_SLEW_MARGIN (percent) below the slew limit at SS, and the
-# slew steps buffer the loads that lie within it at SS and at FF.
+# slew steps buffer the loads that lie within it at SS and at FF. The judge step of each later round counts a
+# load within ECO_JUDGE_SLEW_MARGIN (percent) of the slew limit as a miss, for the difference between the
+# flow's extraction and sign-off's.
 ECO_SETUP_MARGIN   ?= 15
 ECO_SETUP_TARGET   ?= 10
 ECO_SLEW_MARGIN    ?= 10
+ECO_JUDGE_SLEW_MARGIN ?= 3
 # Port buffers farther than ECO_PORT_DISTANCE (um) from their pins move to them in the repair step
 ECO_PORT_DISTANCE  ?= 40
 # The hold steps mend every endpoint under ECO_HOLD_MARGIN_FF / _SS (ps). At FF the margin also covers the
@@ -115,7 +118,7 @@ ECO_ENV = ESF_BUILD=$(BACKEND) OPENROAD=$(BACKEND_OR) ECO_ROUNDS=$(ECO_ROUNDS) E
   ECO_INSERTION_TARGET=$(ECO_INSERTION_TARGET) ECO_SKEW_INSERTION=$(ECO_SKEW_INSERTION) ECO_HOLD_MARGIN_FF=$(ECO_HOLD_MARGIN_FF) \
   ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_PORT_DISTANCE=$(ECO_PORT_DISTANCE) \
-  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_JUDGE_SLEW_MARGIN=$(ECO_JUDGE_SLEW_MARGIN)
 
 .PHONY: eco-trial
 eco: $(BACKEND)/5_3_eco.odb

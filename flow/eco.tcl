@@ -555,6 +555,11 @@ if {$step eq "judge"} {
   set scene [sta::find_scene $corner]
   set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+
+  # Judge slew ESF_JUDGE_SLEW_MARGIN (percent) inside the kit's limit of 320 ps, for the difference between this
+  # extraction and sign-off's; a load within the margin makes another round, whose slew steps buffer it
+  set slew_limit [expr {320.0 * (100.0 - $::env(ESF_JUDGE_SLEW_MARGIN)) / 100.0}]
+  set_max_transition $slew_limit [current_design]
   set electrical [electrical_count]
   set misses {}
   if {$corner eq "ss" && $setup < 0} {
@@ -566,7 +571,8 @@ if {$step eq "judge"} {
   if {$electrical} {
     lappend misses electrical
   }
-  set figures [format "setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
+  set figures [format "setup %.1f ps, hold %.1f ps, %d pins over %.1f ps of slew or the capacitance limit" $setup $hold \
+    $electrical $slew_limit]
   if {$corner eq "ss" && $mode eq "func"} {
     set arrivals [clock_arrivals]
     set latest [lindex $arrivals end 0]

@@ -222,7 +222,8 @@ while [ "$round" -le "$rounds" ]; do
       pids=
       for view in func:ss func:tt func:ff shift:ss shift:ff; do
         ( ECO_THREADS=3 step "r${round}_judge_${view%:*}_${view#*:}" ESF_ECO_STEP=judge ESF_CORNERS="${view#*:}" \
-          ESF_ECO_MODE="${view%:*}" ESF_ECO_IN="$db" ESF_ECO_SPEF="$spef" ESF_ECO_JUDGE="$judge" ) &
+          ESF_ECO_MODE="${view%:*}" ESF_ECO_IN="$db" ESF_ECO_SPEF="$spef" ESF_ECO_JUDGE="$judge" \
+          ESF_JUDGE_SLEW_MARGIN="${ECO_JUDGE_SLEW_MARGIN:-3}" ) &
         pids="$pids $!"
       done
       for pid in $pids; do
