@@ -272,3 +272,8 @@ These cases were found after release 1.1, when the repository was built again fr
      - fixed
      - The rounds script keeps the rounds that ended, and starts a round whose hold steps ended at its routing step, where the routed database, its extraction, the flow's scripts and the ECO settings are those of the earlier run (their digest in ``rounds.key``); with any of them changed, every round runs again (``58dd447``, ``flow/eco_rounds.sh``)
      - ``make check-eco-resume`` (in ``make test``): the rounds script with a stand-in for OpenROAD (``tests/eco/stand_in_openroad.sh``) is killed with its process group at each of the 39 steps of a two-round run and started again; each resumed run ends with the run's own final database and runs only the steps from the killed round on, or from its routing step where the round's hold steps had ended, and a changed routed database runs every step again. ``make check-eco-resume-fail`` sees it fail on a copy that never resumes and on one that resumes whatever changed. Run ``release-1.2``, where a session stop cuts it short
+   * - RL-7
+     - ``make signoff`` of ``f9713dc`` failed on two other machines at ``electrical``: four loads of one net (``_140140_/A``, ``_158230_/B`` and two more) read 321.2 ps of slew at FF in both modes, against 320 ps. The ECO repaired slew only at SS and judged each routed layout against the limit itself on the flow's own extraction, so a routed layout whose loads lay just under the limit there went to sign-off
+     - fixed in the flow
+     - Each ECO round has slew steps at SS and at FF after its repair step, which give every load within ``ECO_SLEW_MARGIN`` (10%) of the limit a buffer at the centre of its net's such loads, and the judge counts a pin over 310.4 ps (``ECO_JUDGE_SLEW_MARGIN``, 3%) as a miss, so such a layout gets another round (``0c8526a``, ``bcd0c39``). These loads hang on a wire of about 80 um from one buffer, so their slew comes from the wire and is about the same at SS and FF. How the other machines' first ECO round came to leave them under the limit is not known; those runs were not repeated here
+     - Run ``clean-3``: the judge of the first round's routed layout found the 14 loads over 310.4 ps at FF and TT (and 24 pins over 320 ps at SS), the second round buffered them, and the final layout gave SIGNOFF PASS with a worst slew of 296.4 ps at SS, 278.1 ps at TT and 275.4 ps at FF

@@ -241,6 +241,19 @@ Placement figures use placement parasitics and ideal clocks, with derates and un
      - none (27.88%)
      - 0 violations, 0 of 124,200 signal nets open
      - 2,617 and 183 nets routed again by the two rounds (every net in the first); 122,857 cells, 18,730.6 um2
+   * - ``clean-3``
+     - clean clone of ``f9713dc``, empty build folder, locked limits beside it,
+       ``make -j3 signoff SIGNOFF_ARGS=--record``; from the ECO on, the clone at ``bcd0c39`` (the ECO's slew
+       steps and the judge's slew margin)
+     - final layout after two ECO rounds; whole ``signoff`` run with ``--record``: SIGNOFF PASS, every own
+       check passed; worst slew 296.4 ps at SS, 275.4 ps at FF
+     - as ``clean-2``: +10.0 ps in sign-off
+     - 0 in sign-off
+     - +5.5 ps at FF in sign-off
+     - none (27.88%)
+     - 0 violations, every net routed
+     - the first round's routed layout had 14 loads over 310.4 ps at FF, which the second round buffered; the
+       same layout as ``clean-2`` (122,857 cells)
 
 The largest displacement of a scripted slice register from its site (placement report, ``make placement-report``,
 limit 2 um) is 0.000 um on 2,432 registers in the final database of ``route-2``, and 0.000 um on 2,488 registers
@@ -284,6 +297,9 @@ Records:
 - ``clean-2.rst``: the block rebuilt from an empty build folder and signed off in 4 h 43 min: each stage's
   time and peak, the two ECO rounds and their routing tries, the sign-off figures against ``clean-1``, the
   own checks of the final layout and the restarts of the make; the picture and excerpts in ``clean-2/``.
+- ``clean-3.rst``: the block rebuilt with the ECO's slew steps and the judge's slew margin: each stage's time
+  and peak, the two ECO rounds and their judgements, the sign-off figures and slew at each corner; the
+  picture and excerpts in ``clean-3/``.
 - ``operand-trees.rst``: where the gap between global route and the extracted layout of ``route-3`` arises,
   and the trial passes ``operand-1``, ``operand-2`` and ``layers-1`` of the operand trees and the global
   router's layer adjustments.

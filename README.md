@@ -7,23 +7,23 @@ LPDDR5X x16 channel.
 The block `esf` is one flat ASAP7 block at 1.0667 GHz (937.5 ps at SS, 0.63 V, 100 C) with nine SRAM macros.
 The RTL is frozen at commit `87fe322`, and the outline with it: die 302.778 x 205.740 um, core 289.818 x 192.780 um.
 
-![Final layout of run clean-2](runs/clean-2/6_final.png)
+![Final layout of run clean-3](runs/clean-3/6_final.png)
 
-Final layout of run `clean-2` (`make final-image`): SRAM macros in grey, the 128-slice register stack in red,
+Final layout of run `clean-3` (`make final-image`): SRAM macros in grey, the 128-slice register stack in red,
 flops in blue, clock gates in green, other cells in light grey, pins in orange.
 
 ## Targets and results
 
-The block is signed off by run `clean-2`: one `make -j3 signoff SIGNOFF_ARGS=--record` from an empty build
-folder in a clean clone of `49dfad6`, with the locked limits beside it, built every stage in 3 h 51 min, and
-its final layout gives SIGNOFF PASS at level `esf` (28 passed, `lock` passed) with every own check passed.
-The make was stopped when its sign-off step began and started again in the clone at `1f5dbb9`, which adds
-the own checks of the final layout and changes no stage's input (run record `clean-2`). Release 1.1
-(`eb35b63`) holds run `eco-5`'s layout, built across several commits and build-folder states. No release
-has been made from a clean build.
+The block is signed off by run `clean-3`: one `make -j3 signoff SIGNOFF_ARGS=--record` from an empty build
+folder in a clean clone of `f9713dc`, with the locked limits beside it, brought forward to `bcd0c39` when
+the ECO began (the ECO's slew steps and the judge's slew margin, which change no earlier stage), and its
+final layout gives SIGNOFF PASS at level `esf` (28 passed, `lock` passed) with every own check passed (run
+record `clean-3`). Its figures and layout picture equal run `clean-2`'s. Release 1.1 (`eb35b63`) holds run `eco-5`'s
+layout, built across several commits and build-folder states. No release has been made from a clean build.
 
 Figures of the frozen RTL come from run `route-3` and the bench of `87fe322`. The sign-off figures come from
-the record run of `clean-2` (`runs/signoff.csv`) and its own checks, except where a row names another run.
+the record run of `clean-2` (`runs/signoff.csv`) and its own checks, except where a row names another run;
+run `clean-3` wrote the same `runs/signoff.csv` and the same own-check figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -41,7 +41,7 @@ the record run of `clean-2` (`runs/signoff.csv`) and its own checks, except wher
 | Clock insertion delay and skew (own check) | 350 ps, 80 ps | 344.0 and 71.7 ps at SS, 281.4 and 67.6 ps at TT, 249.7 and 66.7 ps at FF (347.9 and 84.2 ps at SS before the ECO) | `clean-2`, `make check-clock` |
 | Setup slack, routed and extracted | 0 ps or more | +10.0 ps at SS, +135.8 ps at TT, +191.3 ps at FF (-14.0 ps at SS before the ECO) | `clean-2` |
 | Hold slack, routed and extracted | 0 ps or more | +5.5 ps at FF in both modes (`u_spill.stage_data_q[51]` to `u_spill.u_spill_stg1`), +13.5 ps at TT, +23.0 ps at SS | `clean-2` |
-| Slew, capacitance, port buffers | Liberty's limits | no pin over at any corner (worst slew 296.4 ps at SS, worst load 21.68 of 23.04 fF at FF), every port buffered | `clean-2` |
+| Slew, capacitance, port buffers | Liberty's limits | no pin over at any corner (worst slew 296.4 ps at SS, 278.1 ps at TT, 275.4 ps at FF; worst load 21.68 of 23.04 fF at FF), every port buffered | `clean-3`; load `clean-2` |
 | Clock-pin slew at TT, port registers near the mean arrival | 60 ps, 46.9 ps | 42.3 ps, 30.6 ps at SS and 30.4 ps at FF | `clean-2` |
 | Scan flush of the final netlist | no bit wrong | pass | `clean-2`, `make check-scan` |
 | `scan_en` in shift mode, to every SE pin (own check) | within the shift cycle, after the 4.0 ns port budget | 21,595 SE pins: setup +5,272.5 ps at SS, hold +57.0 ps at FF | `clean-2`, `make check-scan-enable` |
@@ -100,10 +100,15 @@ passed in 12 min 49 s on the landing of `fef88c0`, against 44 minutes before, wi
 placement and its checks at once; `.ci/run` in a clean clone of `930c21d` with an empty HOME took 7 min 37 s
 on the faster machine of run `clean-2`.
 *Runs of level esf*, section *History of the first full pass*, tells how each closed. `signoff/pending` is
-empty, because no check misses on run `clean-2`'s layout.
+empty, because no check misses on run `clean-3`'s layout.
 
 Open:
 
+- `make signoff` of `f9713dc` failed on two other machines at `electrical`: four loads of `net54840` at
+  321.2 ps of slew at FF against 320 ps. Since `bcd0c39` the ECO buffers loads within 10% of the limit at
+  SS and FF and judges slew at 310.4 ps (design review RL-7). Here the first ECO round leaves those loads
+  over 320 ps at SS, so runs `clean-2` and `clean-3` buffered them anyway; the runs on the other machines were
+  not repeated here, and how their first round differed is not known.
 - No release has been made from a clean build. Release 1.2's run from an empty build folder was lost with
   its build folder before it ended (run record `release-1.2`). Run `clean-2` ran with `--record`.
 - Each ECO round's routing walks the whole block, whatever it changed, with a 42 GB peak (FP-11).
